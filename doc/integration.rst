@@ -1,0 +1,143 @@
+Fillet-CTA integration notes
+============================
+
+Fillet-CTA is the compression-tag allocator of one memory partition. Each of the twelve copies sits between an L2 slice on its north edge and a GDDR7 frame-buffer controller on its south edge, with the MMU port, the APB port and the test ports on its west edge. The ports and registers are specified in the interface specification. This note lists what you must provide and respect when you place the block in the chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - scan shift
+     - domain
+   * - clk
+     - 1.25 ns
+     - 10 ns
+     - every port except APB
+   * - pclk
+     - 10 ns
+     - 10 ns
+     - APB port
+
+clk and pclk are asynchronous. Declare them as asynchronous clock groups at chip level. The block contains its own crossing between them, so no chip-level path may run from a clk register to a pclk register or back. The block's crossing also assumes that the clk period never exceeds the pclk period, which holds in both modes.
+
+clk and rst_n enter at the middle of the north edge. Every port on the north, south and MMU edges is timed against clk, and the APB port against pclk.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - what it resets
+   * - rst_n
+     - clk
+     - every register, cache entry and mapping in the block
+   * - presetn
+     - pclk
+     - the APB interface only
+
+Both resets are active low and are asserted asynchronously. Each one is released inside the block by a two-stage synchronizer of its own clock. Every other flip-flop takes a synchronous reset, so the clock must run while the reset is low and for two more edges after the pin rises. The reset pins are asynchronous inputs with no input delay.
+
+Hold rst_n low for at least four pclk cycles (40 ns) with pclk running. The APB side then always sees a core reset, so that an access cut by it ends with PSLVERR. presetn has no minimum width.
+
+The frame-buffer controller's port for this block must be reset with rst_n. A core reset drops every outstanding read and write in the block, and a response from before the reset that arrives after it would be taken for a new one. Connect the same reset net to both sides, and make sure that the controller discards its queued responses for this block while rst_n is low.
+
+After a core reset, software must enable the block again through CTRL, and the carve-out must read as zero first (see the interface specification, section Enable and initialization).
+
+Clock-domain crossing
+---------------------
+
+All architectural registers live in the clk domain. An APB access reaches them through a four-phase request and acknowledge handshake. The request, the acknowledge and the core reset state each pass through a two-stage synchronizer, and the address, write data and read data are held stable by their sending side while the request or acknowledge is high. An access takes about eight pclk cycles when the core runs. No other signal crosses between the two domains, and nothing in the block needs a chip-level CDC waiver.
+
+Scan and test modes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional mode
+     - scan shift
+   * - scan_en
+     - tie or drive to 0
+     - 1
+   * - test_mode
+     - tie or drive to 0
+     - 1
+   * - scan_in[15:0]
+     - any value
+     - chain inputs
+   * - scan_out[15:0]
+     - ignore
+     - chain outputs
+
+The block has full scan. Chain 15 holds the pclk flip-flops, and chains 0 to 14 share the clk flip-flops in balanced lengths, so no chain mixes domains. Shift both clocks at 10 ns. The chains are stitched in the netlist after synthesis, so scan_out is 0 in the RTL and you must use the netlist for any test pattern work.
+
+test_mode bypasses both reset synchronizers, so that rst_n and presetn reach the logic directly, and opens every clock gate. The four flip-flops of the two reset synchronizers have an asynchronous reset and no scan equivalent in the kit, so they are not on any chain.
+
+Clock gating
+------------
+
+Wide register arrays that load rarely (fill data buffers, waiting requests, evict and write buffers, pending entries) are clocked through integrated clock gates, ICGx1_ASAP7_75t_L from the kit, one for each entry. Their enables come from the block's own logic, and test_mode opens them. You need to provide no clock-gating control.
+
+SRAM macros
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - power in the IR-drop analysis
+   * - fakeram7_256x34
+     - 4
+     - index cache ways
+     - 1 mW each
+   * - fakeram_256x128
+     - 8
+     - line data banks
+     - 2 mW each
+   * - fakeram7_256x32
+     - 4
+     - line tags
+     - 1 mW each
+   * - fakeram_256x64
+     - 4
+     - free list
+     - 1 mW each
+
+All 20 macros are single-port ASAP7 fakeram macros with their pins on one edge on M4. They sit in one band along the block's length. The kit provides their timing at one typical corner only, so every timing and power figure that involves them is an estimate.
+
+What to tie and constrain
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+   * - scan_en, test_mode
+     - 0 in functional operation
+   * - clk, pclk
+     - asynchronous clock groups
+   * - rst_n
+     - low for at least four pclk cycles, shared with the frame-buffer controller's port for this block
+   * - presetn
+     - asynchronous, no minimum width
+   * - L2 port
+     - 500 ps of input and output delay against clk, since the slice abuts the north edge
+   * - frame-buffer channels
+     - 560 ps of input and output delay against clk
+   * - MMU port
+     - 680 ps of input and output delay against clk
+   * - APB port
+     - 5 ns of input and output delay against pclk
+   * - power
+     - M8 and M9 straps from the chip grid, with bumps every 50 um along the block

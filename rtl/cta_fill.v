@@ -1,0 +1,844 @@
+// Fill table and fill/evict engine
+
+module cta_fill #(
+    parameter FILL_ENTRIES = 16
+) (
+    input clk,
+    input rst_n,
+    input test_mode,
+    input [27:0] base,
+    output reg fq_valid,
+    input fq_ready,
+    output reg [1:0] fq_kind,
+    output reg [4:0] fq_entry,
+    output reg [15:0] fq_page,
+    output [15:0] fq_value,
+    output reg [15:0] fq_line,
+    output [127:0] fq_data,
+    output reg [51:0] fq_op,
+    input pi_valid,
+    input pi_kind,
+    input [51:0] pi_op,
+    input [15:0] pi_line,
+    output [5:0] pool_free,
+    input [15:0] bq_page,
+    input bq_page_skip,
+    input [4:0] bq_page_skip_entry,
+    output bq_page_busy,
+    input [15:0] bq_line,
+    input bq_line_skip,
+    input [4:0] bq_line_skip_entry,
+    output bq_line_busy,
+    input done_valid,
+    input [1:0] done_kind,
+    input [4:0] done_entry,
+    input ev_valid,
+    input [15:0] ev_line,
+    input [127:0] ev_data,
+    input um_valid,
+    input [11:0] um_group,
+    output um_room,
+    input iw_valid,
+    output iw_ready,
+    input [15:0] iw_page,
+    input [15:0] iw_value,
+    input [4:0] iw_tag,
+    output iw_ack_valid,
+    output [4:0] iw_ack_tag,
+    input np_valid,
+    input [15:0] np_page,
+    input [15:0] np_value,
+    output push_valid,
+    input push_ready,
+    output [11:0] push_group,
+    input zero_start,
+    output zero_busy,
+    output zero_done,
+    output reg ev_index_miss,
+    output reg ev_line_miss,
+    output reg ev_stray,
+    output reg fb_rd_req_valid,
+    input fb_rd_req_ready,
+    output reg [27:0] fb_rd_req_addr,
+    output reg [4:0] fb_rd_req_id,
+    input fb_rd_rsp_valid,
+    output reg fb_rd_rsp_ready,
+    input [127:0] fb_rd_rsp_data,
+    input [4:0] fb_rd_rsp_id,
+    output fb_wr_req_valid,
+    input fb_wr_req_ready,
+    output [27:0] fb_wr_req_addr,
+    output [127:0] fb_wr_req_data,
+    output [15:0] fb_wr_req_strb,
+    output [6:0] fb_wr_req_id,
+    input fb_wr_rsp_valid,
+    output fb_wr_rsp_ready,
+    input [6:0] fb_wr_rsp_id
+);
+
+    localparam N = FILL_ENTRIES;
+
+    // Entry states
+    localparam FREE = 3'd0;
+    localparam WAIT_EVICT = 3'd1;
+    localparam ISSUE = 3'd2;
+    localparam READ = 3'd3;
+    localparam READY = 3'd4;
+    localparam INSTALL = 3'd5;
+    localparam REPLAY = 3'd6;
+    localparam DRAIN = 3'd7;
+
+    // Request kinds
+    localparam KIND_INDEX = 1'b0;
+    localparam KIND_LINE = 1'b1;
+    localparam FQ_INDEX_INSTALL = 2'd0;
+    localparam FQ_LINE_INSTALL = 2'd1;
+    localparam FQ_REPLAY = 2'd2;
+    localparam FQ_DROP = 2'd3;
+    localparam [16:0] LINE_OFFSET = 17'd8192;
+
+    // Entry control
+    reg [2:0] state [0:N-1];
+    reg [N-1:0] kind;
+    reg [15:0] address [0:N-1];
+    reg [3:0] evict_wait [0:N-1];
+    reg [4:0] index_wait [0:N-1];
+    reg [1:0] drain_count [0:N-1];
+    reg [N-1:0] override;
+    reg [15:0] override_value [0:N-1];
+
+    // Entry line buffers
+    wire [127:0] data [0:N-1];
+
+    // Decode the entry states
+    wire [N-1:0] is_free;
+    wire [N-1:0] is_open;
+    wire [N-1:0] is_late;
+    wire [N-1:0] is_ready;
+    wire [N-1:0] is_issue;
+    wire [N-1:0] is_replay;
+    wire [N-1:0] page_busy;
+    wire [N-1:0] entry_waiting;
+    wire [N-1:0] entry_page_older;
+    wire [N-1:0] entry_line_older;
+    wire reuse_linked;
+    wire [4:0] reuse_link;
+    wire [N-1:0] line_busy;
+    wire [N-1:0] unreturned;
+    wire [N-1:0] uninstalled;
+
+    genvar e;
+    generate
+        for (e = 0; e < N; e = e + 1) begin : gen_decode
+            wire [2:0] entry_state = state[e];
+            wire draining = entry_state == DRAIN;
+
+            assign is_free[e] = entry_state == FREE;
+            assign is_open[e] = (entry_state != FREE) & (entry_state != REPLAY) & ~draining;
+            assign is_late[e] = (entry_state == REPLAY) | draining;
+            assign is_ready[e] = entry_state == READY;
+            assign is_issue[e] = entry_state == ISSUE;
+            assign is_replay[e] = entry_state == REPLAY;
+            assign page_busy[e] = (kind[e] == KIND_INDEX) & (is_open[e] | (is_replay[e] & entry_page_older[e]));
+            assign line_busy[e] = (kind[e] == KIND_LINE) & (is_open[e] | (is_replay[e] & entry_line_older[e]));
+            assign unreturned[e] = (entry_state == WAIT_EVICT) | (entry_state == ISSUE) | (entry_state == READ);
+            assign uninstalled[e] = unreturned[e] | (entry_state == READY);
+        end
+    endgenerate
+
+    // Take the pool insert from the pipeline
+    // The pipeline registers pi and done after TG, and a replay reports its
+    // completion in the same cycle as its re-insert.
+    wire insert_valid = pi_valid;
+    wire insert_kind = pi_kind;
+    wire [51:0] insert_op = pi_op;
+    wire [15:0] insert_line = pi_line;
+    wire replay_done = done_valid & (done_kind == FQ_REPLAY);
+    wire insert_skip = replay_done;
+
+    wire [15:0] insert_page = insert_op[23:8];
+
+    // Pool
+    wire pool_alloc_valid;
+    wire pool_alloc_kind;
+    wire [15:0] pool_alloc_address;
+    wire pool_replay_valid;
+    wire [51:0] pool_replay_op;
+    wire [4:0] pool_replay_entry;
+    wire pool_page_hit;
+    wire pool_line_hit;
+    reg pool_replay_take;
+    reg alloc_next;
+    reg alloc_link;
+    reg [4:0] alloc_entry;
+    reg insert_linked;
+    reg [4:0] insert_link;
+
+    // Compare one address against the entries, the insert before the allocation
+    wire compare_insert = insert_valid;
+    wire compare_kind = compare_insert ? insert_kind : pool_alloc_kind;
+    wire [15:0] compare_address = compare_insert ? (insert_kind ? insert_line : insert_page) : pool_alloc_address;
+    wire [N-1:0] address_match;
+
+    generate
+        for (e = 0; e < N; e = e + 1) begin : gen_compare
+            wire skipped = compare_insert & insert_skip & reuse_linked & (reuse_link == e);
+
+            assign address_match[e] = ~is_free[e] & (kind[e] == compare_kind) & (address[e] == compare_address) & ~skipped;
+        end
+    endgenerate
+
+    wire [N-1:0] open_match = address_match & is_open;
+    wire [N-1:0] late_match = address_match & is_late;
+
+    reg [4:0] open_index;
+    reg [4:0] late_index;
+    reg [4:0] free_index;
+    integer m;
+    always @* begin
+        open_index = 5'd0;
+        late_index = 5'd0;
+        free_index = 5'd0;
+        for (m = N - 1; m >= 0; m = m - 1) begin
+            if (open_match[m]) begin
+                open_index = m[4:0];
+            end
+            if (late_match[m]) begin
+                late_index = m[4:0];
+            end
+            if (is_free[m]) begin
+                free_index = m[4:0];
+            end
+        end
+    end
+
+    // Link the insert to an open entry, else to one that is replaying
+    always @* begin
+        insert_linked = 1'b0;
+        insert_link = 5'd0;
+        if (|open_match) begin
+            insert_linked = 1'b1;
+            insert_link = open_index;
+        end else if (|late_match) begin
+            insert_linked = 1'b1;
+            insert_link = late_index;
+        end
+    end
+
+    wire [N-1:0] insert_rejoin = (insert_valid & ~(|open_match) & (|late_match)) ? ({{(N-1){1'b0}}, 1'b1} << late_index) : {N{1'b0}};
+
+    // Serve the allocation choice in cycles without an insert
+    wire alloc_turn = pool_alloc_valid & ~insert_valid;
+    wire alloc_new = alloc_turn & ~(|open_match) & (|is_free);
+    wire [N-1:0] alloc_onehot = alloc_new ? ({{(N-1){1'b0}}, 1'b1} << free_index) : {N{1'b0}};
+
+    always @* begin
+        alloc_next = alloc_turn;
+        alloc_link = 1'b0;
+        alloc_entry = 5'd0;
+        if (alloc_turn) begin
+            if (|open_match) begin
+                alloc_link = 1'b1;
+                alloc_entry = open_index;
+            end else if (|is_free) begin
+                alloc_link = 1'b1;
+                alloc_entry = free_index;
+            end
+        end
+    end
+
+    // Check a new line entry against the evict buffer
+    wire [3:0] evict_match;
+    wire [3:0] evict_free;
+    wire evict_same_cycle = ev_valid & (ev_line == pool_alloc_address);
+    wire [3:0] evict_next_slot = evict_free & (~evict_free + 4'd1);
+    wire [3:0] evict_arriving = evict_same_cycle ? evict_next_slot : 4'd0;
+    wire [3:0] new_evict_wait = (pool_alloc_kind == KIND_LINE) ? (evict_match | evict_arriving) : 4'd0;
+    wire index_write_match;
+    wire [4:0] index_write_tag;
+    wire [31:0] index_write_busy;
+    wire iw_fire = iw_valid & iw_ready;
+    wire new_index_wait = (pool_alloc_kind == KIND_INDEX) & index_write_match;
+    wire new_waits = (|new_evict_wait) | new_index_wait;
+    wire new_np = np_valid & (pool_alloc_kind == KIND_INDEX) & (np_page == pool_alloc_address);
+    wire new_iw = iw_fire & (pool_alloc_kind == KIND_INDEX) & (iw_page == pool_alloc_address);
+    wire new_override = new_np | new_iw;
+    wire [15:0] new_override_value = new_np ? np_value : iw_value;
+
+    cta_pool #(
+        .FILL_ENTRIES(N)
+    ) u_pool (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .pi_valid(pi_valid),
+        .pi_replay_done(replay_done),
+        .pool_free(pool_free),
+        .insert_valid(insert_valid),
+        .insert_reuse(insert_skip),
+        .replay_done(replay_done),
+        .insert_kind(insert_kind),
+        .insert_op(insert_op),
+        .insert_group(insert_line[15:4]),
+        .insert_linked(insert_linked),
+        .insert_link(insert_link),
+        .entry_replay(is_replay),
+        .entry_waiting(entry_waiting),
+        .query_page_replay(bq_page_skip),
+        .query_page_slot(bq_page_skip_entry),
+        .entry_page_older(entry_page_older),
+        .query_line_replay(bq_line_skip),
+        .query_line_slot(bq_line_skip_entry),
+        .entry_line_older(entry_line_older),
+        .reuse_linked(reuse_linked),
+        .reuse_link(reuse_link),
+        .replay_valid(pool_replay_valid),
+        .replay_op(pool_replay_op),
+        .replay_slot(pool_replay_entry),
+        .replay_take(pool_replay_take),
+        .alloc_valid(pool_alloc_valid),
+        .alloc_kind(pool_alloc_kind),
+        .alloc_address(pool_alloc_address),
+        .alloc_next(alloc_next),
+        .alloc_link(alloc_link),
+        .alloc_entry(alloc_entry),
+        .busy_page(bq_page),
+        .busy_line(bq_line),
+        .busy_page_hit(pool_page_hit),
+        .busy_line_hit(pool_line_hit)
+    );
+
+    // Answer the busy queries
+    // A replay carries its pool slot in place of an entry number, and an entry
+    // that is replaying holds it back only for a waiter older than itself.
+    wire [N-1:0] page_query;
+    wire [N-1:0] line_query;
+
+    generate
+        for (e = 0; e < N; e = e + 1) begin : gen_query
+            assign page_query[e] = page_busy[e] & (address[e] == bq_page);
+            assign line_query[e] = line_busy[e] & (address[e] == bq_line);
+        end
+    endgenerate
+
+    // Count the insert that is being linked in this cycle
+    // It is ahead of a querying replay in the pipeline, so only a new
+    // operation counts it.
+    wire insert_page_hit = ~bq_page_skip & insert_valid & (insert_kind == KIND_INDEX) & (insert_page == bq_page);
+    wire insert_line_hit = ~bq_line_skip & insert_valid & (insert_kind == KIND_LINE) & (insert_line == bq_line);
+
+    assign bq_page_busy = (|page_query) | pool_page_hit | insert_page_hit;
+    assign bq_line_busy = (|line_query) | pool_line_hit | insert_line_hit;
+
+    // Evict buffer
+    wire evict_room;
+    wire evict_write_valid;
+    wire [1:0] evict_write_slot;
+    wire [15:0] evict_write_line;
+    wire evict_take;
+    wire evict_accept;
+    wire [1:0] evict_accept_slot;
+    wire evict_ack_valid;
+    wire [1:0] evict_ack_slot;
+    wire [1:0] evict_read_slot;
+    wire [127:0] evict_read_data;
+    wire [3:0] evict_sent;
+    wire evict_group_busy;
+    wire [11:0] zero_group;
+    reg fq_load_line;
+    wire line_install_done = done_valid & (done_kind == FQ_LINE_INSTALL);
+
+    cta_evict u_evict (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .ev_valid(ev_valid),
+        .ev_line(ev_line),
+        .ev_data(ev_data),
+        .reserve(fq_load_line),
+        .release_reserve(line_install_done),
+        .room(evict_room),
+        .write_valid(evict_write_valid),
+        .write_slot(evict_write_slot),
+        .write_line(evict_write_line),
+        .write_take(evict_take),
+        .write_accept(evict_accept),
+        .write_accept_slot(evict_accept_slot),
+        .ack_valid(evict_ack_valid),
+        .ack_slot(evict_ack_slot),
+        .read_slot(evict_read_slot),
+        .read_data(evict_read_data),
+        .match_line(pool_alloc_address),
+        .match_slots(evict_match),
+        .match_group(zero_group),
+        .group_busy(evict_group_busy),
+        .slot_free(evict_free),
+        .slot_sent(evict_sent)
+    );
+
+    // Unmap engine
+    wire drop_valid;
+    wire [4:0] drop_slot;
+    wire [11:0] drop_group;
+    wire [1:0] drop_pass;
+    reg drop_take;
+    wire drop_done = done_valid & (done_kind == FQ_DROP);
+    wire zero_clear;
+    wire unmap_write_valid;
+    wire [4:0] unmap_write_slot;
+    wire [3:0] unmap_write_line;
+    wire unmap_write_take;
+    wire [11:0] push_check_group;
+    wire push_clear;
+    wire [15:0] id_idle;
+    wire [11:0] install_group;
+    wire install_discard;
+    wire alloc_unmapping;
+
+    cta_unmap u_unmap (
+        .clk(clk),
+        .rst_n(rst_n),
+        .um_valid(um_valid),
+        .um_group(um_group),
+        .um_room(um_room),
+        .drop_valid(drop_valid),
+        .drop_slot(drop_slot),
+        .drop_group(drop_group),
+        .drop_pass(drop_pass),
+        .drop_take(drop_take),
+        .drop_done(drop_done),
+        .zero_group(zero_group),
+        .zero_clear(zero_clear),
+        .zero_valid(unmap_write_valid),
+        .zero_slot(unmap_write_slot),
+        .zero_line(unmap_write_line),
+        .zero_take(unmap_write_take),
+        .push_check_group(push_check_group),
+        .push_clear(push_clear),
+        .id_idle(id_idle),
+        .push_valid(push_valid),
+        .push_ready(push_ready),
+        .push_group(push_group),
+        .match_group(install_group),
+        .match_active(install_discard),
+        .fill_group(pool_alloc_address[15:4]),
+        .fill_active(alloc_unmapping)
+    );
+
+    // Hold the zero writes and the push while a line fill of the group is out
+    wire [N-1:0] zero_fill_hit;
+    wire [N-1:0] push_fill_hit;
+
+    generate
+        for (e = 0; e < N; e = e + 1) begin : gen_group_check
+            assign zero_fill_hit[e] = (kind[e] == KIND_LINE) & unreturned[e] & (address[e][15:4] == zero_group);
+            assign push_fill_hit[e] = (kind[e] == KIND_LINE) & uninstalled[e] & (address[e][15:4] == push_check_group);
+        end
+    endgenerate
+
+    assign zero_clear = ~evict_group_busy & ~(|zero_fill_hit);
+    assign push_clear = ~(|push_fill_hit);
+
+    // Write channel
+    wire write_stray;
+
+    cta_fb_write u_write (
+        .clk(clk),
+        .rst_n(rst_n),
+        .base(base),
+        .zero_start(zero_start),
+        .zero_busy(zero_busy),
+        .zero_done(zero_done),
+        .evict_valid(evict_write_valid),
+        .evict_slot(evict_write_slot),
+        .evict_line(evict_write_line),
+        .evict_take(evict_take),
+        .evict_accept(evict_accept),
+        .evict_accept_slot(evict_accept_slot),
+        .evict_ack_valid(evict_ack_valid),
+        .evict_ack_slot(evict_ack_slot),
+        .evict_sent(evict_sent),
+        .evict_read_slot(evict_read_slot),
+        .evict_read_data(evict_read_data),
+        .unmap_valid(unmap_write_valid),
+        .unmap_slot(unmap_write_slot),
+        .unmap_group(zero_group),
+        .unmap_line(unmap_write_line),
+        .unmap_take(unmap_write_take),
+        .unmap_idle(id_idle),
+        .iw_valid(iw_valid),
+        .iw_ready(iw_ready),
+        .iw_page(iw_page),
+        .iw_value(iw_value),
+        .iw_tag(iw_tag),
+        .iw_ack_valid(iw_ack_valid),
+        .iw_ack_tag(iw_ack_tag),
+        .index_match_page(pool_alloc_address),
+        .index_match(index_write_match),
+        .index_match_tag(index_write_tag),
+        .index_busy(index_write_busy),
+        .stray(write_stray),
+        .fb_wr_req_valid(fb_wr_req_valid),
+        .fb_wr_req_ready(fb_wr_req_ready),
+        .fb_wr_req_addr(fb_wr_req_addr),
+        .fb_wr_req_data(fb_wr_req_data),
+        .fb_wr_req_strb(fb_wr_req_strb),
+        .fb_wr_req_id(fb_wr_req_id),
+        .fb_wr_rsp_valid(fb_wr_rsp_valid),
+        .fb_wr_rsp_ready(fb_wr_rsp_ready),
+        .fb_wr_rsp_id(fb_wr_rsp_id)
+    );
+
+    // Register the next install
+    reg [N-1:0] install_select;
+    wire [N-1:0] install_candidate = is_ready & (~kind | {N{evict_room}});
+    wire [N-1:0] install_first = install_candidate & (~install_candidate + {{(N-1){1'b0}}, 1'b1});
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            install_select <= {N{1'b0}};
+        end else begin
+            install_select <= install_first;
+        end
+    end
+
+    reg [4:0] install_index;
+    reg [15:0] install_address;
+    reg install_kind;
+    integer s;
+    always @* begin
+        install_index = 5'd0;
+        install_address = 16'd0;
+        install_kind = 1'b0;
+        for (s = 0; s < N; s = s + 1) begin
+            if (install_select[s]) begin
+                install_index = install_index | s[4:0];
+                install_address = install_address | address[s];
+                install_kind = install_kind | kind[s];
+            end
+        end
+    end
+
+    assign install_group = install_address[15:4];
+    wire install_valid = |(install_select & install_candidate);
+    reg install_override;
+    reg [15:0] install_override_value;
+    integer v;
+    always @* begin
+        install_override = 1'b0;
+        install_override_value = 16'd0;
+        for (v = 0; v < N; v = v + 1) begin
+            if (install_select[v]) begin
+                install_override = install_override | override[v];
+                install_override_value = install_override_value | override_value[v];
+            end
+        end
+    end
+
+    reg fq_override;
+    reg [15:0] fq_override_value;
+
+    // Load the fill request port, one request every other cycle
+    // The port is loaded only while empty, so that fq_ready reaches nothing
+    // but the valid flag.
+    wire fq_load = ~fq_valid;
+    wire load_install = fq_load & install_valid;
+    wire skip_install = load_install & (install_kind == KIND_LINE) & install_discard;
+    wire load_drop = fq_load & ~install_valid & drop_valid;
+    wire load_replay = fq_load & ~install_valid & ~drop_valid & pool_replay_valid;
+    wire [N-1:0] install_onehot = load_install ? install_select : {N{1'b0}};
+
+    always @* begin
+        fq_load_line = load_install & ~skip_install & (install_kind == KIND_LINE);
+        drop_take = load_drop;
+        pool_replay_take = load_replay;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fq_valid <= 1'b0;
+        end else if ((load_install & ~skip_install) | load_drop | load_replay) begin
+            fq_valid <= 1'b1;
+        end else if (fq_ready) begin
+            fq_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_install) begin
+            fq_kind <= (install_kind == KIND_LINE) ? FQ_LINE_INSTALL : FQ_INDEX_INSTALL;
+            fq_entry <= install_index;
+            fq_page <= install_address;
+            fq_override <= install_override;
+            fq_override_value <= install_override_value;
+            fq_line <= install_address;
+        end else if (load_drop) begin
+            fq_kind <= FQ_DROP;
+            fq_entry <= drop_slot;
+            fq_line <= {drop_group, 2'b00, drop_pass};
+        end else if (load_replay) begin
+            fq_kind <= FQ_REPLAY;
+            fq_entry <= pool_replay_entry;
+            fq_op <= pool_replay_op;
+        end
+    end
+
+    // Drive the install data from its entry buffer
+    reg [N-1:0] data_select;
+
+    always @(posedge clk) begin
+        if (load_install) begin
+            data_select <= install_select;
+        end
+    end
+
+    reg [127:0] fq_data_mux;
+    integer d;
+    always @* begin
+        fq_data_mux = 128'd0;
+        for (d = 0; d < N; d = d + 1) begin
+            if (data_select[d]) begin
+                fq_data_mux = fq_data_mux | data[d];
+            end
+        end
+    end
+
+    assign fq_data = fq_data_mux;
+
+    // Take the index entry from the word unless a pending entry overrode it
+    assign fq_value = fq_override ? fq_override_value : fq_data_mux[fq_page[2:0]*16 +: 16];
+
+    // Issue the fill reads, one request every other cycle
+    reg [N-1:0] read_select;
+    wire [N-1:0] read_candidate = is_issue;
+    wire [N-1:0] read_first = read_candidate & (~read_candidate + {{(N-1){1'b0}}, 1'b1});
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_select <= {N{1'b0}};
+        end else begin
+            read_select <= fb_rd_req_valid ? {N{1'b0}} : read_first;
+        end
+    end
+
+    reg [4:0] read_index;
+    reg [15:0] read_address;
+    reg read_kind;
+    integer q;
+    always @* begin
+        read_index = 5'd0;
+        read_address = 16'd0;
+        read_kind = 1'b0;
+        for (q = 0; q < N; q = q + 1) begin
+            if (read_select[q]) begin
+                read_index = read_index | q[4:0];
+                read_address = read_address | address[q];
+                read_kind = read_kind | kind[q];
+            end
+        end
+    end
+
+    wire read_load = ~fb_rd_req_valid & (|(read_select & is_issue));
+    wire read_accept = fb_rd_req_valid & fb_rd_req_ready;
+    wire [16:0] read_offset = (read_kind == KIND_LINE) ? (LINE_OFFSET + {1'b0, read_address}) : {4'd0, read_address[15:3]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fb_rd_req_valid <= 1'b0;
+        end else if (read_load) begin
+            fb_rd_req_valid <= 1'b1;
+        end else if (fb_rd_req_ready) begin
+            fb_rd_req_valid <= 1'b0;
+        end
+    end
+
+    reg request_kind;
+
+    always @(posedge clk) begin
+        if (read_load) begin
+            fb_rd_req_addr <= base + {11'd0, read_offset};
+            fb_rd_req_id <= read_index;
+            request_kind <= read_kind;
+        end
+    end
+
+    wire [N-1:0] read_sent = read_accept ? ({{(N-1){1'b0}}, 1'b1} << fb_rd_req_id) : {N{1'b0}};
+
+    // Count the misses by kind
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ev_index_miss <= 1'b0;
+            ev_line_miss <= 1'b0;
+        end else begin
+            ev_index_miss <= read_accept & (request_kind == KIND_INDEX);
+            ev_line_miss <= read_accept & (request_kind == KIND_LINE);
+        end
+    end
+
+    // Take the read responses
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fb_rd_rsp_ready <= 1'b0;
+        end else begin
+            fb_rd_rsp_ready <= 1'b1;
+        end
+    end
+
+    wire response = fb_rd_rsp_valid & fb_rd_rsp_ready;
+    wire [31:0] response_state_read;
+
+    generate
+        for (e = 0; e < 32; e = e + 1) begin : gen_response
+            if (e < N) begin : gen_entry
+                assign response_state_read[e] = state[e] == READ;
+            end else begin : gen_none
+                assign response_state_read[e] = 1'b0;
+            end
+        end
+    endgenerate
+
+    wire response_hit = response & response_state_read[fb_rd_rsp_id];
+    wire read_stray = response & ~response_state_read[fb_rd_rsp_id];
+    wire [N-1:0] response_onehot = response_hit ? ({{(N-1){1'b0}}, 1'b1} << fb_rd_rsp_id) : {N{1'b0}};
+
+    // Count the stray responses
+    // A read and a write stray can meet in one cycle, so one waits in a backlog.
+    reg [2:0] stray_backlog;
+    wire stray_emit = stray_backlog != 3'd0;
+    wire [2:0] stray_next = stray_backlog + {2'd0, read_stray} + {2'd0, write_stray} - {2'd0, stray_emit};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stray_backlog <= 3'd0;
+            ev_stray <= 1'b0;
+        end else begin
+            if (stray_backlog == 3'd7) begin
+                stray_backlog <= (read_stray | write_stray) ? 3'd7 : 3'd6;
+            end else begin
+                stray_backlog <= stray_next;
+            end
+            ev_stray <= stray_emit;
+        end
+    end
+
+    // Update the entries
+    // An index fill waits for the acknowledgement of an index write to its page,
+    // and takes the value of a pending entry made or written while it is out,
+    // because that write may land after its read.
+    // A line fill of a group that is being unmapped reads nothing and goes
+    // straight to READY, where the install check discards it and its waiters
+    // replay. Its read would otherwise meet the group's zero writes.
+    wire [N-1:0] install_done_onehot = (done_valid & ((done_kind == FQ_INDEX_INSTALL) | (done_kind == FQ_LINE_INSTALL))) ? ({{(N-1){1'b0}}, 1'b1} << done_entry) : {N{1'b0}};
+
+    generate
+        for (e = 0; e < N; e = e + 1) begin : gen_entry
+            wire entry_clock;
+            reg [127:0] buffer_q;
+            wire np_hit = np_valid & (kind[e] == KIND_INDEX) & ~is_free[e] & (address[e] == np_page);
+            wire iw_hit = iw_fire & (kind[e] == KIND_INDEX) & ~is_free[e] & (address[e] == iw_page);
+            wire [3:0] wait_left = evict_wait[e] & ~evict_free;
+            wire wait_done = (kind[e] == KIND_INDEX) ? ~index_write_busy[index_wait[e]] : (wait_left == 4'd0);
+
+
+            // Load the line buffer through one clock gate per entry
+            cta_clock_gate u_gate (
+                .clk(clk),
+                .enable(response_onehot[e]),
+                .test_en(test_mode),
+                .gclk(entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                buffer_q <= fb_rd_rsp_data;
+            end
+
+            assign data[e] = buffer_q;
+
+            always @(posedge clk) begin
+                if (alloc_onehot[e]) begin
+                    kind[e] <= pool_alloc_kind;
+                    address[e] <= pool_alloc_address;
+                    evict_wait[e] <= new_evict_wait;
+                    index_wait[e] <= index_write_tag;
+                end else begin
+                    evict_wait[e] <= wait_left;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (alloc_onehot[e]) begin
+                    override[e] <= new_override;
+                    override_value[e] <= new_override_value;
+                end else if (np_hit) begin
+                    override[e] <= 1'b1;
+                    override_value[e] <= np_value;
+                end else if (iw_hit) begin
+                    override[e] <= 1'b1;
+                    override_value[e] <= iw_value;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    state[e] <= FREE;
+                    drain_count[e] <= 2'd0;
+                end else begin
+                    case (state[e])
+                        FREE: begin
+                            if (alloc_onehot[e]) begin
+                                if ((pool_alloc_kind == KIND_LINE) & alloc_unmapping) begin
+                                    state[e] <= READY;
+                                end else if (new_waits) begin
+                                    state[e] <= WAIT_EVICT;
+                                end else begin
+                                    state[e] <= ISSUE;
+                                end
+                            end
+                        end
+                        WAIT_EVICT: begin
+                            if (wait_done) begin
+                                state[e] <= ISSUE;
+                            end
+                        end
+                        ISSUE: begin
+                            if (read_sent[e]) begin
+                                state[e] <= READ;
+                            end
+                        end
+                        READ: begin
+                            if (response_onehot[e]) begin
+                                state[e] <= READY;
+                            end
+                        end
+                        READY: begin
+                            if (install_onehot[e]) begin
+                                state[e] <= skip_install ? REPLAY : INSTALL;
+                            end
+                        end
+                        INSTALL: begin
+                            if (install_done_onehot[e]) begin
+                                state[e] <= REPLAY;
+                            end
+                        end
+                        REPLAY: begin
+                            if (~entry_waiting[e] & ~insert_rejoin[e]) begin
+                                state[e] <= DRAIN;
+                                drain_count[e] <= 2'd3;
+                            end
+                        end
+                        default: begin
+                            if (insert_rejoin[e]) begin
+                                state[e] <= REPLAY;
+                            end else if (drain_count[e] == 2'd0) begin
+                                state[e] <= FREE;
+                            end else begin
+                                drain_count[e] <= drain_count[e] - 2'd1;
+                            end
+                        end
+                    endcase
+                end
+            end
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,699 @@
+// Lookup pipeline
+
+module cta_lookup (
+    input clk,
+    input rst_n,
+    input test_mode,
+    input ready,
+    input init_start,
+    output reg lookup_init_done,
+    input l2_req_valid,
+    output reg l2_req_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input [63:0] l2_req_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg l2_rsp_valid,
+    input l2_rsp_ready,
+    output reg [23:0] l2_rsp_data,
+    input fq_valid,
+    output fq_ready,
+    input [1:0] fq_kind,
+    input [4:0] fq_entry,
+    input [15:0] fq_page,
+    input [15:0] fq_value,
+    input [15:0] fq_line,
+    input [127:0] fq_data,
+    input [51:0] fq_op,
+    output reg pi_valid,
+    output reg pi_kind,
+    output reg [51:0] pi_op,
+    output reg [15:0] pi_line,
+    input [5:0] pool_free,
+    output [15:0] bq_page,
+    output bq_page_skip,
+    output [4:0] bq_page_skip_entry,
+    input bq_page_busy,
+    output [15:0] bq_line,
+    output bq_line_skip,
+    output [4:0] bq_line_skip_entry,
+    input bq_line_busy,
+    output reg done_valid,
+    output reg [1:0] done_kind,
+    output reg [4:0] done_entry,
+    output reg ev_valid,
+    output reg [15:0] ev_line,
+    output reg [127:0] ev_data,
+    input ur_valid,
+    output ur_ready,
+    input [15:0] ur_page,
+    input [11:0] ur_group,
+    output reg ures_valid,
+    output reg ures_error,
+    output reg um_valid,
+    output reg [11:0] um_group,
+    output [15:0] q_page,
+    input qr_hit,
+    input qr_mapped,
+    input [11:0] qr_group,
+    input pp_valid,
+    input [15:0] pp_page,
+    input [11:0] pp_group,
+    output pp_grant,
+    output pw_cached,
+    output [1:0] pw_way,
+    output uc_valid,
+    output [15:0] uc_page,
+    output [11:0] uc_group,
+    input dc_valid,
+    input [7:0] dc_set,
+    input [1:0] dc_way,
+    output reg ev_op
+);
+
+    localparam RSP_DEPTH = 8;
+    localparam [3:0] RSP_SLOTS = 4'd9;
+
+    localparam [1:0] FILL_INDEX = 2'd0;
+    localparam [1:0] FILL_LINE = 2'd1;
+    localparam [1:0] FILL_REPLAY = 2'd2;
+    localparam [1:0] FILL_DROP = 2'd3;
+
+    localparam [2:0] KIND_OP = 3'd0;
+    localparam [2:0] KIND_INDEX_INSTALL = 3'd1;
+    localparam [2:0] KIND_LINE_INSTALL = 3'd2;
+    localparam [2:0] KIND_DROP = 3'd3;
+    localparam [2:0] KIND_UNMAP = 3'd4;
+
+    localparam [1:0] STATE_GO = 2'd0;
+    localparam [1:0] STATE_WAIT_INDEX = 2'd1;
+    localparam [1:0] STATE_ZERO = 2'd2;
+
+    localparam [1:0] MODE_NONE = 2'd0;
+    localparam [1:0] MODE_DIRTY = 2'd1;
+    localparam [1:0] MODE_INSTALL = 2'd2;
+    localparam [1:0] MODE_DROP = 2'd3;
+
+    // Initialization of the line tags
+    reg init_busy;
+    reg [7:0] init_row;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            init_busy <= 1'b0;
+            init_row <= 8'd0;
+            lookup_init_done <= 1'b0;
+        end else if (init_start) begin
+            init_busy <= 1'b1;
+            init_row <= 8'd0;
+        end else if (init_busy) begin
+            init_row <= init_row + 8'd1;
+            if (init_row == 8'd255) begin
+                init_busy <= 1'b0;
+                lookup_init_done <= 1'b1;
+            end
+        end
+    end
+
+    // L2 request buffer
+    reg [1:0] l2_count;
+    reg l2_head;
+    reg l2_tail;
+    reg [51:0] l2_entry [0:1];
+    wire l2_push = l2_req_valid & l2_req_ready;
+    wire l2_grant;
+
+    always @(posedge clk) begin
+        if (l2_push) begin
+            l2_entry[l2_tail] <= l2_req_data[51:0];
+        end
+    end
+
+    wire [1:0] l2_count_next = l2_count + {1'b0, l2_push} - {1'b0, l2_grant};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            l2_count <= 2'd0;
+            l2_head <= 1'b0;
+            l2_tail <= 1'b0;
+            l2_req_ready <= 1'b0;
+        end else begin
+            l2_count <= l2_count_next;
+            if (l2_push) begin
+                l2_tail <= ~l2_tail;
+            end
+            if (l2_grant) begin
+                l2_head <= ~l2_head;
+            end
+            l2_req_ready <= ready & (l2_count_next != 2'd2);
+        end
+    end
+
+    wire l2_valid = l2_count != 2'd0;
+    wire [51:0] l2_op = l2_entry[l2_head];
+
+    // Stage registers
+    reg ix_valid;
+    reg [2:0] ix_kind;
+    reg ix_replay;
+    reg [4:0] ix_entry;
+    reg [51:0] ix_op;
+    reg [15:0] ix_aux;
+    reg ix_page_busy;
+    reg ix_reserved;
+
+    reg la_valid;
+    reg [2:0] la_kind;
+    reg la_replay;
+    reg [4:0] la_entry;
+    reg [51:0] la_op;
+    reg [15:0] la_aux;
+    reg [1:0] la_state;
+    reg [11:0] la_group;
+    reg la_reserved;
+    reg la_unmapped_pending;
+
+    reg tg_valid;
+    reg [2:0] tg_kind;
+    reg tg_replay;
+    reg [4:0] tg_entry;
+    reg [51:0] tg_op;
+    reg [1:0] tg_state;
+    reg [15:0] tg_line;
+    reg tg_line_busy;
+    reg tg_reserved;
+    reg tg_unmapped_pending;
+
+    reg index_gap;
+    reg install_busy;
+    reg [127:0] install_data;
+    reg pi_valid_last;
+    reg [3:0] rsp_credit;
+
+    // Buffer room per bank and tag slice
+    wire [7:0] bank_room;
+    wire [7:0] bank_full;
+    wire [3:0] tag_room;
+
+    // Admit an L2 operation or a replay
+    function pair_ready;
+        input [1:0] pair;
+        input update;
+        input [7:0] room;
+        input [7:0] full;
+        input [3:0] troom;
+        begin
+            if (update) begin
+                pair_ready = room[{1'b0, pair}] & room[{1'b1, pair}] & troom[pair];
+            end else begin
+                pair_ready = ~full[{1'b0, pair}] & ~full[{1'b1, pair}];
+            end
+        end
+    endfunction
+
+    wire ix_op_insertable = ix_valid & (ix_kind == KIND_OP) & ~ix_replay;
+    wire la_op_insertable = la_valid & (la_kind == KIND_OP) & ~la_replay;
+    wire tg_op_insertable = tg_valid & (tg_kind == KIND_OP) & ~tg_replay;
+    wire [2:0] pool_need = {2'd0, ix_op_insertable} + {2'd0, la_op_insertable} + {2'd0, tg_op_insertable} + {2'd0, pi_valid} + {2'd0, pi_valid_last};
+    // Admit new operations against the free pool slots
+    // A replay keeps its pool slot until its completion at TG and re-inserts
+    // into it, so only new operations are counted and a replay needs no free
+    // slot. Counting replays here would deadlock a full pool.
+    wire pool_ok = pool_free > {3'd0, pool_need};
+    wire response_ok = rsp_credit != 4'd0;
+
+    // Hold maps behind an unmap
+    wire unmap_ahead = (ix_valid & (ix_kind == KIND_UNMAP)) | (la_valid & (la_kind == KIND_UNMAP));
+
+    // Arbitrate, map cache writes first, then fill requests, unmaps and L2
+    // Map cache writes come first because their way choice sits on the RQ
+    // path to the index macros. They are rare and never starve a fill.
+    wire idle_pipeline = init_busy | ~ready;
+    assign pp_grant = pp_valid & ~idle_pipeline & ~index_gap & ~unmap_ahead;
+
+    reg fq_admit;
+    always @* begin
+        case (fq_kind)
+            FILL_INDEX: fq_admit = ~index_gap;
+            FILL_LINE: fq_admit = ~install_busy & bank_room[{1'b0, fq_line[1:0]}] & bank_room[{1'b1, fq_line[1:0]}] & tag_room[fq_line[1:0]];
+            FILL_REPLAY: fq_admit = ~index_gap & response_ok & pair_ready(fq_op[28:27], fq_op[31], bank_room, bank_full, tag_room);
+            default: fq_admit = &tag_room;
+        endcase
+    end
+
+    wire fq_grant = fq_valid & fq_admit & ~idle_pipeline & ~pp_grant;
+    wire ur_grant = ur_valid & ~idle_pipeline & ~index_gap & ~pp_grant & ~fq_valid;
+    assign l2_grant = l2_valid & ~idle_pipeline & ~index_gap & ~pp_grant & ~fq_valid & ~ur_valid & pool_ok & response_ok & pair_ready(l2_op[28:27], l2_op[31], bank_room, bank_full, tag_room);
+
+    assign fq_ready = fq_grant;
+    assign ur_ready = ur_grant;
+
+    // Select the granted request
+    reg rq_valid;
+    reg [2:0] rq_kind;
+    reg rq_replay;
+    reg [51:0] rq_op;
+    reg [15:0] rq_aux;
+    always @* begin
+        rq_valid = 1'b0;
+        rq_kind = KIND_OP;
+        rq_replay = 1'b0;
+        rq_op = l2_op;
+        rq_aux = fq_line;
+        if (fq_grant) begin
+            rq_valid = 1'b1;
+            rq_op = fq_op;
+            case (fq_kind)
+                FILL_INDEX: begin
+                    rq_kind = KIND_INDEX_INSTALL;
+                    rq_op = {28'd0, fq_page, 8'd0};
+                    rq_aux = fq_value;
+                end
+                FILL_LINE: rq_kind = KIND_LINE_INSTALL;
+                FILL_REPLAY: rq_replay = 1'b1;
+                default: rq_kind = KIND_DROP;
+            endcase
+        end else if (ur_grant) begin
+            rq_valid = 1'b1;
+            rq_kind = KIND_UNMAP;
+            rq_op = {28'd0, ur_page, 8'd0};
+            rq_aux = {4'd0, ur_group};
+        end else if (l2_grant) begin
+            rq_valid = 1'b1;
+        end
+    end
+
+    wire rq_is_op = rq_valid & (rq_kind == KIND_OP);
+    wire rq_reads_index = rq_is_op | (rq_valid & ((rq_kind == KIND_INDEX_INSTALL) | (rq_kind == KIND_UNMAP)));
+    wire rq_takes_banks = (rq_is_op & rq_op[31]) | (rq_valid & (rq_kind == KIND_LINE_INSTALL));
+    wire [1:0] rq_pair = (rq_kind == KIND_LINE_INSTALL) ? rq_aux[1:0] : rq_op[28:27];
+    wire [15:0] rq_page = pp_grant ? pp_page : rq_op[23:8];
+
+    // Query the pending buffer and the fill table in RQ
+    assign q_page = rq_page;
+    assign bq_page = rq_op[23:8];
+    assign bq_page_skip = rq_replay;
+    assign bq_page_skip_entry = fq_entry;
+
+    // Index ways, compare in IX
+    wire map_cached;
+    wire [1:0] map_way;
+    wire index_hit;
+    wire index_mapped;
+    wire [11:0] index_group;
+    wire ix_is_unmap = ix_valid & (ix_kind == KIND_UNMAP);
+    wire ix_is_index_install = ix_valid & (ix_kind == KIND_INDEX_INSTALL);
+
+    // Decide an unmap against the pending entry, else the cached way
+    wire unmap_pending_ok = qr_mapped & (qr_group == ix_aux[11:0]);
+    wire unmap_cache_ok = ~index_hit | (index_mapped & (index_group == ix_aux[11:0]));
+    wire unmap_ok = qr_hit ? unmap_pending_ok : unmap_cache_ok;
+
+    cta_index u_index (
+        .clk(clk),
+        .rst_n(rst_n),
+        .rq_read(rq_reads_index),
+        .rq_map(pp_grant),
+        .rq_page(rq_page),
+        .rq_group(pp_group),
+        .map_cached(map_cached),
+        .map_way(map_way),
+        .ix_hit(index_hit),
+        .ix_mapped(index_mapped),
+        .ix_group(index_group),
+        .ix_unmap_clear(ix_is_unmap & unmap_ok),
+        .ix_install(ix_is_index_install & ~qr_hit),
+        .ix_value_mapped(ix_aux[15]),
+        .ix_value_group(ix_aux[11:0]),
+        .dc_valid(dc_valid),
+        .dc_set(dc_set),
+        .dc_way(dc_way)
+    );
+
+    assign pw_cached = map_cached;
+    assign pw_way = map_way;
+
+    // Resolve the entry of an operation
+    wire entry_known = qr_hit | index_hit;
+    wire entry_mapped = qr_hit ? qr_mapped : index_mapped;
+    wire [11:0] entry_group = qr_hit ? qr_group : index_group;
+    reg [1:0] ix_state;
+    always @* begin
+        if (ix_page_busy | ~entry_known) begin
+            ix_state = STATE_WAIT_INDEX;
+        end else if (entry_mapped) begin
+            ix_state = STATE_GO;
+        end else begin
+            ix_state = STATE_ZERO;
+        end
+    end
+
+    // Advance RQ to IX
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ix_valid <= 1'b0;
+            index_gap <= 1'b0;
+        end else begin
+            ix_valid <= rq_valid;
+            index_gap <= fq_grant & (fq_kind == FILL_INDEX);
+        end
+    end
+
+    always @(posedge clk) begin
+        ix_kind <= rq_kind;
+        ix_replay <= rq_replay;
+        ix_entry <= fq_entry;
+        ix_op <= rq_op;
+        ix_aux <= rq_aux;
+        ix_page_busy <= bq_page_busy;
+        ix_reserved <= rq_takes_banks;
+    end
+
+    // Hold the data of the one line install in flight
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            install_busy <= 1'b0;
+        end else if (fq_grant & (fq_kind == FILL_LINE)) begin
+            install_busy <= 1'b1;
+        end else if (tg_valid & (tg_kind == KIND_LINE_INSTALL)) begin
+            install_busy <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fq_grant & (fq_kind == FILL_LINE)) begin
+            install_data <= fq_data;
+        end
+    end
+
+    // Report an unmap from IX
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ures_valid <= 1'b0;
+            ures_error <= 1'b0;
+            um_valid <= 1'b0;
+        end else begin
+            ures_valid <= ix_is_unmap;
+            ures_error <= ix_is_unmap & ~unmap_ok;
+            um_valid <= ix_is_unmap & unmap_ok;
+        end
+    end
+
+    always @(posedge clk) begin
+        um_group <= ix_aux[11:0];
+    end
+
+    assign uc_valid = um_valid;
+    assign uc_page = la_op[23:8];
+    assign uc_group = um_group;
+
+    // Advance IX to LA
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            la_valid <= 1'b0;
+        end else begin
+            la_valid <= ix_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        la_kind <= ix_kind;
+        la_replay <= ix_replay;
+        la_entry <= ix_entry;
+        la_op <= ix_op;
+        la_aux <= ix_aux;
+        la_state <= ix_state;
+        la_group <= entry_group;
+        la_reserved <= ix_reserved;
+        la_unmapped_pending <= qr_hit & ~qr_mapped;
+    end
+
+    // Form the line address in LA
+    wire la_is_op = la_valid & (la_kind == KIND_OP);
+    wire la_go = la_is_op & (la_state == STATE_GO);
+    wire la_is_line_install = la_valid & (la_kind == KIND_LINE_INSTALL);
+    wire la_is_drop = la_valid & (la_kind == KIND_DROP);
+    wire [15:0] la_line = la_is_op ? {la_group, la_op[30:27]} : la_aux;
+    wire [1:0] la_pair = la_line[1:0];
+    wire [7:0] la_row = la_is_drop ? {la_aux[9:4], la_aux[1:0]} : la_line[9:2];
+    wire la_reads_pair = la_go | la_is_line_install;
+
+    assign bq_line = la_line;
+    assign bq_line_skip = la_replay;
+    assign bq_line_skip_entry = la_entry;
+
+    // Advance LA to TG
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tg_valid <= 1'b0;
+        end else begin
+            tg_valid <= la_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        tg_kind <= la_kind;
+        tg_replay <= la_replay;
+        tg_entry <= la_entry;
+        tg_op <= la_op;
+        tg_state <= la_state;
+        tg_line <= la_line;
+        tg_line_busy <= bq_line_busy;
+        tg_reserved <= la_reserved;
+        tg_unmapped_pending <= la_unmapped_pending;
+    end
+
+    // Classify the TG operation
+    wire [1:0] tg_pair = tg_line[1:0];
+    wire tg_is_op = tg_valid & (tg_kind == KIND_OP);
+    wire tg_is_line_install = tg_valid & (tg_kind == KIND_LINE_INSTALL);
+    wire tg_is_drop = tg_valid & (tg_kind == KIND_DROP);
+    wire tg_update = tg_op[31];
+
+    // Line tag slices
+    wire [3:0] slice_hit;
+    wire [3:0] slice_hit_way;
+    wire [3:0] slice_victim_way;
+    wire [3:0] slice_evict;
+    wire [5:0] slice_victim_tag [0:3];
+
+    wire line_hit = slice_hit[tg_pair];
+    wire hit_way = slice_hit_way[tg_pair];
+    wire victim_way = slice_victim_way[tg_pair];
+    wire line_go = tg_is_op & (tg_state == STATE_GO) & ~tg_line_busy & line_hit;
+    wire zero_wait = tg_is_op & (tg_state == STATE_ZERO) & tg_unmapped_pending & tg_line_busy;
+    wire line_wait = (tg_is_op & (tg_state == STATE_GO) & (tg_line_busy | ~line_hit)) | zero_wait;
+    wire index_wait = tg_is_op & (tg_state == STATE_WAIT_INDEX);
+    wire answer_zero = tg_is_op & (tg_state == STATE_ZERO) & ~zero_wait;
+    wire install_write = tg_is_line_install & ~line_hit;
+
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : gen_tag
+            localparam [1:0] PAIR = s;
+            wire selected = tg_pair == PAIR;
+            wire reserved = (tg_reserved & selected) | tg_is_drop;
+            reg [1:0] mode;
+
+            always @* begin
+                mode = MODE_NONE;
+                if (tg_is_drop) begin
+                    mode = MODE_DROP;
+                end else if (tg_is_line_install & selected) begin
+                    mode = MODE_INSTALL;
+                end else if (line_go & tg_update & selected) begin
+                    mode = MODE_DIRTY;
+                end
+            end
+
+            cta_linetag u_linetag (
+                .clk(clk),
+                .rst_n(rst_n),
+                .test_mode(test_mode),
+                .reserve((rq_takes_banks & (rq_pair == PAIR)) | (rq_valid & (rq_kind == KIND_DROP))),
+                .room(tag_room[s]),
+                .init_write(init_busy),
+                .init_row(init_row),
+                .la_read((la_reads_pair & (la_pair == PAIR)) | la_is_drop),
+                .la_row(la_row),
+                .tg_reserved(reserved),
+                .tg_mode(mode),
+                .tg_tag(tg_line[15:10]),
+                .tg_hit(slice_hit[s]),
+                .tg_hit_way(slice_hit_way[s]),
+                .tg_victim_way(slice_victim_way[s]),
+                .tg_evict(slice_evict[s]),
+                .tg_victim_tag(slice_victim_tag[s])
+            );
+        end
+    endgenerate
+
+    // Data bank slices, bank {way, pair}
+    wire [127:0] bank_line [0:7];
+    wire [15:0] bank_quad [0:7];
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : gen_bank
+            localparam [2:0] BANK = b;
+            localparam [1:0] PAIR = BANK[1:0];
+            localparam WAY = BANK[2];
+            wire selected = tg_pair == PAIR;
+            wire this_way = WAY == 1;
+            wire update_push = line_go & tg_update & selected & (hit_way == this_way);
+            wire install_push = install_write & selected & (victim_way == this_way);
+            wire push = update_push | install_push;
+            wire release_entry = tg_reserved & selected & ~push;
+
+            cta_bank u_bank (
+                .clk(clk),
+                .rst_n(rst_n),
+                .test_mode(test_mode),
+                .reserve(rq_takes_banks & (rq_pair == PAIR)),
+                .release_entry(release_entry),
+                .room(bank_room[b]),
+                .full(bank_full[b]),
+                .la_read(la_reads_pair & (la_pair == PAIR)),
+                .la_row(la_row),
+                .tg_quad(tg_op[26:24]),
+                .tg_update(tg_update & tg_is_op),
+                .tg_states(tg_op[47:32]),
+                .tg_mask(tg_op[51:48]),
+                .tg_push(push),
+                .tg_install(tg_is_line_install),
+                .install_data(install_data),
+                .tg_line(bank_line[b]),
+                .tg_quad_data(bank_quad[b])
+            );
+        end
+    endgenerate
+
+    // Gather the quad of the hit way
+    wire [2:0] hit_bank = {hit_way, tg_pair};
+    wire [15:0] hit_quad = bank_quad[hit_bank];
+    wire response_valid = line_go | answer_zero;
+    wire [23:0] response_data = {answer_zero ? 16'd0 : hit_quad, tg_op[7:0]};
+
+    // Send waiting operations to the pool
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pi_valid <= 1'b0;
+            pi_valid_last <= 1'b0;
+        end else begin
+            pi_valid <= line_wait | index_wait;
+            pi_valid_last <= pi_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        pi_kind <= line_wait;
+        pi_op <= tg_op;
+        pi_line <= tg_line;
+    end
+
+    // Report installs, replays and drops
+    // A replay reports its completion in the same cycle as its re-insert, if
+    // any, so that the fill unit moves its pool slot in one step.
+    wire tg_is_replay = tg_is_op & tg_replay;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            done_valid <= 1'b0;
+        end else begin
+            done_valid <= tg_is_replay | (tg_valid & ((tg_kind == KIND_INDEX_INSTALL) | (tg_kind == KIND_LINE_INSTALL) | (tg_kind == KIND_DROP)));
+        end
+    end
+
+    always @(posedge clk) begin
+        done_entry <= tg_entry;
+        case (tg_kind)
+            KIND_OP: done_kind <= FILL_REPLAY;
+            KIND_INDEX_INSTALL: done_kind <= FILL_INDEX;
+            KIND_LINE_INSTALL: done_kind <= FILL_LINE;
+            default: done_kind <= FILL_DROP;
+        endcase
+    end
+
+    // Pass a dirty victim to the evict buffer
+    wire [2:0] victim_bank = {victim_way, tg_pair};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ev_valid <= 1'b0;
+        end else begin
+            ev_valid <= install_write & slice_evict[tg_pair];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (install_write) begin
+            ev_line <= {slice_victim_tag[tg_pair], tg_line[9:0]};
+            ev_data <= bank_line[victim_bank];
+        end
+    end
+
+    // Response queue behind the response register
+    reg [23:0] queue_data [0:RSP_DEPTH-1];
+    reg [2:0] queue_head;
+    reg [2:0] queue_tail;
+    reg [3:0] queue_count;
+
+    wire response_sent = l2_rsp_valid & l2_rsp_ready;
+    wire output_free = ~l2_rsp_valid | l2_rsp_ready;
+    wire queue_pop = output_free & (queue_count != 4'd0);
+    wire queue_push = response_valid & ~(output_free & (queue_count == 4'd0));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            l2_rsp_valid <= 1'b0;
+        end else if (output_free) begin
+            l2_rsp_valid <= (queue_count != 4'd0) | response_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (queue_pop) begin
+            l2_rsp_data <= queue_data[queue_head];
+        end else if (output_free) begin
+            l2_rsp_data <= response_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (queue_push) begin
+            queue_data[queue_tail] <= response_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queue_head <= 3'd0;
+            queue_tail <= 3'd0;
+            queue_count <= 4'd0;
+        end else begin
+            if (queue_pop) begin
+                queue_head <= queue_head + 3'd1;
+            end
+            if (queue_push) begin
+                queue_tail <= queue_tail + 3'd1;
+            end
+            queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+        end
+    end
+
+    // Count response slots
+    // A slot is taken when an operation enters IX and given back when its
+    // response leaves the port or the operation goes to the pool.
+    wire response_taken = l2_grant | (fq_grant & (fq_kind == FILL_REPLAY));
+    wire response_returned = line_wait | index_wait;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rsp_credit <= RSP_SLOTS;
+            ev_op <= 1'b0;
+        end else begin
+            rsp_credit <= rsp_credit - {3'd0, response_taken} + {3'd0, response_sent} + {3'd0, response_returned};
+            ev_op <= response_sent;
+        end
+    end
+
+endmodule
