@@ -1,0 +1,1483 @@
+// Fillet-CTA top-level testbench
+
+`timescale 1ns/1ps
+
+module fillet_cta_tb;
+  import cta_ref_pkg::*;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_BASE = 12'h00C;
+  localparam logic [11:0] REG_FREE = 12'h010;
+  localparam logic [11:0] REG_ERR_STRAY = 12'h014;
+  localparam logic [11:0] REG_ERR_UNMAP = 12'h018;
+  localparam logic [11:0] REG_OPS = 12'h020;
+  localparam logic [11:0] REG_INDEX_MISSES = 12'h024;
+  localparam logic [11:0] REG_LINE_MISSES = 12'h028;
+  localparam logic [11:0] REG_MAPS = 12'h02C;
+  localparam logic [11:0] REG_REFUSED = 12'h030;
+  localparam logic [11:0] REG_UNMAPS = 12'h034;
+  localparam logic [11:0] REG_SHARE = 12'h100;
+  localparam logic [11:0] REG_USAGE = 12'h140;
+
+`ifdef CTA_QUOTA
+  localparam bit QUOTA = 1;
+  localparam int REVISION = 2;
+`else
+  localparam bit QUOTA = 0;
+  localparam int REVISION = 1;
+`endif
+
+  localparam int CARVE_OUT_WORDS = 73728;
+  localparam int WORKLOAD_WINDOW = 48000;
+
+  // Clocks and resets
+  real period_ns;
+  real pclk_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  // Block ports
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic [63:0]  l2_req_data;
+  logic         l2_rsp_valid;
+  logic         l2_rsp_ready;
+  logic [23:0]  l2_rsp_data;
+  logic         mmu_req_valid;
+  logic         mmu_req_ready;
+  logic [47:0]  mmu_req_data;
+  logic         mmu_rsp_valid;
+  logic         mmu_rsp_ready;
+  logic [15:0]  mmu_rsp_data;
+  logic         fb_rd_req_valid;
+  logic         fb_rd_req_ready;
+  logic [27:0]  fb_rd_req_addr;
+  logic [4:0]   fb_rd_req_id;
+  logic         fb_rd_rsp_valid;
+  logic         fb_rd_rsp_ready;
+  logic [127:0] fb_rd_rsp_data;
+  logic [4:0]   fb_rd_rsp_id;
+  logic         fb_wr_req_valid;
+  logic         fb_wr_req_ready;
+  logic [27:0]  fb_wr_req_addr;
+  logic [127:0] fb_wr_req_data;
+  logic [15:0]  fb_wr_req_strb;
+  logic [6:0]   fb_wr_req_id;
+  logic         fb_wr_rsp_valid;
+  logic         fb_wr_rsp_ready;
+  logic [6:0]   fb_wr_rsp_id;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [15:0]  scan_out;
+
+  fillet_cta dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_ready    (l2_req_ready),
+    .l2_req_data     (l2_req_data),
+    .l2_rsp_valid    (l2_rsp_valid),
+    .l2_rsp_ready    (l2_rsp_ready),
+    .l2_rsp_data     (l2_rsp_data),
+    .mmu_req_valid   (mmu_req_valid),
+    .mmu_req_ready   (mmu_req_ready),
+    .mmu_req_data    (mmu_req_data),
+    .mmu_rsp_valid   (mmu_rsp_valid),
+    .mmu_rsp_ready   (mmu_rsp_ready),
+    .mmu_rsp_data    (mmu_rsp_data),
+    .fb_rd_req_valid (fb_rd_req_valid),
+    .fb_rd_req_ready (fb_rd_req_ready),
+    .fb_rd_req_addr  (fb_rd_req_addr),
+    .fb_rd_req_id    (fb_rd_req_id),
+    .fb_rd_rsp_valid (fb_rd_rsp_valid),
+    .fb_rd_rsp_ready (fb_rd_rsp_ready),
+    .fb_rd_rsp_data  (fb_rd_rsp_data),
+    .fb_rd_rsp_id    (fb_rd_rsp_id),
+    .fb_wr_req_valid (fb_wr_req_valid),
+    .fb_wr_req_ready (fb_wr_req_ready),
+    .fb_wr_req_addr  (fb_wr_req_addr),
+    .fb_wr_req_data  (fb_wr_req_data),
+    .fb_wr_req_strb  (fb_wr_req_strb),
+    .fb_wr_req_id    (fb_wr_req_id),
+    .fb_wr_rsp_valid (fb_wr_rsp_valid),
+    .fb_wr_rsp_ready (fb_wr_rsp_ready),
+    .fb_wr_rsp_id    (fb_wr_rsp_id),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out)
+  );
+
+  cta_l2_driver u_l2 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .l2_req_valid (l2_req_valid),
+    .l2_req_ready (l2_req_ready),
+    .l2_req_data  (l2_req_data),
+    .l2_rsp_valid (l2_rsp_valid),
+    .l2_rsp_ready (l2_rsp_ready),
+    .l2_rsp_data  (l2_rsp_data)
+  );
+
+  cta_mmu_driver u_mmu (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .mmu_req_valid (mmu_req_valid),
+    .mmu_req_ready (mmu_req_ready),
+    .mmu_req_data  (mmu_req_data),
+    .mmu_rsp_valid (mmu_rsp_valid),
+    .mmu_rsp_ready (mmu_rsp_ready),
+    .mmu_rsp_data  (mmu_rsp_data)
+  );
+
+  cta_fb_model u_fb (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fb_rd_req_valid (fb_rd_req_valid),
+    .fb_rd_req_ready (fb_rd_req_ready),
+    .fb_rd_req_addr  (fb_rd_req_addr),
+    .fb_rd_req_id    (fb_rd_req_id),
+    .fb_rd_rsp_valid (fb_rd_rsp_valid),
+    .fb_rd_rsp_ready (fb_rd_rsp_ready),
+    .fb_rd_rsp_data  (fb_rd_rsp_data),
+    .fb_rd_rsp_id    (fb_rd_rsp_id),
+    .fb_wr_req_valid (fb_wr_req_valid),
+    .fb_wr_req_ready (fb_wr_req_ready),
+    .fb_wr_req_addr  (fb_wr_req_addr),
+    .fb_wr_req_data  (fb_wr_req_data),
+    .fb_wr_req_strb  (fb_wr_req_strb),
+    .fb_wr_req_id    (fb_wr_req_id),
+    .fb_wr_rsp_valid (fb_wr_rsp_valid),
+    .fb_wr_rsp_ready (fb_wr_rsp_ready),
+    .fb_wr_rsp_id    (fb_wr_rsp_id)
+  );
+
+  cta_apb_driver u_apb (
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // Run settings
+  string test_name;
+  int seed;
+  longint cycle_limit;
+  int fill_entries;
+  bit ports_may_open;
+  longint ports_closed_until;
+
+  // Background traffic
+  bit l2_traffic_on;
+  int l2_pages[$];
+  int l2_first_line;
+  int l2_line_count;
+  int l2_update_permille;
+  int l2_queue_depth;
+  bit mmu_traffic_on;
+  int mmu_pages[$];
+  int mmu_gap;
+  int mmu_reserved_permille;
+
+  // Port monitor state
+  int reset_low_edges;
+  int reset_high_edges;
+  bit l2_rsp_waiting;
+  logic [23:0] l2_rsp_last;
+  bit mmu_rsp_waiting;
+  logic [15:0] mmu_rsp_last;
+  bit fb_rd_waiting;
+  logic [32:0] fb_rd_last;
+  bit fb_wr_waiting;
+  logic [178:0] fb_wr_last;
+
+  // Progress messages
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // Clocks
+  initial begin
+    period_ns = 1.25;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("core clock period %0.3f ns", period_ns);
+    end
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // Run pclk slightly off 10 ns so that its edges drift against clk
+  initial begin
+    pclk_ns = 10.0173;
+    pclk = 0;
+    #(3.1);
+    forever begin
+      #(pclk_ns / 2.0) pclk = ~pclk;
+    end
+  end
+
+  // Core cycle count and per-cycle checks
+  always @(negedge clk) begin
+    cycle++;
+    if (model != null) begin
+      model.process();
+    end
+    if (cycle > cycle_limit) begin
+      bench_fail($sformatf("watchdog: %s did not finish within %0d core cycles (%0d L2 and %0d MMU requests open, %0d reads and %0d writes at the carve-out)",
+                           test_name, cycle_limit, u_l2.in_flight(), u_mmu.in_flight(), u_fb.pending_reads(), u_fb.pending_writes()));
+    end
+    if (u_l2.in_flight() > 0 && cycle - u_l2.last_response > 20000 && rst_n) begin
+      bench_fail($sformatf("watchdog: %0d L2 operations without a response for 20000 cycles", u_l2.in_flight()));
+    end
+    if (u_mmu.in_flight() > 0 && cycle - u_mmu.last_response > 20000 && rst_n) begin
+      bench_fail($sformatf("watchdog: %0d MMU requests without a response for 20000 cycles", u_mmu.in_flight()));
+    end
+  end
+
+  // Check resets, readiness and held outputs
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_high_edges = 0;
+      reset_low_edges++;
+    end else begin
+      reset_low_edges = 0;
+      reset_high_edges++;
+    end
+    if (reset_low_edges >= 2) begin
+      if (l2_req_ready || l2_rsp_valid || mmu_req_ready || mmu_rsp_valid || fb_rd_req_valid ||
+          fb_wr_req_valid || fb_rd_rsp_ready || fb_wr_rsp_ready) begin
+        bench_fail("a ready or valid output is high during core reset");
+      end
+    end
+    if (reset_high_edges >= 5 && (!fb_rd_rsp_ready || !fb_wr_rsp_ready)) begin
+      bench_fail("fb_rd_rsp_ready or fb_wr_rsp_ready is low out of core reset");
+    end
+    if ((!ports_may_open || cycle < ports_closed_until) && (l2_req_ready || mmu_req_ready) &&
+        (reset_low_edges >= 2 || reset_high_edges >= 1)) begin
+      bench_fail("l2_req_ready or mmu_req_ready is high before the block can be ready");
+    end
+    if (rst_n && reset_high_edges > 1) begin
+      if (l2_rsp_waiting && (!l2_rsp_valid || l2_rsp_data != l2_rsp_last)) begin
+        bench_fail("l2_rsp_valid or l2_rsp_data changed before the transfer");
+      end
+      if (mmu_rsp_waiting && (!mmu_rsp_valid || mmu_rsp_data != mmu_rsp_last)) begin
+        bench_fail("mmu_rsp_valid or mmu_rsp_data changed before the transfer");
+      end
+      if (fb_rd_waiting && (!fb_rd_req_valid || {fb_rd_req_addr, fb_rd_req_id} != fb_rd_last)) begin
+        bench_fail("fb_rd_req_valid or its address changed before the transfer");
+      end
+      if (fb_wr_waiting && (!fb_wr_req_valid ||
+                            {fb_wr_req_addr, fb_wr_req_data, fb_wr_req_strb, fb_wr_req_id} != fb_wr_last)) begin
+        bench_fail("fb_wr_req_valid or its fields changed before the transfer");
+      end
+    end
+    l2_rsp_waiting = rst_n && l2_rsp_valid && !l2_rsp_ready;
+    l2_rsp_last = l2_rsp_data;
+    mmu_rsp_waiting = rst_n && mmu_rsp_valid && !mmu_rsp_ready;
+    mmu_rsp_last = mmu_rsp_data;
+    fb_rd_waiting = rst_n && fb_rd_req_valid && !fb_rd_req_ready;
+    fb_rd_last = {fb_rd_req_addr, fb_rd_req_id};
+    fb_wr_waiting = rst_n && fb_wr_req_valid && !fb_wr_req_ready;
+    fb_wr_last = {fb_wr_req_addr, fb_wr_req_data, fb_wr_req_strb, fb_wr_req_id};
+  end
+
+  // Feed the L2 port from the page list
+  always @(posedge clk) begin
+    if (l2_traffic_on && l2_pages.size() > 0 && u_l2.queue_size() < l2_queue_depth) begin
+      int page;
+      int access;
+      page = l2_pages[$urandom_range(l2_pages.size() - 1)];
+      access = ((l2_first_line + $urandom_range(l2_line_count - 1)) % 16) * 8 + $urandom_range(7);
+      if ($urandom_range(999) < l2_update_permille) begin
+        u_l2.update(page, access, 16'($urandom()), 4'($urandom_range(15)));
+      end else begin
+        u_l2.lookup(page, access);
+      end
+    end
+  end
+
+  // Feed the MMU port with maps and unmaps of idle pages
+  always @(posedge clk) begin
+    if (mmu_traffic_on && mmu_pages.size() > 0 && u_mmu.port_free() &&
+        $urandom_range(mmu_gap - 1) == 0) begin
+      int page;
+      page = mmu_pages[$urandom_range(mmu_pages.size() - 1)];
+      if (!model.page_busy(page)) begin
+        if ($urandom_range(999) < mmu_reserved_permille) begin
+          void'(u_mmu.send($urandom_range(1) ? 3 : 0, page, $urandom_range(4095), $urandom_range(15)));
+        end else if (model.page_state(page) == UNMAPPED) begin
+          void'(u_mmu.map(page, $urandom_range(15)));
+        end else begin
+          void'(u_mmu.unmap(page, model.page_group(page), model.page_context(page)));
+        end
+      end
+    end
+  end
+
+  // Wait helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_l2_idle(int limit);
+    longint start;
+    start = cycle;
+    while (!u_l2.idle() || model.unchecked_l2() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("%0d L2 operations unanswered and %0d unchecked after %0d cycles",
+                             u_l2.in_flight(), model.unchecked_l2(), limit));
+      end
+    end
+  endtask
+
+  task automatic wait_mmu_idle(int limit);
+    longint start;
+    start = cycle;
+    while (!u_mmu.idle()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("%0d MMU requests unanswered after %0d cycles", u_mmu.in_flight(), limit));
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit, int settle = 16);
+    longint start;
+    int calm;
+    start = cycle;
+    calm = 0;
+    wait_l2_idle(limit);
+    wait_mmu_idle(limit);
+    while (calm < settle) begin
+      @(posedge clk);
+      if (u_fb.idle() && model.zeroing_groups() == 0 && !fb_rd_req_valid && !fb_wr_req_valid) begin
+        calm++;
+      end else begin
+        calm = 0;
+      end
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("carve-out traffic did not settle within %0d cycles: %0d reads, %0d writes, %0d groups zeroing",
+                             limit, u_fb.pending_reads(), u_fb.pending_writes(), model.zeroing_groups()));
+      end
+    end
+  endtask
+
+  // APB helpers
+  task automatic apb_write_ok(logic [11:0] address, logic [31:0] data);
+    u_apb.write(address, data);
+    if (u_apb.cut || u_apb.error) begin
+      bench_fail($sformatf("APB write of %08h to 0x%03h ended with PSLVERR", data, address));
+    end
+  endtask
+
+  task automatic apb_read_ok(logic [11:0] address, output logic [31:0] data);
+    u_apb.read(address);
+    if (u_apb.cut || u_apb.error) begin
+      bench_fail($sformatf("APB read of 0x%03h ended with PSLVERR", address));
+    end
+    data = u_apb.read_data;
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    apb_read_ok(address, value);
+    if (value !== expected) begin
+      bench_fail($sformatf("%s reads %0d (0x%08h), expected %0d (0x%08h)", name, value, value, expected, expected));
+    end
+  endtask
+
+  // Core reset, asserted between edges
+  task automatic assert_core_reset();
+    #(period_ns * 0.37);
+    rst_n = 0;
+    model.reset();
+    u_l2.core_reset();
+    u_mmu.core_reset();
+    ports_may_open = 0;
+    l2_rsp_waiting = 0;
+    mmu_rsp_waiting = 0;
+    fb_rd_waiting = 0;
+    fb_wr_waiting = 0;
+  endtask
+
+  task automatic release_core_reset();
+    #(period_ns * 0.21);
+    rst_n = 1;
+  endtask
+
+  // Start from both resets and read the identity
+  task automatic power_on();
+    logic [31:0] value;
+    rst_n = 0;
+    presetn = 0;
+    ports_may_open = 0;
+    wait_cycles(20);
+    presetn = 1;
+    release_core_reset();
+    wait_cycles(8);
+    apb_read_ok(REG_ID, value);
+    if (value[31:16] != 16'h4354 || value[7:0] != REVISION[7:0]) begin
+      bench_fail($sformatf("ID reads %08h, expected 4354xx%02h", value, REVISION));
+    end
+    fill_entries = value[15:8];
+    if (fill_entries < 8 || fill_entries > 24) begin
+      bench_fail($sformatf("ID gives %0d fill entries, outside 8 to 24", fill_entries));
+    end
+    u_fb.fill_entries = fill_entries;
+    note($sformatf("revision %0d, %0d fill entries", value[7:0], fill_entries));
+  endtask
+
+  // Enable the block and wait for READY
+  task automatic enable_block(bit zero, int base);
+    logic [31:0] value;
+    longint start;
+    bit init_seen;
+    bit zero_seen;
+    apb_write_ok(REG_BASE, base);
+    expect_register(REG_BASE, base, "BASE");
+    u_fb.base = base;
+    u_fb.zeroing = zero;
+    apb_write_ok(REG_CTRL, zero ? 32'h3 : 32'h1);
+    ports_closed_until = cycle + 200;
+    ports_may_open = 1;
+    model.enabled();
+    start = cycle;
+    init_seen = 0;
+    zero_seen = 0;
+    forever begin
+      apb_read_ok(REG_STATUS, value);
+      if (value[1]) init_seen = 1;
+      if (value[2]) zero_seen = 1;
+      if (value[0]) break;
+      if ((cycle - start) / 16384 != (cycle - start - 80) / 16384) begin
+        note($sformatf("STATUS %08h, %0d carve-out writes", value, u_fb.write_count));
+      end
+      if (cycle - start > 200000) begin
+        bench_fail($sformatf("STATUS.READY not set %0d cycles after enable, STATUS %08h", cycle - start, value));
+      end
+    end
+    ports_may_open = 1;
+    u_fb.zeroing = 0;
+    if (zero && !zero_seen) begin
+      bench_fail("STATUS.ZERO_BUSY never seen while the carve-out was zeroed");
+    end
+    expect_register(REG_CTRL, zero ? 32'h3 : 32'h1, "CTRL");
+    if (u_mmu.idle()) begin
+      expect_register(REG_FREE, model.free_groups(), "FREE");
+    end
+    note($sformatf("ready %0d cycles after enable%s", cycle - start, init_seen ? ", INIT_BUSY seen" : ""));
+  endtask
+
+  // Map pages and wait for the answers
+  task automatic map_pages(int pages[$], int limit);
+    foreach (pages[i]) begin
+      void'(u_mmu.map(pages[i], pages[i] % 16));
+    end
+    wait_mmu_idle(limit);
+  endtask
+
+  // Check the carve-out after the block has been idle
+  task automatic check_carve_out();
+    int wrong;
+    wrong = 0;
+    for (int page = 0; page < 65536; page++) begin
+      logic [15:0] entry;
+      int group;
+      entry = u_fb.index_entry(page);
+      group = model.page_group(page);
+      if (group >= 0) begin
+        if (entry !== {1'b1, 3'b000, 12'(group)}) begin
+          if (wrong < 4) note($sformatf("index entry of page 0x%04h is %04h, expected group %0d", page, entry, group));
+          wrong++;
+        end
+      end else if (entry[15] !== 1'b0 || entry[14:12] !== 3'b000) begin
+        if (wrong < 4) note($sformatf("index entry of page 0x%04h is %04h, expected unmapped", page, entry));
+        wrong++;
+      end
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      if (model.group_state[group] == GROUP_FREE) begin
+        for (int line = 0; line < 16; line++) begin
+          if (u_fb.tag_line(group, line) !== '0) begin
+            if (wrong < 8) note($sformatf("free group %0d line %0d is not zero in the carve-out", group, line));
+            wrong++;
+          end
+        end
+      end
+    end
+    if (wrong > 0) begin
+      bench_fail($sformatf("carve-out differs from the model in %0d places", wrong));
+    end
+  endtask
+
+  // Drain, then compare the carve-out and the counters
+  task automatic finish_checks();
+    logic [31:0] value;
+    logic [31:0] misses;
+    l2_traffic_on = 0;
+    mmu_traffic_on = 0;
+    u_l2.ready_permille = 1000;
+    u_l2.hold_ready_low = 0;
+    u_mmu.ready_permille = 1000;
+    u_fb.hold_writes = 0;
+    u_fb.hold_reads = 0;
+    note("draining");
+    wait_quiet(60000, 1000);
+    check_carve_out();
+    expect_register(REG_OPS, 32'(model.l2_responses), "OPS");
+    expect_register(REG_MAPS, 32'(model.maps_ok), "MAPS");
+    expect_register(REG_REFUSED, 32'(model.maps_refused), "REFUSED");
+    expect_register(REG_UNMAPS, 32'(model.unmaps_ok), "UNMAPS");
+    expect_register(REG_ERR_UNMAP, model.unmaps_refused, "ERR_UNMAP");
+    expect_register(REG_ERR_STRAY, model.stray_responses, "ERR_STRAY");
+    expect_register(REG_FREE, model.free_groups(), "FREE");
+    if (QUOTA) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        expect_register(REG_USAGE + 12'(4 * c), model.usage[c], $sformatf("USAGE[%0d]", c));
+      end
+    end
+    apb_read_ok(REG_LINE_MISSES, value);
+    apb_read_ok(REG_INDEX_MISSES, misses);
+    note($sformatf("%0d L2 operations checked (%0d with more than one allowed answer), %0d maps, %0d unmaps, %0d index fills, %0d line fills",
+                   model.checked_ops, model.uncertain_ops, model.maps_ok, model.unmaps_ok, misses, value));
+    note($sformatf("carve-out: %0d reads, %0d writes, at most %0d writes and %0d write ids in flight",
+                   u_fb.read_count, u_fb.write_count, u_fb.most_writes_in_flight, u_fb.most_write_ids));
+  endtask
+
+  // Set the background traffic
+  task automatic traffic(int pages[$], int first_line, int lines, int update_permille);
+    l2_pages = pages;
+    l2_first_line = first_line;
+    l2_line_count = lines;
+    l2_update_permille = update_permille;
+    l2_traffic_on = 1;
+  endtask
+
+  function automatic void clear_carve_out();
+    for (int i = 0; i < CARVE_OUT_WORDS; i++) begin
+      u_fb.memory[i] = '0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // workload: hits at 0.9 a cycle and a map every 16 cycles
+  task automatic run_workload();
+    int pages[$];
+    longint ops_start;
+    longint maps_start;
+    longint window_start;
+    longint ops_window;
+    longint maps_window;
+    logic [31:0] index_before;
+    logic [31:0] line_before;
+    logic [31:0] index_after;
+    logic [31:0] line_after;
+    int hit_rate;
+    int map_rate;
+    cycle_limit = 90000;
+    u_fb.set_delays(30, 50, 30, 50);
+    enable_block(0, 28'h0100000);
+
+    // Map the working set
+    note("mapping 128 pages");
+    for (int page = 0; page < 128; page++) pages.push_back(page);
+    map_pages(pages, 4000);
+
+    // Warm both caches
+    note("warming 2048 lines");
+    for (int page = 0; page < 128; page++) begin
+      for (int line = 0; line < 16; line++) begin
+        if (line % 4 == page % 4) begin
+          u_l2.update(page, line * 8 + $urandom_range(7), 16'($urandom()), 4'hf);
+        end else begin
+          u_l2.lookup(page, line * 8 + $urandom_range(7));
+        end
+      end
+    end
+    wait_l2_idle(40000);
+
+    // Run hits and maps with a 400-cycle carve-out
+    note("hits at 0.9 a cycle, a map every 16 cycles, carve-out round trip 400 cycles");
+    u_fb.set_delays(390, 410, 390, 410);
+    u_l2.set_rate(9, 10);
+    u_mmu.set_rate(1, 16);
+    u_mmu.check_bound = 1;
+    for (int i = 0; i < 3200; i++) begin
+      void'(u_mmu.map(128 + (i % 128) + 256 * (1 + i / 128), i % 16));
+    end
+    l2_queue_depth = 8;
+    traffic(pages, 0, 16, 250);
+    wait_cycles(1500);
+    apb_read_ok(REG_INDEX_MISSES, index_before);
+    apb_read_ok(REG_LINE_MISSES, line_before);
+    wait_cycles(100);
+
+    // Measure
+    window_start = cycle;
+    ops_start = u_l2.response_count;
+    maps_start = model.maps_ok;
+    note($sformatf("measuring over %0d cycles", WORKLOAD_WINDOW));
+    for (int step = 0; step < 8; step++) begin
+      wait_cycles(WORKLOAD_WINDOW / 8);
+      note($sformatf("%0d operations and %0d maps so far", u_l2.response_count - ops_start, model.maps_ok - maps_start));
+    end
+    ops_window = u_l2.response_count - ops_start;
+    maps_window = model.maps_ok - maps_start;
+    wait_cycles(100);
+    apb_read_ok(REG_INDEX_MISSES, index_after);
+    apb_read_ok(REG_LINE_MISSES, line_after);
+    hit_rate = int'((ops_window * 1000 + WORKLOAD_WINDOW / 2) / WORKLOAD_WINDOW);
+    map_rate = int'((maps_window * 1000 + WORKLOAD_WINDOW / 2) / WORKLOAD_WINDOW);
+    $display("FIGURE hit_ops_per_kcycle %0d", hit_rate);
+    $display("FIGURE map_ops_per_kcycle %0d", map_rate);
+    note($sformatf("%0d operations and %0d maps in %0d cycles", ops_window, maps_window, WORKLOAD_WINDOW));
+    if (index_after != index_before || line_after != line_before) begin
+      bench_fail($sformatf("the working set missed during the window: %0d index fills, %0d line fills",
+                           index_after - index_before, line_after - line_before));
+    end
+
+    // Stop and check
+    l2_traffic_on = 0;
+    u_mmu.flush();
+    u_l2.set_rate(1, 1);
+    u_mmu.set_rate(1, 1);
+    u_fb.set_delays(20, 40, 20, 40);
+    finish_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // latency: single uncontended hits
+  task automatic check_register_map();
+    logic [31:0] value;
+    note("register reset values and map");
+    expect_register(REG_CTRL, 0, "CTRL");
+    expect_register(REG_STATUS, 0, "STATUS");
+    expect_register(REG_BASE, 0, "BASE");
+    expect_register(REG_FREE, 0, "FREE");
+    expect_register(REG_ERR_STRAY, 0, "ERR_STRAY");
+    expect_register(REG_ERR_UNMAP, 0, "ERR_UNMAP");
+    expect_register(REG_OPS, 0, "OPS");
+    expect_register(REG_INDEX_MISSES, 0, "INDEX_MISSES");
+    expect_register(REG_LINE_MISSES, 0, "LINE_MISSES");
+    expect_register(REG_MAPS, 0, "MAPS");
+    expect_register(REG_REFUSED, 0, "REFUSED");
+    expect_register(REG_UNMAPS, 0, "UNMAPS");
+
+    // Ignore the low address bits
+    apb_read_ok(REG_ID | 12'h003, value);
+    if (value[31:16] != 16'h4354) begin
+      bench_fail($sformatf("ID at offset 0x003 reads %08h", value));
+    end
+
+    // Refuse addresses outside the map
+    u_apb.read(12'h01C);
+    if (!u_apb.error || u_apb.read_data != 0) begin
+      bench_fail($sformatf("read of unmapped offset 0x01C: PSLVERR %0d, data %08h", u_apb.error, u_apb.read_data));
+    end
+    u_apb.write(12'h7F0, 32'hffff_ffff);
+    if (!u_apb.error) begin
+      bench_fail("write to unmapped offset 0x7F0 ended without PSLVERR");
+    end
+    if (!QUOTA) begin
+      u_apb.read(REG_SHARE);
+      if (!u_apb.error || u_apb.read_data != 0) begin
+        bench_fail("SHARE[0] answers in revision A");
+      end
+      u_apb.write(REG_USAGE, 32'h1);
+      if (!u_apb.error) begin
+        bench_fail("write to USAGE[0] ended without PSLVERR in revision A");
+      end
+    end
+
+    // Leave read-only registers alone
+    apb_write_ok(REG_ID, 32'h0);
+    apb_write_ok(REG_FREE, 32'h5);
+    apb_write_ok(REG_OPS, 32'h7);
+    apb_read_ok(REG_ID, value);
+    if (value[31:16] != 16'h4354) begin
+      bench_fail($sformatf("ID reads %08h after a write", value));
+    end
+    expect_register(REG_FREE, 0, "FREE after a write");
+    expect_register(REG_OPS, 0, "OPS after a write");
+    if (QUOTA) begin
+      apb_write_ok(REG_USAGE, 32'h9);
+      expect_register(REG_USAGE, 0, "USAGE[0] after a write");
+    end
+  endtask
+
+  task automatic run_latency();
+    int pages[$];
+    longint start;
+    cycle_limit = 40000;
+    u_fb.set_delays(20, 30, 20, 30);
+    check_register_map();
+    enable_block(0, 28'h0000000);
+
+    // Ignore BASE and a cleared ENABLE after enable
+    apb_write_ok(REG_BASE, 28'h0123450);
+    apb_write_ok(REG_CTRL, 32'h0);
+    expect_register(REG_BASE, 0, "BASE written after enable");
+    expect_register(REG_CTRL, 1, "CTRL written with 0 after enable");
+    for (int i = 0; i < 16; i++) pages.push_back(i * 17);
+    map_pages(pages, 2000);
+
+    // Warm four lines of each page
+    foreach (pages[i]) begin
+      for (int line = 0; line < 4; line++) begin
+        u_l2.lookup(pages[i], line * 8);
+      end
+    end
+    wait_l2_idle(10000);
+    wait_quiet(10000);
+
+    // Send single hits
+    note("single hits");
+    u_l2.clear_latency();
+    u_l2.measure_latency = 1;
+    for (int i = 0; i < 48; i++) begin
+      int page;
+      int access;
+      page = pages[$urandom_range(15)];
+      access = $urandom_range(3) * 8 + $urandom_range(7);
+      if (i % 3 == 2) begin
+        u_l2.update(page, access, 16'($urandom()), 4'($urandom_range(15)));
+      end else begin
+        u_l2.lookup(page, access);
+      end
+      wait_l2_idle(200);
+      wait_cycles(6);
+    end
+    u_l2.measure_latency = 0;
+    $display("FIGURE hit_latency_cycles %0d", u_l2.latency_max);
+    note($sformatf("hit latency %0d to %0d cycles over %0d hits", u_l2.latency_min, u_l2.latency_max, u_l2.latency_count));
+    if (u_l2.latency_min != 5 || u_l2.latency_max != 5) begin
+      bench_fail($sformatf("uncontended hit latency %0d to %0d cycles, the specification gives 5",
+                           u_l2.latency_min, u_l2.latency_max));
+    end
+
+    // Send back-to-back lookups
+    start = cycle;
+    for (int i = 0; i < 64; i++) begin
+      u_l2.lookup(pages[i % 16], (i % 4) * 8 + (i / 16));
+    end
+    wait_l2_idle(2000);
+    note($sformatf("64 back-to-back hits answered in %0d cycles", cycle - start));
+    finish_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random: mixed traffic, misses and back-pressure everywhere
+  task automatic run_random();
+    int active[$];
+    int fillers[$];
+    int batch[$];
+    int base;
+    cycle_limit = 70000;
+    base = $urandom_range(28'h0fff000) & 28'hffffff0;
+    u_fb.set_delays($urandom_range(5, 40), $urandom_range(60, 400), $urandom_range(5, 40), $urandom_range(60, 400));
+    u_fb.set_ready($urandom_range(600, 1000), $urandom_range(600, 1000));
+    u_fb.late_read_data = $urandom_range(1);
+    u_l2.ready_permille = $urandom_range(600, 950);
+    u_mmu.ready_permille = $urandom_range(500, 1000);
+    if (seed % 3 == 0) begin
+      u_fb.set_delays(2, $urandom_range(8, 40), 2, $urandom_range(8, 40));
+      u_l2.ready_permille = 1000;
+    end
+    note($sformatf("base 0x%07h, read delay %0d-%0d, write delay %0d-%0d, l2_rsp_ready %0d permille",
+                   base, u_fb.read_delay_min, u_fb.read_delay_max, u_fb.write_delay_min, u_fb.write_delay_max,
+                   u_l2.ready_permille));
+    enable_block(0, base);
+
+    // Give active pages groups that meet in line sets
+    for (int k = 0; k < 40; k++) active.push_back((k % 5) | ((k / 5) << 8) | ((seed & 15) << 12));
+    for (int k = 0; k < 100; k++) fillers.push_back(16'h0080 + k);
+    note("mapping pages whose groups share line sets");
+    batch = active[0:13];
+    map_pages(batch, 4000);
+    batch = fillers[0:49];
+    map_pages(batch, 4000);
+    batch = active[14:27];
+    map_pages(batch, 4000);
+    batch = fillers[50:99];
+    map_pages(batch, 4000);
+    batch = active[28:39];
+    map_pages(batch, 4000);
+
+    // Mixed traffic with maps and unmaps
+    note("mixed traffic");
+    u_l2.set_rate(7, 10);
+    l2_queue_depth = 4;
+    traffic(active, $urandom_range(15), 4, 500);
+    if (seed % 3 == 0) begin
+      u_l2.set_rate(1, 1);
+      l2_line_count = 2;
+      l2_update_permille = 700;
+    end
+    mmu_pages = active;
+    mmu_gap = 24;
+    mmu_reserved_permille = 30;
+    mmu_traffic_on = 1;
+    for (int step = 0; step < 12; step++) begin
+      wait_cycles(1000);
+      if (step % 4 == 3) begin
+        u_l2.hold_ready_low = 1;
+        wait_cycles($urandom_range(20, 200));
+        u_l2.hold_ready_low = 0;
+      end
+      if (step == 6) begin
+        l2_first_line = $urandom_range(15);
+        l2_line_count = 16;
+      end
+      note($sformatf("%0d operations answered, %0d maps, %0d unmaps", u_l2.response_count, model.maps_ok, model.unmaps_ok));
+    end
+    finish_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // pool: exhaustion, refusal, quotas and reuse of a zeroed group
+  task automatic fill_pool(int first_page);
+    int count;
+    mmu_op last;
+    count = model.free_groups() + model.zeroing_groups();
+    note($sformatf("mapping %0d pages until the pool is empty", count + 1));
+    for (int i = 0; i <= count; i++) begin
+      last = u_mmu.map(first_page + i, i % 16);
+    end
+    wait_mmu_idle(40000);
+    if (last.response[15:12] != STATUS_UNCOMPRESSED) begin
+      bench_fail($sformatf("map beyond the pool answered %04h, expected UNCOMPRESSED", last.response));
+    end
+  endtask
+
+  task automatic run_pool();
+    int pages[$];
+    mmu_op op;
+    int victim;
+    int victim_group;
+    int newcomer;
+    cycle_limit = 120000;
+    u_fb.set_delays(10, 30, 10, 30);
+    enable_block(0, 28'h0040000);
+    u_mmu.check_bound = 1;
+
+    // Quota refusal
+    if (QUOTA) begin
+      note("quotas");
+      for (int c = 0; c < CONTEXTS; c++) begin
+        expect_register(REG_SHARE + 12'(4 * c), 4096, $sformatf("SHARE[%0d]", c));
+        expect_register(REG_USAGE + 12'(4 * c), 0, $sformatf("USAGE[%0d]", c));
+      end
+      apb_write_ok(REG_SHARE + 12'(4 * 3), 5);
+      model.share_written(3, 5, cycle);
+      for (int i = 0; i < 6; i++) op = u_mmu.map(16'hf000 + i, 3);
+      wait_mmu_idle(2000);
+      if (op.response[15:12] != STATUS_UNCOMPRESSED) begin
+        bench_fail("sixth map of context 3 with share 5 was not refused");
+      end
+      expect_register(REG_USAGE + 12'(4 * 3), 5, "USAGE[3]");
+      void'(u_mmu.unmap(16'hf000, model.page_group(16'hf000), 3));
+      wait_mmu_idle(2000);
+      expect_register(REG_USAGE + 12'(4 * 3), 4, "USAGE[3]");
+      op = u_mmu.map(16'hf006, 3);
+      void'(u_mmu.map(16'hf007, 3));
+      wait_mmu_idle(2000);
+      expect_register(REG_USAGE + 12'(4 * 3), 5, "USAGE[3]");
+      apb_write_ok(REG_SHARE + 12'(4 * 3), 2);
+      model.share_written(3, 2, cycle);
+      expect_register(REG_SHARE + 12'(4 * 3), 2, "SHARE[3]");
+      void'(u_mmu.map(16'hf008, 3));
+      void'(u_mmu.unmap(16'hf001, model.page_group(16'hf001), 7));
+      void'(u_mmu.map(16'hf009, 4));
+      wait_mmu_idle(2000);
+      expect_register(REG_USAGE + 12'(4 * 3), 5, "USAGE[3]");
+      expect_register(REG_USAGE + 12'(4 * 7), 0, "USAGE[7]");
+      apb_write_ok(REG_SHARE + 12'(4 * 3), 4096);
+      model.share_written(3, 4096, cycle);
+      wait_quiet(4000);
+    end
+
+    // Exhaust the pool
+    fill_pool(16'h1000);
+    expect_register(REG_FREE, 0, "FREE");
+
+    // Unmap uncached pages mixed with maps while the pool is full
+    note("unmaps of uncached pages mixed with maps, responses within 64 cycles");
+    for (int i = 0; i < 48; i++) begin
+      int page;
+      page = 16'h1000 + i * 3;
+      if (model.page_group(page) >= 0) begin
+        void'(u_mmu.unmap(page, model.page_group(page), model.page_context(page)));
+      end
+      void'(u_mmu.map(16'h2000 + i, i % 16));
+    end
+    wait_mmu_idle(10000);
+    wait_quiet(10000);
+    note($sformatf("longest MMU response %0d cycles", u_mmu.latency_max));
+
+    // Refuse an unmap that names the wrong group
+    note("unmap with a wrong group");
+    fill_pool(16'h2100);
+    void'(u_mmu.unmap(16'h1000 + 4, model.page_group(16'h1000 + 4), model.page_context(16'h1000 + 4)));
+    wait_quiet(4000);
+    newcomer = 16'h2200;
+    void'(u_mmu.map(newcomer, 2));
+    wait_mmu_idle(2000);
+    if (model.page_group(newcomer) < 0) begin
+      bench_fail("map after a completed unmap was refused with a group back in the pool");
+    end
+    op = u_mmu.unmap(newcomer, (model.page_group(newcomer) + 1) % GROUPS, 2);
+    op.expect_error = 1;
+    wait_mmu_idle(2000);
+    expect_register(REG_ERR_UNMAP, 1, "ERR_UNMAP");
+
+    // Reuse one group after states, evictions and an unmap
+    victim = 16'h1000 + 10;
+    victim_group = model.page_group(victim);
+    note($sformatf("states written to group %0d, evicted and unmapped, then mapped again", victim_group));
+    for (int line = 0; line < 16; line++) begin
+      for (int quad = 0; quad < 8; quad += 3) begin
+        u_l2.update(victim, line * 8 + quad, 16'h9abc ^ 16'(line * 8 + quad), 4'hf);
+      end
+    end
+    wait_l2_idle(20000);
+    u_fb.hold_writes = 1;
+    for (int other = 1; other <= 2; other++) begin
+      int owner;
+      owner = model.find_owner((victim_group + 64 * other) % GROUPS);
+      for (int line = 0; line < 8; line++) begin
+        u_l2.lookup(owner, line * 8);
+      end
+    end
+    wait_cycles(300);
+    void'(u_mmu.unmap(victim, victim_group, model.page_context(victim)));
+    wait_mmu_idle(2000);
+    op = u_mmu.map(16'h2280, 5);
+    wait_mmu_idle(2000);
+    if (op.response[15:12] != STATUS_UNCOMPRESSED) begin
+      bench_fail("map answered OK while the only unmapped group still had unacknowledged zero lines");
+    end
+    expect_register(REG_FREE, 0, "FREE while the zero lines are unacknowledged");
+    note($sformatf("%0d writes held, releasing youngest first", u_fb.pending_writes()));
+    u_fb.order = 2;
+    u_fb.hold_writes = 0;
+    wait_quiet(20000);
+    u_fb.order = 0;
+    expect_register(REG_FREE, 1, "FREE");
+    newcomer = 16'h2300;
+    void'(u_mmu.map(newcomer, 5));
+    wait_mmu_idle(2000);
+    if (model.page_group(newcomer) != victim_group) begin
+      bench_fail($sformatf("the only free group is %0d, but the map got %0d", victim_group, model.page_group(newcomer)));
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int access = 0; access < 128; access++) begin
+        u_l2.lookup(newcomer, access);
+      end
+      wait_l2_idle(20000);
+    end
+
+    // Free some groups and take them again
+    note("unmap 64 pages and map them again");
+    for (int i = 0; i < 64; i++) begin
+      int page;
+      page = 16'h1400 + i;
+      void'(u_mmu.unmap(page, model.page_group(page), model.page_context(page)));
+    end
+    wait_quiet(20000);
+    expect_register(REG_FREE, 64, "FREE");
+    fill_pool(16'h2400);
+    expect_register(REG_FREE, 0, "FREE");
+    finish_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic
+  task automatic run_resets();
+    int pages[$];
+    logic [31:0] value;
+    longint responses;
+    longint start;
+    cycle_limit = 60000;
+    u_fb.set_delays(60, 200, 60, 200);
+
+    // APB reset in the middle of a write, before enable
+    note("APB reset in the middle of a BASE write");
+    fork
+      u_apb.write(REG_BASE, 28'h0abcde0);
+    join_none
+    @(posedge pclk);
+    @(posedge pclk);
+    @(posedge pclk);
+    #(2.3);
+    presetn = 0;
+    wait (!u_apb.busy);
+    repeat (3) @(posedge pclk);
+    #(4.1);
+    presetn = 1;
+    u_apb.read(REG_BASE);
+    if (u_apb.error || u_apb.cut) begin
+      bench_fail("APB access in the first pclk cycle after the APB reset failed");
+    end
+    if (u_apb.read_data != 0 && u_apb.read_data != 28'h0abcde0) begin
+      bench_fail($sformatf("BASE reads %07h after the cut write", u_apb.read_data));
+    end
+    apb_write_ok(REG_BASE, 28'h0012340);
+    wait_cycles(300);
+    expect_register(REG_BASE, 28'h0012340, "BASE after a cut write and a later one");
+
+    // Traffic
+    enable_block(0, 28'h0012340);
+    for (int i = 0; i < 24; i++) pages.push_back(i * 5);
+    map_pages(pages, 4000);
+    u_l2.ready_permille = 800;
+    u_l2.set_rate(6, 10);
+    l2_queue_depth = 4;
+    traffic(pages, 0, 8, 400);
+    mmu_pages = pages;
+    mmu_gap = 40;
+    mmu_reserved_permille = 0;
+    mmu_traffic_on = 1;
+    wait_cycles(3000);
+
+    // APB reset in mid-traffic
+    note("APB reset in the middle of a write during traffic");
+    responses = u_l2.response_count;
+    fork
+      if (QUOTA) u_apb.write(REG_SHARE + 12'(4 * 5), 4000);
+      else u_apb.write(REG_CTRL, 32'h0);
+    join_none
+    @(posedge pclk);
+    @(posedge pclk);
+    #(1.7);
+    presetn = 0;
+    wait (!u_apb.busy);
+    repeat (4) @(posedge pclk);
+    #(6.3);
+    presetn = 1;
+    u_apb.read(REG_STATUS);
+    if (u_apb.error || u_apb.cut || u_apb.read_data[0] != 1'b1) begin
+      bench_fail($sformatf("STATUS access in the first pclk cycle after the APB reset: error %0d, data %08h",
+                           u_apb.error, u_apb.read_data));
+    end
+    if (u_l2.response_count == responses) begin
+      bench_fail("L2 traffic stopped during the APB reset");
+    end
+    if (QUOTA) begin
+      apb_read_ok(REG_SHARE + 12'(4 * 5), value);
+      if (value != 4096 && value != 4000) begin
+        bench_fail($sformatf("SHARE[5] reads %0d after the cut write", value));
+      end
+      apb_write_ok(REG_SHARE + 12'(4 * 5), 4096);
+      wait_cycles(300);
+      expect_register(REG_SHARE + 12'(4 * 5), 4096, "SHARE[5] after a cut write and a later one");
+    end else begin
+      expect_register(REG_CTRL, 1, "CTRL");
+    end
+    wait_cycles(1000);
+
+    // Core reset in mid-traffic
+    note("core reset in mid-traffic");
+    assert_core_reset();
+    l2_traffic_on = 0;
+    mmu_traffic_on = 0;
+    u_l2.flush();
+    u_mmu.flush();
+    wait_cycles(20);
+    clear_carve_out();
+    u_l2.lookup(pages[3], 17);
+    void'(u_mmu.map(16'h4321, 1));
+    wait_cycles(5);
+    release_core_reset();
+    u_apb.read(REG_STATUS);
+    if (!u_apb.error && u_apb.read_data != 0) begin
+      bench_fail($sformatf("STATUS reads %08h right after core reset", u_apb.read_data));
+    end
+    wait_cycles(40);
+    expect_register(REG_CTRL, 0, "CTRL after core reset");
+    expect_register(REG_STATUS, 0, "STATUS after core reset");
+    expect_register(REG_BASE, 0, "BASE after core reset");
+    expect_register(REG_FREE, 0, "FREE after core reset");
+    expect_register(REG_OPS, 0, "OPS after core reset");
+    expect_register(REG_MAPS, 0, "MAPS after core reset");
+    expect_register(REG_ERR_STRAY, 0, "ERR_STRAY after core reset");
+
+    // Core reset in the middle of an APB write
+    note("core reset in the middle of a BASE write");
+    fork
+      u_apb.write(REG_BASE, 28'h0055550);
+    join_none
+    @(posedge pclk);
+    @(posedge pclk);
+    @(posedge pclk);
+    #(1.1);
+    if (!u_apb.busy || !apb_penable) begin
+      bench_fail("bench error: the BASE write was not in its access phase at the core reset");
+    end
+    assert_core_reset();
+    wait_cycles(12);
+    release_core_reset();
+    wait (!u_apb.busy);
+    if (!u_apb.error) begin
+      bench_fail($sformatf("APB write in its access phase when rst_n fell ended %0d pclk cycles later without PSLVERR",
+                           u_apb.wait_cycles));
+    end
+    repeat (4) @(posedge pclk);
+    expect_register(REG_BASE, 0, "BASE after a write cut by core reset");
+    wait_cycles(300);
+    expect_register(REG_BASE, 0, "BASE after a write cut by core reset");
+
+    // Re-enable; the waiting requests transfer in the first ready cycle
+    note("enable again; requests wait at the ports");
+    enable_block(0, 0);
+    wait_l2_idle(2000);
+    wait_mmu_idle(2000);
+    if (model.page_group(16'h4321) != 0) begin
+      bench_fail($sformatf("first map after core reset got group %0d, expected 0", model.page_group(16'h4321)));
+    end
+    map_pages(pages, 4000);
+    traffic(pages, 0, 8, 400);
+    mmu_traffic_on = 1;
+    wait_cycles(3000);
+    finish_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // review: remaps with held writes, stray responses, evictions and bank pressure
+  task automatic run_review();
+    int pages[$];
+    int page;
+    int group;
+    int owner;
+    longint start;
+    cycle_limit = 90000;
+    u_fb.set_delays(30, 60, 30, 60);
+    enable_block(0, 28'h0200000);
+    u_mmu.check_bound = 1;
+    for (int i = 0; i < 140; i++) pages.push_back(i);
+    map_pages(pages, 6000);
+
+    // Stray responses
+    note("stray read and write responses");
+    wait_quiet(4000);
+    u_fb.inject_stray_read(fill_entries < 32 ? 31 : u_fb.free_read_id());
+    u_fb.inject_stray_write(u_fb.free_write_id());
+    model.stray_responses += 2;
+    wait_cycles(50);
+    expect_register(REG_ERR_STRAY, 2, "ERR_STRAY");
+
+    // Map, unmap and map one page with writes held and reordered
+    note("map, unmap and map again with write responses held");
+    page = 16'h3000;
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(2000);
+    for (int line = 0; line < 16; line++) u_l2.update(page, line * 8 + 2, 16'h7531, 4'hf);
+    wait_l2_idle(4000);
+    u_fb.hold_writes = 1;
+    void'(u_mmu.unmap(page, model.page_group(page), 1));
+    for (int i = 0; i < 20; i++) begin
+      u_l2.lookup(page, (i % 16) * 8 + 2);
+      wait_cycles(7);
+      if (i == 8) void'(u_mmu.map(page, 1));
+    end
+    wait_mmu_idle(2000);
+    for (int i = 0; i < 20; i++) begin
+      u_l2.update(page, (i % 16) * 8 + 2, 16'(i * 16'h1111), 4'(i));
+      wait_cycles(5);
+    end
+    wait_cycles(300);
+    u_fb.order = 2;
+    u_fb.hold_writes = 0;
+    wait_quiet(10000, 1000);
+    u_fb.order = 0;
+    for (int line = 0; line < 16; line++) u_l2.lookup(page, line * 8 + 2);
+    wait_l2_idle(4000);
+    if (u_fb.index_entry(page) !== {4'b1000, 12'(model.page_group(page))}) begin
+      bench_fail($sformatf("index entry of page 0x%04h is %04h after the remap, expected group %0d",
+                           page, u_fb.index_entry(page), model.page_group(page)));
+    end
+
+    // Lookups just after an unmap whose write is unacknowledged
+    note("lookups of a page while its unmap write is unacknowledged");
+    page = 16'h3100;
+    void'(u_mmu.map(page, 2));
+    wait_mmu_idle(2000);
+    wait_quiet(4000);
+    for (int line = 0; line < 4; line++) u_l2.update(page, line * 8, 16'h4444, 4'hf);
+    wait_l2_idle(4000);
+    u_fb.hold_writes = 1;
+    start = cycle;
+    void'(u_mmu.unmap(page, model.page_group(page), 2));
+    wait_cycles(10);
+    u_l2.lookup(page, 0);
+    wait_mmu_idle(2000);
+    for (int i = 0; i < 12; i++) begin
+      wait_cycles(10 + 40 * i);
+      u_l2.lookup(page, (i % 4) * 8);
+    end
+    wait_cycles(100);
+    u_fb.hold_writes = 0;
+    wait_quiet(10000);
+
+    // Update a line whose eviction is unacknowledged
+    note("update and lookup of a line whose eviction is unacknowledged");
+    page = 5;
+    group = model.page_group(page);
+    u_l2.update(page, 2 * 8 + 1, 16'h1234, 4'hf);
+    wait_l2_idle(4000);
+    u_fb.hold_writes = 1;
+    for (int other = 1; other <= 2; other++) begin
+      owner = model.find_owner((group + 64 * other) % GROUPS);
+      u_l2.lookup(owner, 2 * 8 + 1);
+      wait_cycles(200);
+    end
+    u_l2.update(page, 2 * 8 + 1, 16'h5670, 4'b1011);
+    u_l2.lookup(page, 2 * 8 + 1);
+    wait_cycles(400);
+    u_fb.hold_writes = 0;
+    wait_l2_idle(4000);
+    u_l2.lookup(page, 2 * 8 + 1);
+    wait_l2_idle(4000);
+
+    // Hitting updates at 0.9 a cycle into one bank
+    note("updates at 0.9 a cycle into one bank");
+    for (int i = 0; i < 64; i++) begin
+      for (int line = 0; line < 16; line += 4) u_l2.lookup(i + 64, line * 8);
+    end
+    wait_l2_idle(20000);
+    u_l2.set_rate(9, 10);
+    for (int i = 0; i < 3000; i++) begin
+      u_l2.update(64 + $urandom_range(63), $urandom_range(3) * 32 + $urandom_range(7), 16'($urandom()), 4'($urandom_range(15)));
+    end
+    wait_l2_idle(20000);
+    for (int i = 0; i < 64; i++) begin
+      for (int access = 0; access < 128; access += 32) begin
+        for (int quad = 0; quad < 8; quad++) u_l2.lookup(i + 64, access + quad);
+      end
+    end
+    wait_l2_idle(20000);
+
+    // Hold the response port with hits in flight
+    note("l2_rsp_ready low with hits in flight");
+    u_l2.set_rate(1, 1);
+    for (int i = 0; i < 48; i++) u_l2.lookup(64 + i, (i % 4) * 32);
+    wait_cycles(2);
+    u_l2.hold_ready_low = 1;
+    wait_cycles(300);
+    u_l2.hold_ready_low = 0;
+    wait_l2_idle(4000);
+    finish_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // zero: enable with CTRL.ZERO over a carve-out full of old data
+  task automatic run_zero();
+    int pages[$];
+    bit scanned;
+    cycle_limit = 110000;
+    for (int i = 0; i < CARVE_OUT_WORDS; i++) begin
+      u_fb.memory[i] = {4{32'(i) ^ 32'hc3a5_0000}} | 128'h1;
+    end
+    u_fb.set_delays(2, 6, 2, 10);
+    scanned = 0;
+    fork
+      begin
+        wait (l2_req_ready || mmu_req_ready);
+        for (int i = 0; i < CARVE_OUT_WORDS; i++) begin
+          if (u_fb.memory[i] !== '0) begin
+            bench_fail($sformatf("port ready while carve-out word %0d still holds %032h", i, u_fb.memory[i]));
+          end
+        end
+        scanned = 1;
+      end
+    join_none
+    note("enable with CTRL.ZERO");
+    enable_block(1, 28'h0200000);
+    wait (scanned);
+    note($sformatf("carve-out zeroed with %0d writes", u_fb.write_count));
+    for (int i = 0; i < 32; i++) pages.push_back(i * 2049 % 65536);
+    map_pages(pages, 4000);
+    for (int i = 0; i < 32; i++) begin
+      u_l2.lookup(pages[i], $urandom_range(127));
+      u_l2.update(pages[i], $urandom_range(127), 16'($urandom()), 4'hf);
+    end
+    wait_l2_idle(4000);
+    finish_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stream: eight accesses to each of more lines than the fill table holds
+  task automatic run_stream();
+    int pages[$];
+    int lines;
+    cycle_limit = 60000;
+    u_fb.set_delays(20, 40, 20, 40);
+    enable_block(0, 28'h0300000);
+    for (int k = 0; k < 8; k++) pages.push_back(16'h0011 + 256 * k);
+    for (int k = 0; k < 8; k++) pages.push_back(16'h0040 + k);
+    map_pages(pages, 4000);
+    wait_quiet(4000);
+
+    // Stream with a 400-cycle carve-out and back-pressure
+    lines = 0;
+    u_fb.set_delays(390, 410, 390, 410);
+    u_fb.set_ready(700, 700);
+    u_l2.ready_permille = 600;
+    for (int pass = 0; pass < 2; pass++) begin
+      note($sformatf("streaming pass %0d", pass));
+      foreach (pages[i]) begin
+        for (int line = 0; line < 16; line++) begin
+          for (int quad = 0; quad < 8; quad++) begin
+            if (quad == 5) begin
+              u_l2.update(pages[i], line * 8 + quad, 16'(pages[i] ^ line), 4'b0101);
+            end else begin
+              u_l2.lookup(pages[i], line * 8 + quad);
+            end
+          end
+          lines++;
+        end
+      end
+      wait_l2_idle(40000);
+    end
+    note($sformatf("%0d lines streamed past %0d fill entries", lines, fill_entries));
+    u_fb.set_delays(20, 40, 20, 40);
+    u_fb.set_ready(1000, 1000);
+    finish_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rates: maps and unmaps as fast as the block takes them, writes answered after 400 cycles
+  task automatic run_rates();
+    int mapped[$];
+    int next_page;
+    int issued;
+    cycle_limit = 60000;
+    u_fb.set_delays(20, 40, 395, 405);
+    enable_block(0, 28'h0400000);
+    u_mmu.check_bound = 1;
+    note("maps and unmaps back to back, write round trip 400 cycles");
+    next_page = 16'h5000;
+    issued = 0;
+    l2_queue_depth = 2;
+    u_l2.set_rate(3, 10);
+    while (issued < 2400) begin
+      @(posedge clk);
+      if (u_mmu.queue_size() < 2) begin
+        if (mapped.size() > 24 || (mapped.size() > 0 && $urandom_range(2) == 0)) begin
+          int page;
+          page = mapped[0];
+          if (!model.page_busy(page) && !u_mmu.page_queued(page) && model.page_group(page) >= 0) begin
+            void'(mapped.pop_front());
+            void'(u_mmu.unmap(page, model.page_group(page), model.page_context(page)));
+            issued++;
+          end else if (!model.page_busy(page) && !u_mmu.page_queued(page)) begin
+            void'(mapped.pop_front());
+          end
+        end else begin
+          void'(u_mmu.map(next_page, next_page % 16));
+          mapped.push_back(next_page);
+          next_page++;
+          issued++;
+        end
+      end
+      if (u_l2.queue_size() < 2 && mapped.size() > 0) begin
+        u_l2.update(mapped[$urandom_range(mapped.size() - 1)], $urandom_range(127), 16'($urandom()), 4'hf);
+      end
+      if (issued % 400 == 0 && u_mmu.queue_size() == 0) begin
+        note($sformatf("%0d maps, %0d unmaps, %0d write ids in flight at most",
+                       model.maps_ok, model.unmaps_ok, u_fb.most_write_ids));
+      end
+    end
+    note($sformatf("%0d maps and %0d unmaps answered, at most %0d writes and %0d write ids in flight",
+                   model.maps_ok, model.unmaps_ok, u_fb.most_writes_in_flight, u_fb.most_write_ids));
+    finish_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  initial begin
+    cycle = 0;
+    failed = 0;
+    cycle_limit = 1000;
+    fill_entries = 16;
+    ports_may_open = 0;
+    ports_closed_until = 0;
+    l2_traffic_on = 0;
+    l2_first_line = 0;
+    l2_line_count = 16;
+    l2_update_permille = 0;
+    l2_queue_depth = 4;
+    mmu_traffic_on = 0;
+    mmu_gap = 32;
+    mmu_reserved_permille = 0;
+    reset_low_edges = 0;
+    reset_high_edges = 0;
+    l2_rsp_waiting = 0;
+    mmu_rsp_waiting = 0;
+    fb_rd_waiting = 0;
+    fb_wr_waiting = 0;
+    l2_rsp_last = '0;
+    mmu_rsp_last = '0;
+    fb_rd_last = '0;
+    fb_wr_last = '0;
+    rst_n = 0;
+    presetn = 0;
+    model = new(QUOTA);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s, seed %0d, revision %0d", test_name, seed, REVISION);
+    cycle_limit = 200000;
+    power_on();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "random": run_random();
+      "pool": run_pool();
+      "resets": run_resets();
+      "review": run_review();
+      "zero": run_zero();
+      "stream": run_stream();
+      "rates": run_rates();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish(0);
+  end
+
+endmodule

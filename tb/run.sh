@@ -1,0 +1,48 @@
+#!/bin/sh
+# Build the testbench with Verilator and run it as sign-off does.
+# Usage: tb/run.sh [-b] [RUN...]   (-b: revision B; a RUN is "test=NAME" or "test=NAME,seed=N")
+set -e
+cd "$(dirname "$0")/.."
+
+revision=a
+defines=""
+if [ "$1" = "-b" ]; then
+    revision=b
+    defines="-DCTA_QUOTA"
+    shift
+fi
+
+runs="$*"
+if [ -z "$runs" ]; then
+    runs="test=workload test=latency test=random,seed=1 test=random,seed=2 test=random,seed=3 test=pool test=resets test=review test=zero test=stream test=rates"
+fi
+
+build=build/tb/$revision
+mkdir -p "$build"
+
+echo "building revision $revision in $build"
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps $defines \
+    --top-module fillet_cta_tb -Mdir "$build/obj" -o fillet_cta_tb \
+    tb/models/*.v rtl/*.v model/cta_ref.sv \
+    tb/cta_fb_model.sv tb/cta_l2_driver.sv tb/cta_mmu_driver.sv tb/cta_apb_driver.sv \
+    tb/fillet_cta_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+
+failures=0
+total_start=$(date +%s.%N)
+for run in $runs; do
+    plusargs=$(echo "$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' ')
+    log="$build/$(echo "$run" | tr '=,' '-_').log"
+    start=$(date +%s.%N)
+    "$build/obj/fillet_cta_tb" $plusargs +period_ns=1.25 > "$log" 2>&1 || true
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    verdict=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+    if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+        printf '%-22s PASS  %5.1f s  %s\n' "$run" "$seconds" "$(grep '^FIGURE' "$log" | grep -v '^FIGURE cycles' | tr '\n' ' ')"
+    else
+        printf '%-22s FAIL  %5.1f s  %s\n' "$run" "$seconds" "$(grep -m1 'BENCH FAIL\|%Error' "$log")"
+        failures=$((failures + 1))
+    fi
+done
+echo "all runs: $(echo "$(date +%s.%N) - $total_start" | bc) s, $failures failed"
+[ "$failures" -eq 0 ]
