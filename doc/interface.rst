@@ -444,7 +444,7 @@ Requests that meet
 Resets of one domain
 --------------------
 
-A core reset must hold rst_n low for at least four pclk cycles (40 ns), so that the APB side always sees it. A core reset (rst_n low) alone drops every mapping and every cached entry, resets every register, and leaves the L2 and MMU ports not ready until software enables the block again. Requests that were accepted and not yet answered are lost. The frame-buffer controller's port for the block must be reset with rst_n, so that no response from before a core reset arrives after it. An APB access made while the core is in reset ends with apb_pslverr high, reads 0 and has no effect. So does an access in progress when a core reset begins. An access that starts within three pclk cycles after rst_n rises may end the same way. Any later access completes normally.
+A core reset must hold rst_n low for at least four pclk cycles (40 ns), so that the APB side always sees it. A core reset (rst_n low) alone drops every mapping and every cached entry, resets every register, and leaves the L2 and MMU ports not ready until software enables the block again. Requests that were accepted and not yet answered are lost. The frame-buffer controller's port for the block must be reset with rst_n, so that no response from before a core reset arrives after it. An APB access made while the core is in reset ends with apb_pslverr high, reads 0 and has no effect. An access in progress when a core reset begins either ends the same way or, when its acknowledge is already on its way to the APB side, completes normally. The core reset then clears its effect in both cases, and the order is free. An access that starts within three pclk cycles after rst_n rises may end the same way. Any later access completes normally.
 
 An APB reset (presetn low) alone resets only the APB interface. Core traffic continues and no register changes. An access cut by the APB reset is never performed afterwards. If it was a write, it either took effect before the reset or never does. While the APB interface is in reset, apb_pready is low, so an access that starts in the first pclk cycle after presetn rises waits and then completes normally.
 

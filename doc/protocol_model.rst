@@ -12,7 +12,8 @@ clock-domain bridge:
 * ``model/protocol/pipeline.m`` holds the lookup pipeline cycle by cycle,
   from RQ to RS, with its tables.
 * ``model/protocol/register_bridge.m`` holds the four-phase request and
-  acknowledge handshake between pclk and clk, with both resets.
+  acknowledge handshake between pclk and clk, with both resets and the
+  minimum width of a core reset.
 
 Each model runs at the smallest size at which requests collide. The rules
 that the models settled are part of the specification and are listed below.
@@ -20,13 +21,13 @@ that the models settled are part of the specification and are listed below.
 Running the models
 ------------------
 
-You run both block models from the top of the checkout::
+You run the three models from the top of the checkout::
 
     make model
 
 The target generates the verifier with rumur (Debian package ``rumur``),
 compiles it with ``-O2 -mcx16`` and runs it with two threads. Logs go to
-``build/model``. The target fails when either model finds an error, when a
+``build/model``. The target fails when any model finds an error, when a
 verifier cannot be built, or when a run exceeds five minutes.
 
 Every rule that the models changed can be put back as first specified, so
@@ -37,7 +38,7 @@ that you can see the counterexample again::
 ``MODEL_RULE`` takes the numbers in the counterexample table. Only the model
 that holds that rule runs, and it must fail. ``MODEL_DRAIN=true`` adds the
 liveness check (every state can reach an idle block), which multiplies the
-run time. ``make model-bridge`` runs the register bridge model.
+run time. ``make model-bridge`` runs the register bridge model alone.
 
 Carve-out message model
 -----------------------
@@ -119,10 +120,22 @@ Register bridge model
 
 The register bridge model steps pclk and clk edges independently, with
 two-stage synchronizers in both directions, and allows one core reset and one
-APB reset at any point. It checks that an access that ends without PSLVERR
-was performed exactly once, that no access is performed twice, and that every
-access ends. The settled rules 5, 12 and 13 below come from it, but it still
-fails (see the last counterexample), so ``make model`` does not include it.
+APB reset at any point. The APB side ends a waiting access with PSLVERR when
+its synchronized copy of the core reset is asserted, as the RTL does, and an
+APB reset sets that copy to asserted, its reset value in the RTL. It
+checks that an access that ends without PSLVERR was performed exactly once,
+that no access is performed twice, and that every access ends. The settled
+rules 5, 12, 13 and 14 below come from it.
+
+The model is untimed except for two rules of the specification. A core reset
+lasts at least three pclk edges, which is what rst_n held low for four pclk
+cycles guarantees when the synchronizer loses the first edge to metastability.
+With two edges the model fails. The four pclk cycles that the APB side waits
+after its own reset are stated as both sides of the handshake being low and
+the core reset synchronizer being refilled. clk edges are otherwise
+unconstrained against pclk edges, so the model also covers clk periods longer
+than the pclk period. It leaves out metastability other than the lost edge,
+the held request and response fields, and the register file.
 
 Rules settled by the models
 ---------------------------
@@ -200,6 +213,11 @@ Register bridge:
   with PSLVERR.
 * After an APB reset, the APB side raises no request for four pclk cycles,
   until both the request and the acknowledge are low.
+* A core reset holds rst_n low for at least four pclk cycles. The APB side
+  then ends or completes the access in flight and drops its request before
+  the core side leaves reset, so the core side never sees a request from
+  before the reset and no acknowledge from before it reaches a later access.
+  The request and acknowledge need no tag.
 
 Results
 -------
@@ -209,9 +227,9 @@ Runs of ``make model`` with two threads:
 ================ ============= ============= ========== ===============
 model            states        rules fired   time (s)   result
 ================ ============= ============= ========== ===============
-carveout         2,546,105     10,145,103    48         no error
-pipeline         539,608       11,661,706    53         no error
-register_bridge  1,427         3,610         0          assertion fails
+carveout         2,546,105     10,145,103    44         no error
+pipeline         539,608       11,661,706    51         no error
+register_bridge  1,377         3,466         0          no error
 ================ ============= ============= ========== ===============
 
 With ``MODEL_DRAIN=true`` the pipeline model also passes the liveness
@@ -241,10 +259,18 @@ rule model              failing check                                    states
 8    pipeline           lookup sees the previous mapping                 184
 9    pipeline           lookup misses the states of an update            25,168
 11   pipeline           deadlock with the pool full of replays           8,088
-5    register_bridge    deadlock, PREADY never rises                     509
-12   register_bridge    access completed without being performed         337
-13   register_bridge    access completed without being performed         485
+5    register_bridge    deadlock, PREADY never rises                     776
+12   register_bridge    access completed without being performed         939
+13   register_bridge    access completed without being performed         618
+14   register_bridge    access completed without being performed         1,220
 ==== ================== ================================================ =========
+
+Rules 13 and 14 were found with a core reset of any length, so
+``MODEL_RULE=13`` or ``14`` also drops the minimum width of a core reset.
+With ``MODEL_RULE=5`` some runs stop at an access completed without being
+performed instead of the deadlock. An access that starts while the APB side
+still reads the core as in reset is then performed by the core side, ended
+with PSLVERR by the APB side, and its acknowledge completes the next access.
 
 **Rule 1, unmap leaves the pending buffer at its cache write.** A lookup of
 page P misses the index and starts an index fill. P is mapped to G, the
@@ -326,7 +352,7 @@ the fill. The block drains without the watchdog firing.
 **Rule 5, core reset during an APB access.** An APB write raises the
 request, and the core is reset before it answers. After reset the clk side
 never saw the request rise, so it never answers, and PREADY stays low.
-Test: start an APB write, assert rst_n for a few clk cycles before the
+Test: start an APB write, assert rst_n for four pclk cycles before the
 access completes, then release it. The access ends with PSLVERR, the register
 keeps its reset value, and the next access completes normally.
 
@@ -342,18 +368,29 @@ takes effect at most once and the second write takes effect.
 request.** After core reset the request synchronizer holds 0, so the clk side
 believes it saw the request fall, and then performs a request that was high
 during the reset a second time.
-Test: core reset in the middle of an APB write, released before the APB side
-gives up. The write is performed at most once.
+Test: core reset of four pclk cycles in the middle of an APB write, at each
+pclk phase. The write is performed at most once.
 
-**Open: register bridge with all settled rules.** The model still fails.
-An access is performed and acknowledged, and the core is reset while the
-acknowledge is in the APB synchronizer. The APB side completes the access
-with that acknowledge, while the clk side, after reset, sees the request
-still high and answers it again with an error. That error acknowledge
-completes the next access, which the clk side then performs as well, and the
-access after it completes on that stale acknowledge without being performed.
-The error acknowledge of rule 5 therefore needs a way for the APB side to
-tell it from an acknowledge of the current access, such as a request tag
-returned with the acknowledge. Until that rule is settled, the test for
-rule 5 should also reset the core while an acknowledge is in flight, and the
-result must be recorded as a known miss.
+**Rule 14, core reset of any length.** The core is reset for less than
+three pclk edges. The core side leaves reset and performs a request that was
+high during the reset, and the APB side, seeing the reset late, ends that
+access with PSLVERR. The core side's acknowledge then completes the next
+access without performing it. The same happens when the core is reset while
+an acknowledge is in the APB synchronizer. The APB side completes the access
+on it, the core side answers the request that is still high with an error
+acknowledge, and that acknowledge completes the next access. The minimum
+width of a core reset settles both, because the APB side ends or completes
+the access within three pclk edges of the reset.
+Test: reset the core for four pclk cycles at every instant from the cycle
+before the acknowledge rises until it has crossed, at several clock phases,
+and start the following accesses back to back, writes of distinct values to
+BASE alternating with reads of it. Every read that ends without PSLVERR
+returns the last write that ended without PSLVERR after the reset, or 0, and
+no write that ended with PSLVERR is ever read back.
+
+**Open: an access whose acknowledge is crossing when the core is reset.**
+The specification says that an access in progress when a core reset begins
+ends with PSLVERR. An access that the core side performed before the reset,
+with its acknowledge already in the APB synchronizer, ends without PSLVERR,
+and the reset then clears what it wrote. The RTL and the model both allow
+this, and the specification does not yet.

@@ -6,7 +6,7 @@ MODEL_THREADS ?= 2
 MODEL_RULE ?= 0
 MODEL_DRAIN ?= false
 MODEL_TIMEOUT ?= 300
-MODEL_NAMES := carveout pipeline
+MODEL_NAMES := carveout pipeline register_bridge
 
 .PHONY: model model-bridge
 
@@ -32,6 +32,6 @@ model:
 	  echo "model: $$name passed"; \
 	done
 
-# Check the register bridge model, which still fails
+# Check the register bridge model alone
 model-bridge:
 	@$(MAKE) --no-print-directory model MODEL_NAMES=register_bridge
