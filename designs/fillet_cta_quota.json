@@ -49,8 +49,9 @@
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=random +seed=3",
+      "+test=random +seed=10",
+      "+test=random +seed=35",
       "+test=pool",
       "+test=resets",
       "+test=review",

@@ -1,0 +1,17 @@
+# Fillet-CTA scan shift mode
+
+# Core clock from the tester
+create_clock -name clk -period 10000 [get_ports clk]
+
+# APB clock from the tester
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# Hold the scan enable and test mode active
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads of the tester
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source constraints/interfaces.sdc

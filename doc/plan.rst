@@ -1,0 +1,221 @@
+Fillet-CTA implementation plan
+==============================
+
+Fillet-CTA is the compression-tag allocator of one GPU memory partition. It sits between an L2 slice on its north edge and a GDDR7 frame-buffer controller on its south edge, and takes map and unmap requests from the MMU on its west edge. Twelve copies go on the chip. The block is built in ASAP7 for an 800 MHz core clock. Two revisions share one outline, one pin placement and one macro placement: revision A (level fillet_cta) and revision B (level fillet_cta_quota), which adds per-context quotas and is selected by the define CTA_QUOTA. The behaviour at the ports and registers is specified in the interface specification. This document gives the structure, the floorplan, the clocking and the figures that size them.
+
+Function
+--------
+
+When the MMU maps a 64 KB compressible page, the allocator pops a 16-line tag group from a pool of 4,096 and records the page-to-group entry. An unmap returns the group. For every 512-byte access the L2 sends a lookup, which returns the four 4-bit sector states of the access, or a state update, which merges new states under a mask.
+
+The index (one 16-bit entry per page) and every group's lines live in a carve-out of frame-buffer memory. The block caches both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - organization
+   * - index cache
+     - fakeram7_256x34
+     - 4
+     - one way per macro, 256 sets at page[7:0], entry {valid, dirty, tag page[15:8], group}
+   * - line data
+     - fakeram_256x128
+     - 8
+     - bank {way, set[1:0]}, row set[9:2], set {group[5:0], line}
+   * - line tags
+     - fakeram7_256x32
+     - 4
+     - macro set[1:0], row set[9:2], both ways' {valid, dirty, tag group[11:6]} and the LRU bit
+   * - free list
+     - fakeram_256x64
+     - 4
+     - 1,024 words of four 16-bit slots, the whole pool on chip
+
+Per-set valid, mapped, dirty and replacement state of the index is held in flip-flops, so a map writes its way without reading the set first and an unmap clears its way without a write. Because the carve-out index is direct and complete and an unmap brings its group back, neither a map nor an unmap reads memory.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - content
+   * - lookup pipeline
+     - cta_lookup
+     - arbitration and admission, index read and compare, pending override, line tag compare, response queue
+   * - bank slices and crossbar
+     - cta_bank, cta_linetag
+     - eight data slices with write buffer, read bypass, quad select and merge; four tag slices
+   * - index control
+     - cta_index
+     - four index ways, per-set state in flip-flops, way choice
+   * - pending-write buffer
+     - cta_pending
+     - maps and unmaps from the pop to the acknowledgement of their carve-out write, matched by page
+   * - fill and evict engine
+     - cta_fill
+     - FILL_ENTRIES fill entries with 128-bit buffers, shared waiting pool, evict buffer, unmap engine, zeroing, frame-buffer channels
+   * - allocator
+     - cta_alloc
+     - MMU port, free-list stack with prefetched top, initialization, quota check in revision B
+   * - registers
+     - cta_regs
+     - APB slave, clock-domain bridge, control, status and counters
+   * - wrappers
+     - cta_sram_*, cta_clock_gate, cta_sync, cta_reset_sync
+     - macros, clock gates, synchronizers
+
+The micro-architecture of each unit is described in the micro-architecture notes.
+
+Lookup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - RQ
+     - 0
+     - request register, arbitration, admission, pending-buffer match on the page (registered)
+   * - IX
+     - 1
+     - index SRAM read cycle, four tag compares, way select, pending override, group registered
+   * - LA
+     - 2
+     - line address {group, line} broadcast, tag macro and both ways' data banks read
+   * - TG
+     - 3
+     - tag compare and way choice, quad select, update merge, waiting-pool insert on a miss
+   * - XB
+     - 4
+     - the hit way's quad gathered to the response register
+   * - RS
+     - 5
+     - response register drives l2_rsp
+
+A hit therefore answers five cycles after its request. Misses, and operations on a page or line with a fill outstanding, leave the pipeline into the shared waiting pool and replay after the fill in their order of arrival. Nothing stalls after RQ. An operation is admitted only while the pool has a slot for it and for every operation already in IX to TG, while the response queue has a slot for every response in flight, and, for an update, while both write buffers of its bank pair have room. Fill installs and replays win arbitration, then the pending buffer's map writes, then unmaps, then the L2.
+
+Sizing
+------
+
+Index bandwidth
+~~~~~~~~~~~~~~~
+
+The index ways are single-port and every L2 operation reads all four. Hits at 0.9 a cycle and maps at one in 16 cycles use 0.9625 of the index cycles, which leaves 0.0375, enough for one unmap or one index fill every 27 cycles. A map must therefore cost exactly one index cycle. It is written through, and the way it writes stays dirty (never replaced) until its carve-out write is acknowledged.
+
+Fill table
+~~~~~~~~~~
+
+A fill entry is held for one carve-out round trip. At 400 cycles and FILL_ENTRIES = 16 the table completes one fill every 25 cycles. The accepted range is 8 to 24 entries. FILL_ENTRIES is set from the first synthesis to bring revision A nearest 46,000 cells.
+
+Pending buffer
+~~~~~~~~~~~~~~
+
+Every map and unmap stays in the pending buffer until its carve-out write is acknowledged, so that a lookup can never reload an old index entry from the carve-out. At one map in 16 cycles and a 400-cycle round trip, 25 entries are in flight. The buffer holds 32. With unmaps at one in 27 cycles at the same time, 15 more would be needed, and mmu_req_ready then falls while the buffer is full.
+
+Write identifiers
+~~~~~~~~~~~~~~~~~
+
+At a 400-cycle round trip the writes in flight are about 25 map writes, 15 unmap writes, 15 unmap zero-line groups (16 writes under one id each) and about 16 line write-backs, 71 in all. Seven-bit ids (128) cover them.
+
+Write channel
+~~~~~~~~~~~~~
+
+An unmap costs one index write and 16 zero-line writes. At one unmap in 27 cycles that is 0.63 writes a cycle, and maps add 0.0625. The 128-bit write channel takes one write a cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - clk
+     - 1.25 ns
+     - 10 ns
+   * - pclk
+     - 10 ns, asynchronous to clk
+     - 10 ns
+
+Each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain. Every other flip-flop has a synchronous reset, because the kit's scan flip-flops have no asynchronous reset. The registers live in the clk domain. APB reaches them through a four-phase request and acknowledge that idles low, with two-stage synchronizers and held data. Wide register arrays that load rarely sit behind clock gates, one gate per entry.
+
+The modes are func and shift. In shift, scan_en and test_mode are 1, both clocks run at 10 ns, the reset synchronizers are bypassed and every clock gate is open. The pclk flip-flops form chain 0. The clk flip-flops are balanced over chains 1 to 15.
+
+The clock enters at the middle of the north edge, which keeps the longest branch of the tree near half the block's length. The SRAM clock pins hang on the register tree rather than on a tree of their own, so that the macros and the flip-flops that read them are balanced.
+
+Floorplan
+---------
+
+The outline is a rectangle about four times as long as it is tall. It is set by 50% starting utilization of the base, counting standard cells after scan insertion and the macros over the core. The macros total 16,949 um2. With A um2 of standard cells, the core area is 2 (16,949 + A) and the core height is the square root of a quarter of that, rounded to whole placement rows. The figures of the first synthesis are in the run records, and both revisions keep the outline that it gave. Revision B may raise utilization to 55%.
+
+All 20 macros form one band 84 um tall, centered, which leaves a strip along each long edge for the buses that run the long way. From west to east the band holds:
+
+1. a logic bay for the MMU and APB interfaces and the allocator,
+2. the free list as two stacked pairs,
+3. the index as two stacked pairs,
+4. a central logic bay for the pipeline control, pending buffer, fill table and fill and evict engine,
+5. the line tags as two stacked pairs,
+6. the eight data banks as four facing pairs.
+
+Every macro has its pins on its west edge (M4). Each pair is therefore placed with one macro mirrored, so that the two pin edges face a shared channel that holds that memory's logic, and back-to-back edges abut with a power channel only. The north strip carries the lookup address and the gathered quads. The south strip carries the 128-bit fill and evict data.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north, above the index pairs and the central bay
+     - l2_req_*, l2_rsp_*
+     - 92
+   * - north, middle
+     - clk, rst_n
+     - 2
+   * - south, under the central bay and the first banks
+     - fb_rd_*, fb_wr_*
+     - 360
+   * - west
+     - mmu_*, pclk, presetn, apb_*, scan_en, test_mode, scan_in, scan_out
+     - 185
+
+Power
+-----
+
+Signals use M1 to M7, and the grid uses M8 and M9, stepping down through sparse M7, M6 and M5 straps to the M1 and M2 followpins. M5 straps cross the macros to reach their M4 supply pins. Static drop must stay within 3% on each rail, with each 256x128 macro at 2 mW and each smaller macro at 1 mW. The chip grid feeds each rail through bumps 50 um apart along the block, each modeled as points on the M9 straps under a 16 um pad.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at SS with 5% OCV and 40 ps uncertainty
+   * - IX stage
+     - SRAM clock to output 240 ps (218 ps plus the 10% derate of a typical-only view), four 8-bit compares, group select and pending override, setup: about 550 ps of 1,250 ps
+   * - allocator loop
+     - usage and share selects, 13-bit compare, stack pointer and counter update: about 500 ps
+   * - crossbar
+     - group registered at the east end of the central bay, IX leg about 160 um, LA leg to the last bank about 300 um, one register at each slice and one at the gather point
+   * - L2 port
+     - 500 ps outside, so registers sit at the pins
+   * - frame-buffer channels
+     - 560 ps outside
+   * - MMU port
+     - 680 ps outside, across the partition crossbar
+   * - APB port
+     - 5 ns outside on the 10 ns pclk
+
+SLVT cells are limited to 32% of cells, and LVT is unrestricted. Flip-flops and clock buffers use LVT.

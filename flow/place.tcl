@@ -1,0 +1,68 @@
+# Fillet-CTA placement
+
+source flow/libraries.tcl
+read_db $::env(BUILD)/2_floorplan.odb
+source flow/parasitics.tcl
+
+# Read the functional constraints and stop on any warning, such as a name that matches nothing
+utl::teeStringBegin
+read_sdc constraints/func.sdc
+set messages [utl::teeStringEnd]
+if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $messages warning]} {
+  error "place: constraints: $warning"
+}
+
+# Place globally
+# Timing- and routability-driven modes are left off: on about 100,000 cells the first's virtual repair took longer than
+# the rest of the stage, and the second reverted a dozen times without inflating a cell. Congestion is judged by global route.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+write_db $::env(BUILD)/3_1_global.odb
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# Legalize
+detailed_placement
+optimize_mirroring
+
+# Repair setup at the slow corner on the worst fifth of the failing endpoints, then legalize again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 20
+detailed_placement
+check_placement -verbose
+
+# Check the database before it is saved
+source flow/checks.tcl
+
+write_db $::env(BUILD)/3_place.odb
+write_def $::env(BUILD)/3_place.def
+
+# Report timing, area and flavors
+set report $::env(BUILD)/3_place_report.txt
+report_worst_slack -max > $report
+report_tns >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $report
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    incr cells
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+}
+set summary [format "place: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+puts $summary
+set out [open $report a]
+puts $out $summary
+close $out
