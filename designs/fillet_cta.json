@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/interfaces.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/interfaces.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

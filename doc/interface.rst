@@ -126,7 +126,7 @@ L2 port
 
 Every accepted operation gets exactly one response. A lookup returns the access's four sector states. An update merges its states into the line under its mask and returns the four states after the merge. An operation on a page that is not mapped returns zero states, and an update to such a page changes nothing.
 
-The block does not interpret the id. Responses to operations on the same line, that is the same page and access[6:3], return in the order in which the operations were accepted, and each reflects every earlier accepted operation on that line. Responses to operations on different lines may return in any order.
+The block does not interpret the id. Responses to operations on the same line, that is the same page and access[6:3], return in the order in which the operations were accepted, and each reflects every earlier accepted operation on that line. Responses to operations on different lines may return in any order. The order on a line holds within one mapping of its page. An operation accepted before the page's unmap has been answered may be answered after an operation accepted once the page is mapped again.
 
 A hit on an uncontended block returns its response five edges after the request's transfer. In other words, if the request transfers at edge n, l2_rsp_valid is first sampled high at edge n+5. The block accepts one operation per cycle when the operations hit, the response port is not stalled and no MMU work or fill is in progress. l2_req_ready can fall at any time, for example when the waiting pool, the response queue or a bank's write buffer is full, or while the block is not ready (STATUS.READY is 0).
 
@@ -195,7 +195,7 @@ An *unmap* records the page as not mapped and returns its group to the pool, wit
 
 Before an unmapped group returns to the pool, the block drops its cached lines without writing them back, writes all 16 of its lines in the carve-out as zero and waits for those writes to be acknowledged. A group taken from the pool therefore always reads as all zero states. FREE counts the group only from that point.
 
-With mmu_rsp_ready high, the response to a request follows its transfer within 64 cycles. mmu_req_ready is low while the block is not ready, and while the pending-write buffer is full.
+With mmu_rsp_ready high, the response to a request follows its transfer within 64 cycles. mmu_req_ready is low while the block is not ready, while the pending-write buffer is full, and while 16 unmaps are still zeroing their groups.
 
 Frame-buffer read channel
 -------------------------
@@ -421,7 +421,7 @@ Requests that meet
    * - L2 operation on page p and an unmap of p
      - An operation accepted after the unmap's response has been sent sees p unmapped, so a lookup returns zero and an update changes nothing. For one accepted earlier the order is free.
    * - L2 operations on one line
-     - Taken in acceptance order. Each response reflects every earlier operation on the line.
+     - Taken in acceptance order within one mapping of the page. Each response reflects every earlier operation on the line.
    * - L2 operations on different lines
      - Independent. Responses may return in any order.
    * - L2 operation and a fill or eviction of its line

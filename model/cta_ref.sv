@@ -118,6 +118,8 @@ package cta_ref_pkg;
     longint responded;
     longint first_valid;
     int first_event;
+    int event_limit;
+    page_event remap;
     bit [15:0] result;
 
     function new(int page, int access, bit update, bit [15:0] states, bit [3:0] mask);
@@ -130,6 +132,8 @@ package cta_ref_pkg;
       this.accepted = -1;
       this.responded = -1;
       this.first_valid = -1;
+      this.event_limit = -1;
+      this.remap = null;
     endfunction
 
     function int line();
@@ -183,9 +187,10 @@ package cta_ref_pkg;
       bit [47:0] word;
       word = '0;
       word[15:0] = page[15:0];
-      word[27:16] = group[11:0];
+      word[27:16] = op == OP_MAP ? 12'($urandom()) : group[11:0];
       word[31:28] = context_id[3:0];
       word[33:32] = op[1:0];
+      word[47:34] = 14'($urandom());
       return word;
     endfunction
 
@@ -239,6 +244,7 @@ package cta_ref_pkg;
     int stray_responses;
     longint checked_ops;
     longint uncertain_ops;
+    longint remap_passes;
 
     function new(bit quota);
       this.quota = quota;
@@ -399,17 +405,40 @@ package cta_ref_pkg;
     // L2 response transfer
     function void l2_response(l2_op op, bit [15:0] states);
       int key;
+      int position;
       key = op.line_key();
       if (!awaiting.exists(key) || awaiting[key].ops.size() == 0) begin
         bench_fail($sformatf("L2 response for %s with no operation awaited on its line", op.describe()));
         return;
       end
-      if (awaiting[key].ops[0] != op) begin
-        bench_fail($sformatf("L2 response for %s overtakes %s accepted earlier on the same line",
-                             op.describe(), awaiting[key].ops[0].describe()));
+      position = -1;
+      foreach (awaiting[key].ops[i]) begin
+        if (position < 0 && awaiting[key].ops[i] == op) begin
+          position = i;
+        end
+      end
+      if (position < 0) begin
+        bench_fail($sformatf("L2 response for %s, which is not awaited on its line", op.describe()));
         return;
       end
-      void'(awaiting[key].ops.pop_front());
+
+      // Let an operation pass an earlier one on its line only across an unmap and a new map of the page
+      for (int i = 0; i < position; i++) begin
+        l2_op earlier;
+        int remap;
+        earlier = awaiting[key].ops[i];
+        remap = remap_between(earlier, op);
+        if (remap < 0) begin
+          bench_fail($sformatf("L2 response %04h for %s overtakes %s accepted earlier on the same line, with no unmap and new map of the page between them; maps and unmaps of the page:%s",
+                               states, op.describe(), earlier.describe(), history(op.page)));
+          return;
+        end
+        bind_remap(earlier, op, remap);
+      end
+      if (position > 0) begin
+        remap_passes++;
+      end
+      awaiting[key].ops.delete(position);
       op.result = states;
       op.responded = cycle;
       l2_responses++;
@@ -422,6 +451,51 @@ package cta_ref_pkg;
         check_lines.push_back(key);
       end
       check_line(key);
+    endfunction
+
+    // Find the map after which a later operation may pass an earlier one on their line.
+    // The earlier one must be accepted no later than the response to an unmap of the page,
+    // and the later one after that response and after the transfer of a map that follows.
+    // A map that is still open counts, and the later operation's check then waits for it
+    // and fails if the map is refused.
+    function int remap_between(l2_op earlier, l2_op later);
+      page_record record;
+      if (!pages.exists(later.page)) begin
+        return -1;
+      end
+      record = pages[later.page];
+      for (int u = 1; u < record.events.size(); u++) begin
+        page_event unmap;
+        unmap = record.events[u];
+        if (unmap.is_map || !unmap.resolved || unmap.state_after != UNMAPPED ||
+            record.events[u-1].state_after == UNMAPPED) begin
+          continue;
+        end
+        if (earlier.accepted > unmap.responded || later.accepted <= unmap.responded) begin
+          continue;
+        end
+        for (int m = u + 1; m < record.events.size(); m++) begin
+          page_event map;
+          map = record.events[m];
+          if (map.is_map && map.accepted < later.accepted && (!map.resolved || map.state_after != UNMAPPED)) begin
+            return m;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    // Hold each of the pair to its own side of the remap
+    function void bind_remap(l2_op earlier, l2_op later, int remap);
+      $display("[%0d] model: L2 %s passes %s across the map of page 0x%04h accepted at %0d",
+               cycle, later.describe(), earlier.describe(), later.page, pages[later.page].events[remap].accepted);
+      if (earlier.event_limit < 0 || earlier.event_limit > remap) begin
+        earlier.event_limit = remap;
+      end
+      if (later.first_event < remap + 1) begin
+        later.first_event = remap + 1;
+        later.remap = pages[later.page].events[remap];
+      end
     endfunction
 
     function int outstanding_l2();
@@ -480,13 +554,24 @@ package cta_ref_pkg;
       if (pages.exists(op.page)) begin
         record = pages[op.page];
         last = record.events.size();
+        if (op.event_limit >= 0 && last > op.event_limit) begin
+          last = op.event_limit;
+        end
         while (last > op.first_event && record.events[last-1].accepted > op.responded) begin
           last--;
+        end
+        if (op.first_event > 0 && !record.events[op.first_event-1].resolved) begin
+          return 0;
         end
         for (int k = op.first_event; k < last; k++) begin
           if (!record.events[k].resolved) begin
             return 0;
           end
+        end
+        if (op.remap != null && op.remap.state_after == UNMAPPED) begin
+          bench_fail($sformatf("L2 %s answered at %0d passed an earlier operation on its line across a map of the page that was refused; maps and unmaps of the page:%s",
+                               op.describe(), op.responded, history(op.page)));
+          return 1;
         end
         hypotheses.delete();
         if (op.first_event == 0) begin
@@ -541,8 +626,8 @@ package cta_ref_pkg;
         any_consistent |= match;
       end
       if (!any_consistent) begin
-        bench_fail($sformatf("L2 %s answered %04h at %0d, expected one of:%s",
-                             op.describe(), op.result, op.responded, expected));
+        bench_fail($sformatf("L2 %s answered %04h at %0d, expected one of:%s; maps and unmaps of the page:%s",
+                             op.describe(), op.result, op.responded, expected, history(op.page)));
         return 1;
       end
       if (hypotheses.size() > 1) begin
@@ -768,8 +853,9 @@ package cta_ref_pkg;
         foreach (pages[page].events[k]) begin
           page_event e;
           e = pages[page].events[k];
-          text = {text, $sformatf(" [%s at %0d answered %0d state %0d]", e.is_map ? "map" : "unmap",
-                                  e.accepted, e.responded, e.state_after)};
+          text = {text, $sformatf(" [%s at %0d answered %0d state %0d%s]", e.is_map ? "map" : "unmap",
+                                  e.accepted, e.responded, e.state_after,
+                                  e.is_map && mappings.exists(e.state_after) ? $sformatf(" group %0d", mappings[e.state_after].group) : "")};
         end
       end
       return text;

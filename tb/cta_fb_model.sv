@@ -87,6 +87,8 @@ module cta_fb_model (
   // Statistics
   longint read_count;
   longint write_count;
+  longint index_reads;
+  longint line_reads;
   longint zero_acks;
   int writes_in_flight;
   int most_writes_in_flight;
@@ -147,6 +149,8 @@ module cta_fb_model (
     line_writes.delete();
     entry_writes.delete();
     writes_in_flight = 0;
+    index_reads = 0;
+    line_reads = 0;
   endfunction
 
   function void set_delays(int read_min, int read_max, int write_min, int write_max);
@@ -223,6 +227,11 @@ module cta_fb_model (
     serial++;
     reads.push_back(entry);
     read_count++;
+    if (entry.offset >= INDEX_WORDS) begin
+      line_reads++;
+    end else begin
+      index_reads++;
+    end
   endfunction
 
   // Accept one write request

@@ -187,7 +187,11 @@ module cta_l2_driver (
         op.id = free_ids.pop_front();
         current = op;
         l2_req_valid <= 1;
-        l2_req_data <= {12'h000, op.mask, op.states, op.update, op.access[6:0], op.page[15:0], op.id[7:0]};
+        if (op.update) begin
+          l2_req_data <= {12'($urandom()), op.mask, op.states, 1'b1, op.access[6:0], op.page[15:0], op.id[7:0]};
+        end else begin
+          l2_req_data <= {12'($urandom()), 4'($urandom()), 16'($urandom()), 1'b0, op.access[6:0], op.page[15:0], op.id[7:0]};
+        end
       end else begin
         l2_req_valid <= 0;
       end

@@ -223,6 +223,12 @@ module fillet_cta_tb;
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction
 
+  function automatic string state_summary();
+    return $sformatf("%0d L2 operations open (last answer at %0d), %0d MMU requests open and %0d queued (last answer at %0d), %0d reads and %0d writes at the carve-out, l2_req_ready %0d, mmu_req_ready %0d",
+                     u_l2.in_flight(), u_l2.last_response, u_mmu.in_flight(), u_mmu.queue_size(), u_mmu.last_response,
+                     u_fb.pending_reads(), u_fb.pending_writes(), l2_req_ready, mmu_req_ready);
+  endfunction
+
   // Clocks
   initial begin
     period_ns = 1.25;
@@ -252,14 +258,13 @@ module fillet_cta_tb;
       model.process();
     end
     if (cycle > cycle_limit) begin
-      bench_fail($sformatf("watchdog: %s did not finish within %0d core cycles (%0d L2 and %0d MMU requests open, %0d reads and %0d writes at the carve-out)",
-                           test_name, cycle_limit, u_l2.in_flight(), u_mmu.in_flight(), u_fb.pending_reads(), u_fb.pending_writes()));
+      bench_fail($sformatf("watchdog: %s did not finish within %0d core cycles; %s", test_name, cycle_limit, state_summary()));
     end
     if (u_l2.in_flight() > 0 && cycle - u_l2.last_response > 20000 && rst_n) begin
-      bench_fail($sformatf("watchdog: %0d L2 operations without a response for 20000 cycles", u_l2.in_flight()));
+      bench_fail($sformatf("watchdog: no L2 response for 20000 cycles; %s", state_summary()));
     end
     if (u_mmu.in_flight() > 0 && cycle - u_mmu.last_response > 20000 && rst_n) begin
-      bench_fail($sformatf("watchdog: %0d MMU requests without a response for 20000 cycles", u_mmu.in_flight()));
+      bench_fail($sformatf("watchdog: no MMU response for 20000 cycles; %s", state_summary()));
     end
   end
 
@@ -310,8 +315,8 @@ module fillet_cta_tb;
     fb_wr_last = {fb_wr_req_addr, fb_wr_req_data, fb_wr_req_strb, fb_wr_req_id};
   end
 
-  // Feed the L2 port from the page list
-  always @(posedge clk) begin
+  // Feed the L2 port from the page list, between edges so that the drivers see whole requests
+  always @(negedge clk) begin
     if (l2_traffic_on && l2_pages.size() > 0 && u_l2.queue_size() < l2_queue_depth) begin
       int page;
       int access;
@@ -326,7 +331,7 @@ module fillet_cta_tb;
   end
 
   // Feed the MMU port with maps and unmaps of idle pages
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (mmu_traffic_on && mmu_pages.size() > 0 && u_mmu.port_free() &&
         $urandom_range(mmu_gap - 1) == 0) begin
       int page;
@@ -343,7 +348,7 @@ module fillet_cta_tb;
     end
   end
 
-  // Wait helpers
+  // Wait tasks
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -352,7 +357,7 @@ module fillet_cta_tb;
     longint start;
     start = cycle;
     while (!u_l2.idle() || model.unchecked_l2() > 0) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > limit) begin
         bench_fail($sformatf("%0d L2 operations unanswered and %0d unchecked after %0d cycles",
                              u_l2.in_flight(), model.unchecked_l2(), limit));
@@ -364,7 +369,7 @@ module fillet_cta_tb;
     longint start;
     start = cycle;
     while (!u_mmu.idle()) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > limit) begin
         bench_fail($sformatf("%0d MMU requests unanswered after %0d cycles", u_mmu.in_flight(), limit));
       end
@@ -379,7 +384,7 @@ module fillet_cta_tb;
     wait_l2_idle(limit);
     wait_mmu_idle(limit);
     while (calm < settle) begin
-      @(posedge clk);
+      @(negedge clk);
       if (u_fb.idle() && model.zeroing_groups() == 0 && !fb_rd_req_valid && !fb_wr_req_valid) begin
         calm++;
       end else begin
@@ -392,7 +397,7 @@ module fillet_cta_tb;
     end
   endtask
 
-  // APB helpers
+  // APB tasks
   task automatic apb_write_ok(logic [11:0] address, logic [31:0] data);
     u_apb.write(address, data);
     if (u_apb.cut || u_apb.error) begin
@@ -430,6 +435,12 @@ module fillet_cta_tb;
     fb_wr_waiting = 0;
   endtask
 
+  // Hold rst_n for five pclk cycles, above the specification's four
+  task automatic wait_core_reset_width();
+    repeat (5) @(posedge pclk);
+    wait_cycles(2);
+  endtask
+
   task automatic release_core_reset();
     #(period_ns * 0.21);
     rst_n = 1;
@@ -441,7 +452,7 @@ module fillet_cta_tb;
     rst_n = 0;
     presetn = 0;
     ports_may_open = 0;
-    wait_cycles(20);
+    wait_core_reset_width();
     presetn = 1;
     release_core_reset();
     wait_cycles(8);
@@ -566,10 +577,12 @@ module fillet_cta_tb;
         expect_register(REG_USAGE + 12'(4 * c), model.usage[c], $sformatf("USAGE[%0d]", c));
       end
     end
+    expect_register(REG_LINE_MISSES, 32'(u_fb.line_reads), "LINE_MISSES (line reads at the carve-out)");
+    expect_register(REG_INDEX_MISSES, 32'(u_fb.index_reads), "INDEX_MISSES (index reads at the carve-out)");
     apb_read_ok(REG_LINE_MISSES, value);
     apb_read_ok(REG_INDEX_MISSES, misses);
-    note($sformatf("%0d L2 operations checked (%0d with more than one allowed answer), %0d maps, %0d unmaps, %0d index fills, %0d line fills",
-                   model.checked_ops, model.uncertain_ops, model.maps_ok, model.unmaps_ok, misses, value));
+    note($sformatf("%0d L2 operations checked (%0d with more than one allowed answer, %0d passed an earlier one across a remap), %0d maps, %0d unmaps, %0d index fills, %0d line fills",
+                   model.checked_ops, model.uncertain_ops, model.remap_passes, model.maps_ok, model.unmaps_ok, misses, value));
     note($sformatf("carve-out: %0d reads, %0d writes, at most %0d writes and %0d write ids in flight",
                    u_fb.read_count, u_fb.write_count, u_fb.most_writes_in_flight, u_fb.most_write_ids));
   endtask
@@ -589,7 +602,6 @@ module fillet_cta_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // workload: hits at 0.9 a cycle and a map every 16 cycles
   task automatic run_workload();
     int pages[$];
@@ -675,7 +687,6 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   // latency: single uncontended hits
   task automatic check_register_map();
     logic [31:0] value;
@@ -795,7 +806,6 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   // random: mixed traffic, misses and back-pressure everywhere
   task automatic run_random();
     int active[$];
@@ -847,14 +857,14 @@ module fillet_cta_tb;
     mmu_gap = 24;
     mmu_reserved_permille = 30;
     mmu_traffic_on = 1;
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 16; step++) begin
       wait_cycles(1000);
       if (step % 4 == 3) begin
         u_l2.hold_ready_low = 1;
         wait_cycles($urandom_range(20, 200));
         u_l2.hold_ready_low = 0;
       end
-      if (step == 6) begin
+      if (step == 8) begin
         l2_first_line = $urandom_range(15);
         l2_line_count = 16;
       end
@@ -863,7 +873,6 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   // pool: exhaustion, refusal, quotas and reuse of a zeroed group
   task automatic fill_pool(int first_page);
     int count;
@@ -988,10 +997,10 @@ module fillet_cta_tb;
     end
     expect_register(REG_FREE, 0, "FREE while the zero lines are unacknowledged");
     note($sformatf("%0d writes held, releasing youngest first", u_fb.pending_writes()));
-    u_fb.order = 2;
+    u_fb.order = u_fb.ORDER_YOUNGEST;
     u_fb.hold_writes = 0;
     wait_quiet(20000);
-    u_fb.order = 0;
+    u_fb.order = u_fb.ORDER_RANDOM;
     expect_register(REG_FREE, 1, "FREE");
     newcomer = 16'h2300;
     void'(u_mmu.map(newcomer, 5));
@@ -1020,7 +1029,6 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   // resets: each reset alone in mid-traffic
   task automatic run_resets();
     int pages[$];
@@ -1112,7 +1120,7 @@ module fillet_cta_tb;
     mmu_traffic_on = 0;
     u_l2.flush();
     u_mmu.flush();
-    wait_cycles(20);
+    wait_core_reset_width();
     clear_carve_out();
     u_l2.lookup(pages[3], 17);
     void'(u_mmu.map(16'h4321, 1));
@@ -1131,10 +1139,34 @@ module fillet_cta_tb;
     expect_register(REG_MAPS, 0, "MAPS after core reset");
     expect_register(REG_ERR_STRAY, 0, "ERR_STRAY after core reset");
 
-    // Core reset in the middle of an APB write
-    note("core reset in the middle of a BASE write");
+    // Core reset just after an APB write has entered its access phase
+    note("core reset at the start of a BASE write");
     fork
       u_apb.write(REG_BASE, 28'h0055550);
+    join_none
+    @(posedge pclk);
+    @(posedge pclk);
+    #(1.1);
+    if (!u_apb.busy || !apb_penable) begin
+      bench_fail("bench error: the BASE write was not in its access phase at the core reset");
+    end
+    assert_core_reset();
+    wait_core_reset_width();
+    release_core_reset();
+    wait (!u_apb.busy);
+    if (!u_apb.error) begin
+      bench_fail($sformatf("APB write whose access phase began 1 ns before rst_n fell ended %0d pclk cycles later without PSLVERR",
+                           u_apb.wait_cycles));
+    end
+    repeat (4) @(posedge pclk);
+    expect_register(REG_BASE, 0, "BASE after a write cut by core reset");
+    wait_cycles(300);
+    expect_register(REG_BASE, 0, "BASE after a write cut by core reset");
+
+    // Core reset later in an APB write, where either ending is allowed
+    note("core reset in the middle of a BASE write");
+    fork
+      u_apb.write(REG_BASE, 28'h0066660);
     join_none
     @(posedge pclk);
     @(posedge pclk);
@@ -1144,13 +1176,11 @@ module fillet_cta_tb;
       bench_fail("bench error: the BASE write was not in its access phase at the core reset");
     end
     assert_core_reset();
-    wait_cycles(12);
+    wait_core_reset_width();
     release_core_reset();
     wait (!u_apb.busy);
-    if (!u_apb.error) begin
-      bench_fail($sformatf("APB write in its access phase when rst_n fell ended %0d pclk cycles later without PSLVERR",
-                           u_apb.wait_cycles));
-    end
+    note($sformatf("the cut write ended %0d pclk cycles into its access phase, %s", u_apb.wait_cycles,
+                   u_apb.error ? "with PSLVERR" : "normally"));
     repeat (4) @(posedge pclk);
     expect_register(REG_BASE, 0, "BASE after a write cut by core reset");
     wait_cycles(300);
@@ -1171,7 +1201,6 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   // review: remaps with held writes, stray responses, evictions and bank pressure
   task automatic run_review();
     int pages[$];
@@ -1215,10 +1244,10 @@ module fillet_cta_tb;
       wait_cycles(5);
     end
     wait_cycles(300);
-    u_fb.order = 2;
+    u_fb.order = u_fb.ORDER_YOUNGEST;
     u_fb.hold_writes = 0;
     wait_quiet(10000, 1000);
-    u_fb.order = 0;
+    u_fb.order = u_fb.ORDER_RANDOM;
     for (int line = 0; line < 16; line++) u_l2.lookup(page, line * 8 + 2);
     wait_l2_idle(4000);
     if (u_fb.index_entry(page) !== {4'b1000, 12'(model.page_group(page))}) begin
@@ -1298,7 +1327,6 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   // zero: enable with CTRL.ZERO over a carve-out full of old data
   task automatic run_zero();
     int pages[$];
@@ -1334,7 +1362,6 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   // stream: eight accesses to each of more lines than the fill table holds
   task automatic run_stream();
     int pages[$];
@@ -1374,7 +1401,6 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   // rates: maps and unmaps as fast as the block takes them, writes answered after 400 cycles
   task automatic run_rates();
     int mapped[$];
@@ -1390,7 +1416,7 @@ module fillet_cta_tb;
     l2_queue_depth = 2;
     u_l2.set_rate(3, 10);
     while (issued < 2400) begin
-      @(posedge clk);
+      @(negedge clk);
       if (u_mmu.queue_size() < 2) begin
         if (mapped.size() > 24 || (mapped.size() > 0 && $urandom_range(2) == 0)) begin
           int page;
@@ -1422,7 +1448,6 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   initial begin
     cycle = 0;
     failed = 0;

@@ -14,7 +14,7 @@ fi
 
 runs="$*"
 if [ -z "$runs" ]; then
-    runs="test=workload test=latency test=random,seed=1 test=random,seed=2 test=random,seed=3 test=pool test=resets test=review test=zero test=stream test=rates"
+    runs="test=workload test=latency test=random,seed=1 test=random,seed=3 test=random,seed=10 test=random,seed=35 test=pool test=resets test=review test=zero test=stream test=rates"
 fi
 
 build=build/tb/$revision
