@@ -47,11 +47,13 @@ Resets
 
 The core side acts only on a request that it has seen rise since its own reset. A flag is set when the synchronized request is seen low and cleared when an access starts. A request that is already high when the core side leaves reset is answered with an error acknowledge and is not performed, so the APB side ends that access with PSLVERR.
 
-The APB side keeps a synchronized copy of the core reset. An access that starts while it reads the core as in reset ends in the next cycle with PSLVERR and apb_prdata 0, and raises no request. An access that is waiting for its acknowledge when the core goes into reset ends the same way and drops its request. The copy is released two pclk edges after the core's own reset ends. At the specified clocks only an access that starts in the first pclk cycle after rst_n rises can still be refused, which is inside the three cycles that the specification allows.
+The APB side keeps a synchronized copy of the core reset. An access that starts while it reads the core as in reset ends in the next cycle with PSLVERR and apb_prdata 0, and raises no request. An access that is waiting for its acknowledge when the core goes into reset ends the same way and drops its request. If the core side had already performed the access and its acknowledge reaches the APB side before the reset does, the access ends normally and the reset then clears its effect. The copy is released two pclk edges after the core's own reset ends. At the specified clocks only an access that starts in the first pclk cycle after rst_n rises can still be refused, which is inside the three cycles that the specification allows.
 
 An APB reset clears the APB side only. apb_pready is gated with the synchronized APB reset, so it falls as soon as presetn falls rather than at the next pclk edge. A request cut by the reset falls at the next pclk edge, and at the specified clocks the core side has performed it or dropped it well before the interface leaves reset. After reset the APB side waits four pclk cycles before it raises a request, so that the acknowledge of a cut request has reached its synchronizer. An access that starts in the first cycle after presetn rises is held with apb_pready low and then completes.
 
 These rules rely on two conditions that hold in both modes. rst_n must stay low for at least four pclk cycles, so that the APB side always sees a core reset. The clk period must not exceed the pclk period.
+
+The minimum reset width is what keeps an acknowledge from before a core reset off later accesses. The APB side completes or ends the access in flight and drops req within three pclk edges of rst_n falling, so req is already low when the core side leaves reset. The error acknowledge and the refill wait then change nothing, and they do not make a shorter reset safe. With a shorter reset the two sides can disagree about which request the reset cut, and an acknowledge from before the reset completes the next access without performing it. The bridge carries no request tag against this.
 
 Register file
 ~~~~~~~~~~~~~
@@ -158,10 +160,10 @@ cta_lookup is the lookup pipeline. It contains the request arbiter, the stage re
      - L2 request buffer head, arbitration and admission, index macro address, pending-buffer query, busy_page query, index set state read
    * - IX
      - 1
-     - four way compares, pending override, unmap decision, index install write, group registered
+     - four way compares, pending override, unmap decision, index install write, line address {group, line} registered
    * - LA
      - 2
-     - line address {group, line}, tag slice and both data banks of the pair read, busy_line query, unmap results reported
+     - tag slice and both data banks of the pair read, busy_line query, unmap results reported, index set state of the IX update written
    * - TG
      - 3
      - tag compare, write-buffer bypass, quad select and merge, gather of the hit way's quad, pool insert, install and drop writes
@@ -187,17 +189,19 @@ Map cache writes come first because their way choice sits on the RQ path to the 
 
 An L2 operation or a replay is admitted only when all of the following hold:
 
-* the free pool slots reported by cta_fill exceed the operations in IX, LA and TG plus the pool inserts of the last two cycles,
+* for a new L2 operation, the free pool slots reported by cta_fill exceed the new operations in IX, LA and TG plus the pool inserts of the last two cycles,
 * a response slot is free (the output register and the eight queue entries are counted as nine credits),
 * for an update, both bank slices of the pair access[4:3] and the pair's tag slice have a write-buffer entry that is not used or reserved,
 * for a lookup, neither bank slice of the pair has a full write buffer.
+
+A replay keeps its pool slot until its completion at TG and re-inserts into that slot when it has to wait again, so a replay needs no free slot. Counting replays against the free slots would deadlock a full pool.
 
 An admitted update reserves one entry in both bank slices of its pair and in the pair's tag slice. At TG the reservation becomes a buffer entry in the slice that is written and is released in the others. A line install reserves the same way, and a drop pass reserves one entry in every tag slice. Because every buffer entry that TG can need is reserved at RQ, nothing stalls after RQ. A buffer drains in every cycle in which its macro is not read, and holding L2 requests to a full pair gives it those cycles.
 
 Other rules of the arbiter:
 
 * An index install costs two index cycles. The cycle after its grant admits only line installs and drop passes, because the install writes its way macro at the end of IX.
-* A map cache write is held while an unmap is in IX or LA, so that the map cannot choose a way that the unmap clears or cache a page that the unmap has just superseded.
+* A map cache write or an index install is held while an unmap is in IX or LA. The unmap's pending entry exists only from the end of its LA cycle, so an index install queried earlier would cache the old entry after the unmap has checked the cache, and a map could choose the way that the unmap clears.
 * Only one line install is in the pipeline at a time, because its 128-bit data is held in one register from RQ to TG.
 * During the line-tag clearing and while ready is low nothing is granted.
 
@@ -207,6 +211,8 @@ Outcome of an operation
 At IX the pending-buffer match, registered in RQ, takes precedence over the cached ways. An operation waits for an index fill when cta_fill reports a fill of its page outstanding, or when neither the pending buffer nor a valid way holds the page. It is answered with zero states when the entry found is unmapped. Otherwise it continues with the group.
 
 At TG a mapped operation waits for a line fill when cta_fill reports a fill of its line outstanding or when neither tag way matches. A waiting operation is written to the pool at the end of TG with its kind (INDEX or LINE), gives back its response slot and its reservations, and replays later as a new operation.
+
+An unmap clears its way at the end of IX, while its pending entry exists only from the end of its LA cycle. The operation directly behind an unmap of its page therefore takes the unmap's result from LA instead of the pending query. Without this it would miss the index and could be answered after a later operation of the same line.
 
 An operation answered with zero states because of a pending unmap also checks busy_line with the unmapped group, and waits behind that fill when one is outstanding. Operations of the same line accepted before the unmap can still be waiting for a line fill of the old group, and they must be answered first.
 
@@ -223,7 +229,7 @@ An unmap reads the index set like a lookup and checks the group that it carries.
 Line installs and drop passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A line install reads the pair's tag word and both banks at LA. At TG it writes nothing when the line is already cached. Otherwise it chooses the victim way, writes the new tag word (valid, clean, LRU pointing at the other way) and pushes the line data into the victim bank's write buffer. A valid and dirty victim is passed to cta_fill on ev_valid, ev_line and ev_data, taken from the bank with the write-buffer bypass. A drop pass reads row {group[5:0], pass} of all four tag slices and clears every way whose tag equals group[11:6], without a write-back. Installs and drops report done_valid one cycle after TG.
+A line install reads the pair's tag word and both banks at LA. At TG it writes nothing when the line is already cached. Otherwise it chooses the victim way, writes the new tag word (valid, clean, LRU pointing at the other way) and pushes the line data into the victim bank's write buffer. A valid and dirty victim is passed to cta_fill on ev_valid, ev_line and ev_data, taken from the bank with the write-buffer bypass. A drop pass reads row {group[5:0], pass} of all four tag slices and clears every way whose tag equals group[11:6], without a write-back. Installs, drop passes and replays report done_valid one cycle after TG, with done_kind and the fill entry. A replay that has to wait again reports its completion in the same cycle as its pool insert.
 
 cta_index
 ---------
@@ -244,11 +250,13 @@ cta_index holds the four index way macros and the per-set state in flip-flops. A
    * - pointer
      - the way from which the search for a clean way starts. It moves past the way written by each map or install.
 
-The set state is read in RQ, with the update that the IX operation makes in the same cycle and any dirty clear forwarded, and is registered into IX. The way search picks the lowest invalid way, else the first clean way from the pointer on.
+The set state is read in RQ, with the update that the IX operation makes in the same cycle, the held update of the LA cycle and any dirty clear forwarded, and is registered into IX. The way search picks the lowest invalid way, else the first clean way from the pointer on.
 
-A map cache write costs one index cycle. Its way is chosen in RQ and the macro is written at the end of RQ. The map first clears every valid unmapped way of the set, because one of them may be its own page cached as unmapped, and then writes an invalid way or the clean way found from the pointer. When all four ways are valid, mapped and dirty, the map is not cached and its pending entry answers lookups until its carve-out write is acknowledged. The way number goes back to cta_pending for the later dirty clear.
+A map cache write costs one index cycle. Its way is chosen in RQ and the macro is written at the end of RQ. The way choice does not use the RQ read. cta_index keeps a copy of the set state of the page that cta_pending holds for its pending port, read through its own port one cycle ahead of the grant. Every change to that set that lands by the end of the next cycle (a map, an IX update, the held update of the LA cycle or a dirty clear) is forwarded into the copy, and the dirty clear of the grant cycle is applied on top of it. An IX update never meets a map grant, because the arbiter holds a map behind an unmap and after an index install. The map first clears every valid unmapped way of the set, because one of them may be its own page cached as unmapped, and then writes an invalid way or the clean way found from the pointer. When all four ways are valid, mapped and dirty, the map is not cached and its pending entry answers lookups until its carve-out write is acknowledged. The way number goes back to cta_pending for the later dirty clear.
 
 An index install reads the set in RQ and decides in IX. It writes nothing when a valid way already holds the page or when the pending buffer holds the page. Otherwise it writes the chosen way at the end of IX and marks it valid and clean.
+
+The set state of an install or an unmap is written one cycle after IX, at the end of LA, so that the way compares do not reach the enables of all 256 sets. Until then the held update is forwarded to every read of the set state, and a dirty clear that meets it is applied both when it is held and when it is written.
 
 cta_pending
 -----------
@@ -256,6 +264,8 @@ cta_pending
 cta_pending is the pending-write buffer of 32 entries. Each map creates an entry one cycle after its pop, and each accepted unmap creates one in its LA cycle. An entry holds the page, whether it is a map, the group, and the state of its cache write and carve-out write. Every entry stays until the frame-buffer controller acknowledges its carve-out write.
 
 At most one entry per page answers lookups. A new entry supersedes the live entry of its page, and the superseded entry stays only to complete its write. A lookup therefore needs no priority among matches. The query compares the RQ page with all live entries and registers the single match into IX. An entry created in the same cycle is compared separately and takes precedence.
+
+A map entry that waits for its cache write is chosen for the pending port and held there for one cycle before pp_valid rises, so that cta_index has read the set state of its page. A held entry that an unmap supersedes is withdrawn.
 
 Each entry records the entry that it superseded. An entry issues its carve-out write only after that older entry has left, so at most one write to an index entry is unacknowledged. A map entry also issues its write only after its cache write has been done, so that the acknowledgement always finds the way whose dirty bit it clears. A map entry that an unmap supersedes before its cache write is never cached.
 
@@ -306,3 +316,161 @@ The slice compares both ways at TG, with the same two-entry write buffer and byp
      - every way with the group's tag cleared
 
 The victim is the invalid way (way 0 first), else the LRU way. Hits never change the LRU bit. During initialization the slice writes zero to every row, one row a cycle.
+
+cta_fill, cta_pool, cta_evict, cta_unmap and cta_fb_write
+---------------------------------------------------------
+
+cta_fill is the fill and evict engine. It holds the fill table of FILL_ENTRIES entries and the frame-buffer read channel, and it contains four sub-units: the waiting pool cta_pool, the evict buffer cta_evict, the unmap engine cta_unmap and the write channel cta_fb_write. Every size in cta_fill follows FILL_ENTRIES. Read ids are entry numbers, so FILL_ENTRIES must not exceed 24.
+
+Fill table
+~~~~~~~~~~
+
+An entry fetches one index word or one tag line. It holds its kind (INDEX or LINE), its address (the page, or the line address {group, line}), a 128-bit line buffer loaded through one clock gate per entry, and for an index fill an override value. The index word of page p is read at BASE + p[15:3], and the line at BASE + 8192 + {group, line}.
+
+.. list-table:: Entry states
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - FREE
+     - unused
+   * - WAIT_EVICT
+     - a line fill waits for the acknowledgement of an eviction of its line, or an index fill for the acknowledgement of an index write to its page
+   * - ISSUE
+     - ready to send its read
+   * - READ
+     - read sent with id = entry number, waiting for the response
+   * - READY
+     - data in the buffer, waiting for the fill request port
+   * - INSTALL
+     - install sent to the pipeline, waiting for done_valid at TG
+   * - REPLAY
+     - its waiting operations are replayed
+   * - DRAIN
+     - four cycles without waiters, then FREE
+
+A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. Its entry goes from READY straight to REPLAY, so that its waiters still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
+
+The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Installs go first, then drop passes, then replays. Read requests are loaded the same way, the lowest ISSUE entry first.
+
+Waiting pool and replay order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool holds 32 waiting operations. A slot holds the operation, its kind and line group, a link to a fill entry and its age. The operation and group are loaded through one clock gate per slot. Ages are kept as an age matrix of 496 bits, so every comparison of two slots is one flip-flop.
+
+An insert from the pipeline links to a matching entry that has not yet installed. Without one, a new operation links to a matching entry that is replaying, and otherwise the insert stays unlinked. A returning replay links to a replaying entry only when that entry has a waiter older than itself. A replay without one has missed, and linking it could pass operations back and forth between two replaying entries of one address without a new fill. A round-robin pointer visits the unlinked slots one a cycle, in cycles without an insert. The visited slot links to a matching entry that has not yet installed, or takes a free entry. All unlinked slots with the same kind and address link to the new entry in the same cycle. A second fill of a line or page that is already cached is harmless, because the pipeline writes nothing for such an install.
+
+When an index install of page p is sent, every waiting line-kind operation of page p that is not in the pipeline is linked to that index entry and keeps its age. Such an operation was sent to a line fill under the page's earlier entry. Replayed behind the install, it stays ahead of the younger operations of its line even when the page was unmapped meanwhile.
+
+Each cycle the pool selects, among the slots whose entry is in REPLAY, the oldest one, and registers the choice. The selected operation is sent as a REPLAY whose fq_entry is its slot number. The slot stays allocated while the replay is in the pipeline. When the pipeline reports the replay's completion (done_kind 2), the slot is freed, or, if the replay is inserted again in the same cycle, it takes the new link in the same slot and keeps its age. An operation that misses again therefore stays ahead of the younger operations of its line. A queue of four slot numbers follows the replays in pipeline order. pool_free counts free slots after the inserts and completions of the current cycle.
+
+Busy answers
+~~~~~~~~~~~~
+
+bq_page_busy and bq_line_busy tell the pipeline that an operation must wait behind earlier operations of its page or line. An entry of the matching kind and address answers busy while it has not installed. A replaying entry answers busy only for a waiter that is older than the asking operation. A new L2 operation is younger than every waiter. A replay names its slot in the skip-entry field, and the pool compares ages with that slot, leaving out the replays that entered the pipeline ahead of it. Unlinked slots of the same address answer the same way. The insert of the current cycle counts for a new operation, and for a replay when it is a returning replay older than the asking one. An index entry that is replaying does not hold back a replay, because the replay passed the index before that entry's waiters.
+
+The age comparisons of the line query are registered one cycle ahead. cta_lookup gives the replay flag and slot of the operation in IX on bq_line_skip and bq_line_skip_entry, one cycle before its line address arrives on bq_line from LA. The pool registers which slots are older than that replay and which replays are ahead of it in flight. A slot inserted in the same cycle is left out of the older set, because a new slot is younger than every replay, and a replay that completes in the same cycle is left out of the replays ahead. In the query cycle only the address compares and the link matches remain before bq_line_busy.
+
+The answers cover what has reached cta_fill. An operation that the pipeline will insert in a later cycle (from IX, LA or TG) is forwarded by cta_lookup itself.
+
+Index fills and pending entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An index fill must not install a value that an index write is about to replace. Three rules ensure this:
+
+* A new pending entry of the page (np_valid) sets the override of every index fill of the page.
+* An index write of the page that is handed to the write channel while the fill is out also sets the override.
+* A new index fill waits in WAIT_EVICT while an index write to its page is unacknowledged. cta_fb_write keeps the page of each outstanding index write by its tag.
+
+A read issued after the acknowledgement sees the written value, and the pipeline writes nothing while the pending buffer still holds the page.
+
+Evict buffer
+~~~~~~~~~~~~
+
+cta_evict holds four dirty victims from line installs, each with its line address and 128-bit data behind one clock gate per slot. A victim is written to BASE + 8192 + its line with a full strobe and leaves at its acknowledgement. The evict buffer never answers lookups. A line fill of a line that is in the evict buffer waits in WAIT_EVICT until that slot is acknowledged, so its read sees the written data. The slot's data stays in place until the acknowledgement, and the write channel drives fb_wr_req_data from it.
+
+Unmap engine
+~~~~~~~~~~~~
+
+cta_unmap takes the group of each accepted unmap (um_valid) into a queue of 16 slots and works through every slot in order:
+
+#. It sends four drop passes (fq_kind DROP, pass 0 to 3) and waits for their completions. Each pass clears the group's lines {pass, 0..3} in all four tag slices.
+#. It waits until no eviction of the group's lines is unacknowledged and no line fill of the group is waiting, issuing or reading.
+#. It writes the 16 lines of the group as zero with one write id and waits for all 16 acknowledgements.
+#. It pushes the group to cta_alloc once no line fill of the group is still uninstalled.
+
+Line fills of the group that return meanwhile are discarded at the install, their waiters still replay. A line fill of the group allocated while the unmap is in the queue sends no read. um_room is high while a slot is free.
+
+Write channel and write ids
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+cta_fb_write chooses one write a cycle in this order: zeroing at enable, evictions, unmap zero lines, index writes from cta_pending. It loads a two-entry output queue and loads only while the second entry is free, so fb_wr_req_ready reaches only the queue. Write ids are split by source, and an id is freed only by its owner at its last acknowledgement.
+
+.. list-table:: Write ids
+   :header-rows: 1
+
+   * - id
+     - source
+     - outstanding until
+   * - 0 to 31
+     - index write, id = pending tag
+     - its acknowledgement, reported on iw_ack_valid
+   * - 32 to 35
+     - evict slot 0 to 3
+     - its acknowledgement
+   * - 64 to 79
+     - unmap slot 0 to 15, 16 zero-line writes
+     - the 16th acknowledgement
+   * - 64 to 95
+     - zeroing at enable, 16 writes each, in turn
+     - the 16th acknowledgement
+
+Ids 64 to 95 count their unacknowledged writes in five-bit counters. Enable zeroing and unmaps never overlap, because unmaps need READY. The write response is registered before it is decoded.
+
+Zeroing at enable
+~~~~~~~~~~~~~~~~~
+
+zero_start makes cta_fb_write write zero with a full strobe to BASE + 0 to BASE + 73,727, one word a cycle while the channel accepts. Every run of 16 words shares one id, and a run starts only when its id is free. zero_busy is high until every write is acknowledged, and zero_done then stays high until the next core reset. With 32 ids of 16 writes, 512 writes can be outstanding, which covers a 400-cycle round trip.
+
+Stray responses
+~~~~~~~~~~~~~~~
+
+A read response whose entry is not in READ, and a write response whose id is not outstanding, is dropped. Each one pulses ev_stray, through a small backlog when a read and a write stray meet in one cycle. fb_rd_rsp_ready and fb_wr_rsp_ready are high from the first cycle after core reset.
+
+cta_alloc
+---------
+
+cta_alloc serves the MMU port and owns the free-list stack. It takes one request at a time and answers in request order from a response register. mmu_req_ready is high while the block is ready, no request is open, the response register is empty, cta_pending has room and the unmap engine has a free slot. A map's response is valid one cycle after its transfer when the head registers hold a group.
+
+Free-list stack
+~~~~~~~~~~~~~~~
+
+The stack holds every free group. Its lower part lives in four cta_sram_256x64 macros as words of four 16-bit slots, word w in macro w[1:0] at row w[9:2]. Its top part lives in sixteen head registers indexed by the stack position modulo 16.
+
+.. list-table:: Stack counters
+   :header-rows: 1
+
+   * - counter
+     - meaning
+   * - sp
+     - groups on the stack, 0 to 4,096, read as FREE
+   * - mem_words
+     - whole words in the macros, 0 to 1,024
+   * - head_count
+     - groups in the head registers, sp - 4 mem_words, 0 to 16
+
+A pop takes head[sp - 1] and a push writes head[sp]. When fewer than eight groups are in the head, the word below is read into the head block that it maps to, and when twelve or more are in the head, the lowest head word is written back. Reads and write-backs use whole words, so the macros need no byte strobe. Pushes are accepted while fewer than twelve groups are in the head and no map is open.
+
+Initialization
+~~~~~~~~~~~~~~
+
+init_start writes all four macros in parallel, row r of macro m holding slots ~{r, m, 0} to ~{r, m, 3}, which takes 256 cycles. Stack position p then holds group 4,095 - p, and sp is set to 4,096, so pops after enable return 0, 1, 2 and so on. alloc_init_done stays high until the next core reset.
+
+Pop loop and quota check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map decision closes in one cycle: the pool test (mem_words and head_count not zero), in revision B the quota test, the stack update, the usage increment and map_valid to cta_pending. Two maps can therefore never take the same group. A map with an empty pool is refused with UNCOMPRESSED. A map that finds the pool not empty but the head empty waits for the refill.
+
+In revision B (define CTA_QUOTA) cta_alloc keeps a 13-bit usage counter for each of the 16 contexts and reads the shares from cta_regs on share_flat. A map is refused with UNCOMPRESSED when usage[context] is not below share[context]. An accepted unmap decrements the usage of the context that it names, never below zero.
+
+An unmap is sent to cta_lookup on ur_valid and answered when ures_valid returns, with the request's group and status OK or ERROR. A reserved op is answered with ERROR at once.

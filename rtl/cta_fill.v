@@ -123,6 +123,9 @@ module cta_fill #(
     wire [N-1:0] entry_line_older;
     wire reuse_linked;
     wire [4:0] reuse_link;
+    wire reuse_older_page;
+    wire reuse_older_line;
+    wire [N-1:0] entry_reuse_older;
     wire [N-1:0] line_busy;
     wire [N-1:0] unreturned;
     wire [N-1:0] uninstalled;
@@ -146,6 +149,19 @@ module cta_fill #(
         end
     endgenerate
 
+    // Register the replay flag of the line query
+    // The pipeline gives the replay flag and slot of a line query one cycle
+    // before the query itself, so that the pool registers its age masks.
+    reg line_query_replay;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            line_query_replay <= 1'b0;
+        end else begin
+            line_query_replay <= bq_line_skip;
+        end
+    end
+
     // Take the pool insert from the pipeline
     // The pipeline registers pi and done after TG, and a replay reports its
     // completion in the same cycle as its re-insert.
@@ -154,7 +170,6 @@ module cta_fill #(
     wire [51:0] insert_op = pi_op;
     wire [15:0] insert_line = pi_line;
     wire replay_done = done_valid & (done_kind == FQ_REPLAY);
-    wire insert_skip = replay_done;
 
     wire [15:0] insert_page = insert_op[23:8];
 
@@ -167,6 +182,9 @@ module cta_fill #(
     wire [4:0] pool_replay_entry;
     wire pool_page_hit;
     wire pool_line_hit;
+    wire relink_valid;
+    reg [15:0] install_address;
+    reg [4:0] install_index;
     reg pool_replay_take;
     reg alloc_next;
     reg alloc_link;
@@ -182,14 +200,14 @@ module cta_fill #(
 
     generate
         for (e = 0; e < N; e = e + 1) begin : gen_compare
-            wire skipped = compare_insert & insert_skip & reuse_linked & (reuse_link == e);
+            wire skipped = compare_insert & replay_done & reuse_linked & (reuse_link == e);
 
             assign address_match[e] = ~is_free[e] & (kind[e] == compare_kind) & (address[e] == compare_address) & ~skipped;
         end
     endgenerate
 
     wire [N-1:0] open_match = address_match & is_open;
-    wire [N-1:0] late_match = address_match & is_late;
+    wire [N-1:0] late_match = address_match & is_late & (~{N{compare_insert & replay_done}} | entry_reuse_older);
 
     reg [4:0] open_index;
     reg [4:0] late_index;
@@ -213,6 +231,9 @@ module cta_fill #(
     end
 
     // Link the insert to an open entry, else to one that is replaying
+    // A returning replay links to a replaying entry only behind a waiter older
+    // than itself. Otherwise it missed, and linking it could pass operations
+    // back and forth between two replaying entries without a new fill.
     always @* begin
         insert_linked = 1'b0;
         insert_link = 5'd0;
@@ -271,11 +292,8 @@ module cta_fill #(
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
-        .pi_valid(pi_valid),
-        .pi_replay_done(replay_done),
         .pool_free(pool_free),
         .insert_valid(insert_valid),
-        .insert_reuse(insert_skip),
         .replay_done(replay_done),
         .insert_kind(insert_kind),
         .insert_op(insert_op),
@@ -287,11 +305,14 @@ module cta_fill #(
         .query_page_replay(bq_page_skip),
         .query_page_slot(bq_page_skip_entry),
         .entry_page_older(entry_page_older),
-        .query_line_replay(bq_line_skip),
-        .query_line_slot(bq_line_skip_entry),
+        .query_line_replay(line_query_replay),
+        .query_line_next_slot(bq_line_skip_entry),
         .entry_line_older(entry_line_older),
         .reuse_linked(reuse_linked),
         .reuse_link(reuse_link),
+        .reuse_older_page(reuse_older_page),
+        .reuse_older_line(reuse_older_line),
+        .entry_reuse_older(entry_reuse_older),
         .replay_valid(pool_replay_valid),
         .replay_op(pool_replay_op),
         .replay_slot(pool_replay_entry),
@@ -305,7 +326,10 @@ module cta_fill #(
         .busy_page(bq_page),
         .busy_line(bq_line),
         .busy_page_hit(pool_page_hit),
-        .busy_line_hit(pool_line_hit)
+        .busy_line_hit(pool_line_hit),
+        .relink_valid(relink_valid),
+        .relink_page(install_address),
+        .relink_entry(install_index)
     );
 
     // Answer the busy queries
@@ -322,10 +346,12 @@ module cta_fill #(
     endgenerate
 
     // Count the insert that is being linked in this cycle
-    // It is ahead of a querying replay in the pipeline, so only a new
-    // operation counts it.
-    wire insert_page_hit = ~bq_page_skip & insert_valid & (insert_kind == KIND_INDEX) & (insert_page == bq_page);
-    wire insert_line_hit = ~bq_line_skip & insert_valid & (insert_kind == KIND_LINE) & (insert_line == bq_line);
+    // A new operation always counts it. A replay counts it only when it is a
+    // returning replay older than itself.
+    wire insert_page_older = ~bq_page_skip | (replay_done & reuse_older_page);
+    wire insert_line_older = ~line_query_replay | (replay_done & reuse_older_line);
+    wire insert_page_hit = insert_valid & insert_page_older & (insert_kind == KIND_INDEX) & (insert_page == bq_page);
+    wire insert_line_hit = insert_valid & insert_line_older & (insert_kind == KIND_LINE) & (insert_line == bq_line);
 
     assign bq_page_busy = (|page_query) | pool_page_hit | insert_page_hit;
     assign bq_line_busy = (|line_query) | pool_line_hit | insert_line_hit;
@@ -489,21 +515,24 @@ module cta_fill #(
         .fb_wr_rsp_id(fb_wr_rsp_id)
     );
 
-    // Register the next install
+    // Register the next install in turn
     reg [N-1:0] install_select;
+    reg [N-1:0] install_after;
     wire [N-1:0] install_candidate = is_ready & (~kind | {N{evict_room}});
-    wire [N-1:0] install_first = install_candidate & (~install_candidate + {{(N-1){1'b0}}, 1'b1});
+    wire [N-1:0] install_upper = install_candidate & install_after;
+    wire [N-1:0] install_pool = (|install_upper) ? install_upper : install_candidate;
+    wire [N-1:0] install_first = install_pool & (~install_pool + {{(N-1){1'b0}}, 1'b1});
 
     always @(posedge clk) begin
         if (!rst_n) begin
             install_select <= {N{1'b0}};
+            install_after <= {N{1'b1}};
         end else begin
             install_select <= install_first;
+            install_after <= ~((install_first - {{(N-1){1'b0}}, 1'b1}) | install_first);
         end
     end
 
-    reg [4:0] install_index;
-    reg [15:0] install_address;
     reg install_kind;
     integer s;
     always @* begin
@@ -547,6 +576,12 @@ module cta_fill #(
     wire load_drop = fq_load & ~install_valid & drop_valid;
     wire load_replay = fq_load & ~install_valid & ~drop_valid & pool_replay_valid;
     wire [N-1:0] install_onehot = load_install ? install_select : {N{1'b0}};
+
+    // Move the line waiters of the page behind an index install
+    // They were sent to a line fill under the page's earlier entry. Replayed
+    // behind the install in age order, they stay ahead of the younger
+    // operations of their lines even when the page was unmapped meanwhile.
+    assign relink_valid = load_install & (install_kind == KIND_INDEX);
 
     always @* begin
         fq_load_line = load_install & ~skip_install & (install_kind == KIND_LINE);

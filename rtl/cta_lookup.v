@@ -160,15 +160,15 @@ module cta_lookup (
     reg [15:0] ix_aux;
     reg ix_page_busy;
     reg ix_reserved;
+    reg ix_behind_unmap;
 
     reg la_valid;
     reg [2:0] la_kind;
     reg la_replay;
     reg [4:0] la_entry;
     reg [51:0] la_op;
-    reg [15:0] la_aux;
     reg [1:0] la_state;
-    reg [11:0] la_group;
+    reg [15:0] la_line;
     reg la_reserved;
     reg la_unmapped_pending;
 
@@ -214,6 +214,7 @@ module cta_lookup (
     wire la_op_insertable = la_valid & (la_kind == KIND_OP) & ~la_replay;
     wire tg_op_insertable = tg_valid & (tg_kind == KIND_OP) & ~tg_replay;
     wire [2:0] pool_need = {2'd0, ix_op_insertable} + {2'd0, la_op_insertable} + {2'd0, tg_op_insertable} + {2'd0, pi_valid} + {2'd0, pi_valid_last};
+
     // Admit new operations against the free pool slots
     // A replay keeps its pool slot until its completion at TG and re-inserts
     // into it, so only new operations are counted and a replay needs no free
@@ -221,7 +222,9 @@ module cta_lookup (
     wire pool_ok = pool_free > {3'd0, pool_need};
     wire response_ok = rsp_credit != 4'd0;
 
-    // Hold maps behind an unmap
+    // Hold map cache writes and index installs behind an unmap
+    // The unmap's pending entry exists only from the end of its LA cycle, so
+    // an install queried earlier would cache the old entry after the unmap.
     wire unmap_ahead = (ix_valid & (ix_kind == KIND_UNMAP)) | (la_valid & (la_kind == KIND_UNMAP));
 
     // Arbitrate, map cache writes first, then fill requests, unmaps and L2
@@ -233,7 +236,7 @@ module cta_lookup (
     reg fq_admit;
     always @* begin
         case (fq_kind)
-            FILL_INDEX: fq_admit = ~index_gap;
+            FILL_INDEX: fq_admit = ~index_gap & ~unmap_ahead;
             FILL_LINE: fq_admit = ~install_busy & bank_room[{1'b0, fq_line[1:0]}] & bank_room[{1'b1, fq_line[1:0]}] & tag_room[fq_line[1:0]];
             FILL_REPLAY: fq_admit = ~index_gap & response_ok & pair_ready(fq_op[28:27], fq_op[31], bank_room, bank_full, tag_room);
             default: fq_admit = &tag_room;
@@ -286,7 +289,7 @@ module cta_lookup (
     wire rq_reads_index = rq_is_op | (rq_valid & ((rq_kind == KIND_INDEX_INSTALL) | (rq_kind == KIND_UNMAP)));
     wire rq_takes_banks = (rq_is_op & rq_op[31]) | (rq_valid & (rq_kind == KIND_LINE_INSTALL));
     wire [1:0] rq_pair = (rq_kind == KIND_LINE_INSTALL) ? rq_aux[1:0] : rq_op[28:27];
-    wire [15:0] rq_page = pp_grant ? pp_page : rq_op[23:8];
+    wire [15:0] rq_page = rq_op[23:8];
 
     // Query the pending buffer and the fill table in RQ
     assign q_page = rq_page;
@@ -312,9 +315,10 @@ module cta_lookup (
         .clk(clk),
         .rst_n(rst_n),
         .rq_read(rq_reads_index),
-        .rq_map(pp_grant),
         .rq_page(rq_page),
-        .rq_group(pp_group),
+        .rq_map(pp_grant),
+        .map_page(pp_page),
+        .map_group(pp_group),
         .map_cached(map_cached),
         .map_way(map_way),
         .ix_hit(index_hit),
@@ -333,9 +337,13 @@ module cta_lookup (
     assign pw_way = map_way;
 
     // Resolve the entry of an operation
-    wire entry_known = qr_hit | index_hit;
-    wire entry_mapped = qr_hit ? qr_mapped : index_mapped;
-    wire [11:0] entry_group = qr_hit ? qr_group : index_group;
+    wire unmap_forward = ix_behind_unmap & um_valid;
+    wire pending_hit = qr_hit | unmap_forward;
+    wire pending_mapped = qr_mapped & ~unmap_forward;
+    wire [11:0] pending_group = unmap_forward ? um_group : qr_group;
+    wire entry_known = pending_hit | index_hit;
+    wire entry_mapped = pending_hit ? pending_mapped : index_mapped;
+    wire [11:0] entry_group = pending_hit ? pending_group : index_group;
     reg [1:0] ix_state;
     always @* begin
         if (ix_page_busy | ~entry_known) begin
@@ -358,7 +366,14 @@ module cta_lookup (
         end
     end
 
+    // Note an operation that follows an unmap of its page
+    // The unmap's pending entry exists only from the end of its LA cycle, and
+    // its way is already cleared, so the next operation takes the unmap's
+    // result from LA instead.
+    wire rq_behind_unmap = ix_valid & (ix_kind == KIND_UNMAP) & (rq_op[23:8] == ix_op[23:8]);
+
     always @(posedge clk) begin
+        ix_behind_unmap <= rq_behind_unmap;
         ix_kind <= rq_kind;
         ix_replay <= rq_replay;
         ix_entry <= fq_entry;
@@ -407,6 +422,10 @@ module cta_lookup (
     assign uc_group = um_group;
 
     // Advance IX to LA
+    // The line address is formed at the end of IX, so that the busy query in
+    // LA starts from a register.
+    wire ix_is_op = ix_valid & (ix_kind == KIND_OP);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             la_valid <= 1'b0;
@@ -420,26 +439,28 @@ module cta_lookup (
         la_replay <= ix_replay;
         la_entry <= ix_entry;
         la_op <= ix_op;
-        la_aux <= ix_aux;
         la_state <= ix_state;
-        la_group <= entry_group;
+        la_line <= ix_is_op ? {entry_group, ix_op[30:27]} : ix_aux;
         la_reserved <= ix_reserved;
-        la_unmapped_pending <= qr_hit & ~qr_mapped;
+        la_unmapped_pending <= pending_hit & ~pending_mapped;
     end
 
-    // Form the line address in LA
+    // Address the line in LA
     wire la_is_op = la_valid & (la_kind == KIND_OP);
     wire la_go = la_is_op & (la_state == STATE_GO);
     wire la_is_line_install = la_valid & (la_kind == KIND_LINE_INSTALL);
     wire la_is_drop = la_valid & (la_kind == KIND_DROP);
-    wire [15:0] la_line = la_is_op ? {la_group, la_op[30:27]} : la_aux;
     wire [1:0] la_pair = la_line[1:0];
-    wire [7:0] la_row = la_is_drop ? {la_aux[9:4], la_aux[1:0]} : la_line[9:2];
+    wire [7:0] la_row = la_is_drop ? {la_line[9:4], la_line[1:0]} : la_line[9:2];
     wire la_reads_pair = la_go | la_is_line_install;
 
     assign bq_line = la_line;
-    assign bq_line_skip = la_replay;
-    assign bq_line_skip_entry = la_entry;
+
+    // Give the replay slot of the line query one cycle ahead
+    // The fill unit registers its age masks from it, so the replay flag and
+    // slot come from IX while the line address comes from LA.
+    assign bq_line_skip = ix_replay;
+    assign bq_line_skip_entry = ix_entry;
 
     // Advance LA to TG
     always @(posedge clk) begin

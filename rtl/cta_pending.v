@@ -270,20 +270,28 @@ module cta_pending (
     end
 
     // Present it on the pending port
-    // A presented entry that a new unmap supersedes is withdrawn, so that the
-    // page is never cached as mapped after its unmap.
-    wire pp_withdraw = pp_valid & supersede[pp_tag];
+    // The chosen entry is held for one cycle before it is presented, because
+    // the index unit reads the set state of the held page one cycle ahead of
+    // the grant. A held entry that a new unmap supersedes is withdrawn, so
+    // that the page is never cached as mapped after its unmap.
+    reg pp_held;
+    wire pp_withdraw = pp_held & supersede[pp_tag];
+    wire pp_load = ~pp_held | pp_grant | pp_withdraw;
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            pp_held <= 1'b0;
             pp_valid <= 1'b0;
-        end else if (!pp_valid | pp_grant | pp_withdraw) begin
-            pp_valid <= cache_found;
+        end else begin
+            if (pp_load) begin
+                pp_held <= cache_found;
+            end
+            pp_valid <= pp_held & ~pp_load;
         end
     end
 
     always @(posedge clk) begin
-        if (!pp_valid | pp_grant | pp_withdraw) begin
+        if (pp_load) begin
             pp_tag <= cache_index;
             pp_page <= entry_page[cache_index];
             pp_group <= entry_group[cache_index];

@@ -6,11 +6,8 @@ module cta_pool #(
     input clk,
     input rst_n,
     input test_mode,
-    input pi_valid,
-    input pi_replay_done,
     output reg [5:0] pool_free,
     input insert_valid,
-    input insert_reuse,
     input replay_done,
     input insert_kind,
     input [51:0] insert_op,
@@ -23,10 +20,13 @@ module cta_pool #(
     input [4:0] query_page_slot,
     output [FILL_ENTRIES-1:0] entry_page_older,
     input query_line_replay,
-    input [4:0] query_line_slot,
+    input [4:0] query_line_next_slot,
     output [FILL_ENTRIES-1:0] entry_line_older,
     output reuse_linked,
     output [4:0] reuse_link,
+    output reuse_older_page,
+    output reuse_older_line,
+    output [FILL_ENTRIES-1:0] entry_reuse_older,
     output replay_valid,
     output [51:0] replay_op,
     output [4:0] replay_slot,
@@ -40,7 +40,10 @@ module cta_pool #(
     input [15:0] busy_page,
     input [15:0] busy_line,
     output busy_page_hit,
-    output busy_line_hit
+    output busy_line_hit,
+    input relink_valid,
+    input [15:0] relink_page,
+    input [4:0] relink_entry
 );
 
     localparam SLOTS = 32;
@@ -100,9 +103,9 @@ module cta_pool #(
     wire [4:0] flight_head_slot = flight_slot[flight_head];
     wire [1:0] flight_tail = flight_head + flight_count[1:0];
     wire [4:0] reuse_slot = flight_head_slot;
-    wire [4:0] insert_target = insert_reuse ? reuse_slot : insert_slot;
+    wire [4:0] insert_target = replay_done ? reuse_slot : insert_slot;
     wire [SLOTS-1:0] insert_onehot = {{(SLOTS-1){1'b0}}, insert_valid} << insert_target;
-    wire [SLOTS-1:0] age_onehot = {{(SLOTS-1){1'b0}}, insert_valid & ~insert_reuse} << insert_slot;
+    wire [SLOTS-1:0] age_onehot = {{(SLOTS-1){1'b0}}, insert_valid & ~replay_done} << insert_slot;
     wire [SLOTS-1:0] done_onehot = {{(SLOTS-1){1'b0}}, replay_done} << flight_head_slot;
     wire [SLOTS-1:0] free_onehot = (replay_done & ~insert_valid) ? done_onehot : {SLOTS{1'b0}};
 
@@ -176,6 +179,9 @@ module cta_pool #(
                 if (insert_onehot[s]) begin
                     slot_linked[s] <= insert_linked;
                     slot_link[s] <= insert_link;
+                end else if (relink_group[s]) begin
+                    slot_linked[s] <= 1'b1;
+                    slot_link[s] <= relink_entry;
                 end else if (alloc_act & alloc_group[s]) begin
                     slot_linked[s] <= 1'b1;
                     slot_link[s] <= alloc_entry;
@@ -340,7 +346,8 @@ module cta_pool #(
 
     // Compare every slot's age with the querying replays
     wire [SLOTS-1:0] older_than_page;
-    wire [SLOTS-1:0] older_than_line;
+    wire [SLOTS-1:0] older_than_next_line;
+    wire [SLOTS-1:0] older_than_reuse;
 
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : gen_older
@@ -357,7 +364,8 @@ module cta_pool #(
             end
 
             assign older_than_page[i] = ~query_page_replay | older_row[query_page_slot];
-            assign older_than_line[i] = ~query_line_replay | older_row[query_line_slot];
+            assign older_than_next_line[i] = older_row[query_line_next_slot];
+            assign older_than_reuse[i] = older_row[flight_head_slot];
         end
     endgenerate
 
@@ -365,32 +373,51 @@ module cta_pool #(
     // Replays enter the pipeline in flight-queue order, so a replay is behind
     // those queued before it. A new operation counts every replay in flight.
     reg [SLOTS-1:0] ahead_of_page;
-    reg [SLOTS-1:0] ahead_of_line;
+    reg [SLOTS-1:0] ahead_of_next_line;
     reg page_found;
     reg line_found;
     integer k;
     always @* begin
         ahead_of_page = {SLOTS{1'b0}};
-        ahead_of_line = {SLOTS{1'b0}};
+        ahead_of_next_line = {SLOTS{1'b0}};
         page_found = ~query_page_replay;
-        line_found = ~query_line_replay;
+        line_found = 1'b0;
         for (k = 0; k < 4; k = k + 1) begin
             if (k < flight_count) begin
                 if (flight_slot[flight_head + k[1:0]] == query_page_slot) begin
                     page_found = 1'b1;
                 end
-                if (flight_slot[flight_head + k[1:0]] == query_line_slot) begin
+                if (flight_slot[flight_head + k[1:0]] == query_line_next_slot) begin
                     line_found = 1'b1;
                 end
                 if (~page_found) begin
                     ahead_of_page = ahead_of_page | ({{(SLOTS-1){1'b0}}, 1'b1} << flight_slot[flight_head + k[1:0]]);
                 end
                 if (~line_found) begin
-                    ahead_of_line = ahead_of_line | ({{(SLOTS-1){1'b0}}, 1'b1} << flight_slot[flight_head + k[1:0]]);
+                    ahead_of_next_line = ahead_of_next_line | ({{(SLOTS-1){1'b0}}, 1'b1} << flight_slot[flight_head + k[1:0]]);
                 end
             end
         end
     end
+
+    // Register the age masks of the next line query
+    // The line query of a replay is known one cycle ahead, so its masks are
+    // registered. A slot inserted in this cycle becomes younger than the
+    // replay, and the replay completed in this cycle is no longer ahead of it.
+    reg [SLOTS-1:0] line_older;
+    reg [SLOTS-1:0] line_ahead;
+    reg line_reuse_older;
+    wire [SLOTS-1:0] next_line_older = older_than_next_line & ~age_onehot;
+    wire [4:0] next_head_slot = flight_slot[flight_head + {1'b0, replay_done}];
+
+    always @(posedge clk) begin
+        line_older <= next_line_older;
+        line_ahead <= ahead_of_next_line & ~done_onehot;
+        line_reuse_older <= next_line_older[next_head_slot];
+    end
+
+    wire [SLOTS-1:0] older_than_line = {SLOTS{~query_line_replay}} | line_older;
+    wire [SLOTS-1:0] ahead_of_line = query_line_replay ? line_ahead : {SLOTS{1'b0}};
 
     // Report the waiters of each entry, replays in flight included
     wire [SLOTS-1:0] slot_waiting = slot_valid & slot_linked;
@@ -407,12 +434,15 @@ module cta_pool #(
             assign entry_waiting[e] = |(slot_waiting & link_match);
             assign entry_page_older[e] = |(slot_waiting & link_match & older_than_page & ~ahead_of_page);
             assign entry_line_older[e] = |(slot_waiting & link_match & older_than_line & ~ahead_of_line);
+            assign entry_reuse_older[e] = |(slot_waiting & link_match & older_than_reuse);
         end
     endgenerate
 
     // Give the entry that a returning replay came from
     assign reuse_linked = slot_linked[flight_head_slot];
     assign reuse_link = slot_link[flight_head_slot];
+    assign reuse_older_page = older_than_page[flight_head_slot];
+    assign reuse_older_line = ~query_line_replay | line_reuse_older;
 
     // Answer the busy queries for unlinked slots
     wire [SLOTS-1:0] page_hits;
@@ -428,12 +458,21 @@ module cta_pool #(
     assign busy_page_hit = |(page_hits & older_than_page);
     assign busy_line_hit = |(line_hits & older_than_line);
 
-    // Count the free slots from the cycle the pipeline reports an op
+    // Find the line waiters of a page whose index is being installed
+    wire [SLOTS-1:0] relink_group;
+
+    generate
+        for (s = 0; s < SLOTS; s = s + 1) begin : gen_relink
+            assign relink_group[s] = relink_valid & slot_valid[s] & ~slot_flight[s] & (slot_kind[s] == KIND_LINE) & (slot_op[s][23:8] == relink_page);
+        end
+    endgenerate
+
+    // Count the free slots
     always @(posedge clk) begin
         if (!rst_n) begin
             pool_free <= 6'd32;
         end else begin
-            pool_free <= pool_free - {5'd0, pi_valid & ~pi_replay_done} + {5'd0, pi_replay_done & ~pi_valid};
+            pool_free <= pool_free - {5'd0, insert_valid & ~replay_done} + {5'd0, replay_done & ~insert_valid};
         end
     end
 
