@@ -29,6 +29,8 @@ module cta_fill #(
     input bq_line_skip,
     input [4:0] bq_line_skip_entry,
     output bq_line_busy,
+    input [19:0] bq_access,
+    output bq_access_busy,
     input done_valid,
     input [1:0] done_kind,
     input [4:0] done_entry,
@@ -105,6 +107,7 @@ module cta_fill #(
     reg [4:0] index_wait [0:N-1];
     reg [1:0] drain_count [0:N-1];
     reg [N-1:0] override;
+    reg [N-1:0] unread;
     reg [15:0] override_value [0:N-1];
 
     // Entry line buffers
@@ -327,6 +330,8 @@ module cta_fill #(
         .busy_line(bq_line),
         .busy_page_hit(pool_page_hit),
         .busy_line_hit(pool_line_hit),
+        .busy_access(bq_access),
+        .busy_access_hit(bq_access_busy),
         .relink_valid(relink_valid),
         .relink_page(install_address),
         .relink_entry(install_index)
@@ -572,7 +577,8 @@ module cta_fill #(
     // but the valid flag.
     wire fq_load = ~fq_valid;
     wire load_install = fq_load & install_valid;
-    wire skip_install = load_install & (install_kind == KIND_LINE) & install_discard;
+    wire install_unread = |(install_select & unread);
+    wire skip_install = load_install & (install_kind == KIND_LINE) & (install_discard | install_unread);
     wire load_drop = fq_load & ~install_valid & drop_valid;
     wire load_replay = fq_load & ~install_valid & ~drop_valid & pool_replay_valid;
     wire [N-1:0] install_onehot = load_install ? install_select : {N{1'b0}};
@@ -797,6 +803,18 @@ module cta_fill #(
                     index_wait[e] <= index_write_tag;
                 end else begin
                     evict_wait[e] <= wait_left;
+                end
+            end
+
+            // Mark a line fill that reads nothing
+            // Its buffer still holds the data of an earlier fill, so it is
+            // never installed, even when the group has left the unmap queue
+            // before the install.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    unread[e] <= 1'b0;
+                end else if (alloc_onehot[e]) begin
+                    unread[e] <= (pool_alloc_kind == KIND_LINE) & alloc_unmapping;
                 end
             end
 

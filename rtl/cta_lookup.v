@@ -37,6 +37,8 @@ module cta_lookup (
     output bq_line_skip,
     output [4:0] bq_line_skip_entry,
     input bq_line_busy,
+    output [19:0] bq_access,
+    input bq_access_busy,
     output reg done_valid,
     output reg [1:0] done_kind,
     output reg [4:0] done_entry,
@@ -171,6 +173,7 @@ module cta_lookup (
     reg [15:0] la_line;
     reg la_reserved;
     reg la_unmapped_pending;
+    reg la_behind_waiter;
 
     reg tg_valid;
     reg [2:0] tg_kind;
@@ -182,6 +185,9 @@ module cta_lookup (
     reg tg_line_busy;
     reg tg_reserved;
     reg tg_unmapped_pending;
+    reg tg_behind_waiter;
+    reg tg_behind_next;
+    reg tg_access_busy;
 
     reg index_gap;
     reg install_busy;
@@ -445,6 +451,23 @@ module cta_lookup (
         la_unmapped_pending <= pending_hit & ~pending_mapped;
     end
 
+    // Note a waiter of the same line that passed TG after this RQ cycle
+    // The pool sees a waiting operation only from the cycle after its TG, so
+    // the busy queries of RQ and LA miss the operations that reach TG in the
+    // three cycles ahead. An answer looks them up in the pool input here.
+    wire [19:0] ix_key = {ix_op[30:27], ix_op[23:8]};
+    wire [19:0] la_key = {la_op[30:27], la_op[23:8]};
+    wire [19:0] tg_key = {tg_op[30:27], tg_op[23:8]};
+    wire [19:0] pi_key = {pi_op[30:27], pi_op[23:8]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            la_behind_waiter <= 1'b0;
+        end else begin
+            la_behind_waiter <= pi_valid & (ix_key == pi_key);
+        end
+    end
+
     // Address the line in LA
     wire la_is_op = la_valid & (la_kind == KIND_OP);
     wire la_go = la_is_op & (la_state == STATE_GO);
@@ -455,6 +478,7 @@ module cta_lookup (
     wire la_reads_pair = la_go | la_is_line_install;
 
     assign bq_line = la_line;
+    assign bq_access = la_key;
 
     // Give the replay slot of the line query one cycle ahead
     // The fill unit registers its age masks from it, so the replay flag and
@@ -490,6 +514,19 @@ module cta_lookup (
     wire tg_is_drop = tg_valid & (tg_kind == KIND_DROP);
     wire tg_update = tg_op[31];
 
+    // Carry the waiters of the same line from LA
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tg_behind_waiter <= 1'b0;
+            tg_behind_next <= 1'b0;
+            tg_access_busy <= 1'b0;
+        end else begin
+            tg_behind_waiter <= la_behind_waiter | (pi_valid & (la_key == pi_key));
+            tg_behind_next <= tg_is_op & (la_key == tg_key);
+            tg_access_busy <= bq_access_busy;
+        end
+    end
+
     // Line tag slices
     wire [3:0] slice_hit;
     wire [3:0] slice_hit_way;
@@ -500,11 +537,18 @@ module cta_lookup (
     wire line_hit = slice_hit[tg_pair];
     wire hit_way = slice_hit_way[tg_pair];
     wire victim_way = slice_victim_way[tg_pair];
-    wire line_go = tg_is_op & (tg_state == STATE_GO) & ~tg_line_busy & line_hit;
+    wire behind = tg_access_busy | tg_behind_waiter | (tg_behind_next & pi_valid);
+    wire line_go = tg_is_op & (tg_state == STATE_GO) & ~tg_line_busy & ~behind & line_hit;
     wire zero_wait = tg_is_op & (tg_state == STATE_ZERO) & tg_unmapped_pending & tg_line_busy;
     wire line_wait = (tg_is_op & (tg_state == STATE_GO) & (tg_line_busy | ~line_hit)) | zero_wait;
-    wire index_wait = tg_is_op & (tg_state == STATE_WAIT_INDEX);
-    wire answer_zero = tg_is_op & (tg_state == STATE_ZERO) & ~zero_wait;
+
+    // Hold an answer behind an older waiter of its page and line
+    // The held operation waits as an index waiter of its page. A line wait
+    // would start a fill of a line that may be cached and dirty.
+    wire go_hold = tg_is_op & (tg_state == STATE_GO) & ~tg_line_busy & line_hit & behind;
+    wire zero_hold = tg_is_op & (tg_state == STATE_ZERO) & ~zero_wait & behind;
+    wire index_wait = (tg_is_op & (tg_state == STATE_WAIT_INDEX)) | go_hold | zero_hold;
+    wire answer_zero = tg_is_op & (tg_state == STATE_ZERO) & ~zero_wait & ~behind;
     wire install_write = tg_is_line_install & ~line_hit;
 
     genvar s;

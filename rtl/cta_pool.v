@@ -41,6 +41,8 @@ module cta_pool #(
     input [15:0] busy_line,
     output busy_page_hit,
     output busy_line_hit,
+    input [19:0] busy_access,
+    output busy_access_hit,
     input relink_valid,
     input [15:0] relink_page,
     input [4:0] relink_entry
@@ -457,6 +459,19 @@ module cta_pool #(
 
     assign busy_page_hit = |(page_hits & older_than_page);
     assign busy_line_hit = |(line_hits & older_than_line);
+
+    // Find older waiters of the same page and line in any group
+    // An operation that waits for a line of the page's earlier group is not
+    // found by the line query once the page reads unmapped or mapped again.
+    wire [SLOTS-1:0] access_hits;
+
+    generate
+        for (s = 0; s < SLOTS; s = s + 1) begin : gen_access
+            assign access_hits[s] = slot_valid[s] & ~slot_flight[s] & ({slot_op[s][30:27], slot_op[s][23:8]} == busy_access);
+        end
+    endgenerate
+
+    assign busy_access_hit = |(access_hits & older_than_line);
 
     // Find the line waiters of a page whose index is being installed
     wire [SLOTS-1:0] relink_group;

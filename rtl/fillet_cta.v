@@ -324,6 +324,8 @@ module fillet_cta #(
     wire bq_line_skip;
     wire [4:0] bq_line_skip_entry;
     wire bq_line_busy;
+    wire [19:0] bq_access;
+    wire bq_access_busy;
     wire done_valid;
     wire [1:0] done_kind;
     wire [4:0] done_entry;
@@ -368,6 +370,8 @@ module fillet_cta #(
         .bq_line_skip(bq_line_skip),
         .bq_line_skip_entry(bq_line_skip_entry),
         .bq_line_busy(bq_line_busy),
+        .bq_access(bq_access),
+        .bq_access_busy(bq_access_busy),
         .done_valid(done_valid),
         .done_kind(done_kind),
         .done_entry(done_entry),
@@ -434,6 +438,8 @@ module fillet_cta #(
         .bq_line_skip(bq_line_skip),
         .bq_line_skip_entry(bq_line_skip_entry),
         .bq_line_busy(bq_line_busy),
+        .bq_access(bq_access),
+        .bq_access_busy(bq_access_busy),
         .done_valid(done_valid),
         .done_kind(done_kind),
         .done_entry(done_entry),
