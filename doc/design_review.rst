@@ -31,12 +31,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The frame-buffer controller's port is reset with rst_n. A response with an id that is not outstanding is dropped and counted.
      - test=resets, test=review (stray responses, ERR_STRAY)
-     - fails, see below
+     - passes
    * - A toggle handshake replayed the last APB access after a reset of either side.
      - serious
      - Four-phase handshake that idles low. The clk side acts only on a request that it has seen rise since its reset.
      - test=resets, register-bridge model
-     - fails, see below
+     - passes
    * - An unmap that missed the index needed a 400-cycle carve-out read and held later maps.
      - serious
      - The unmap brings its group. It reads the index once and never the carve-out. A differing cached group gets ERROR.
@@ -86,9 +86,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - After a core reset the clk side answers a request that is already high with an error acknowledge and no effect. PSLVERR is limited to that access and to accesses made during the core reset.
      - test=resets, register-bridge model
-     - fails, see below
+     - passes
 
 Open items
 ----------
 
-The status column is updated from the testbench and model runs of the commit that the README names. A failing row stays in the table, and its run is listed in the pending file of the testbench.
+Every run of the testbench passes on both revisions. Random seeds beyond the twelve committed runs are used as a probe. They found two holes that the committed runs missed: an answer of zero for an unmapped page could overtake an older operation of the same line, and a line fill started while its group was being unmapped could install stale data for the group's next owner, the case of the third finding in another timing. Both were fixed at the cause, and seeds 1 to 100 of the random run then passed on both revisions, as did the twelve runs with random initial register values.
+
+The register-bridge model passes only with the minimum core-reset width of four pclk cycles. A shorter reset can perform an APB access that is reported as an error, as the model's rule 14 shows.

@@ -22,7 +22,7 @@ Clocks
      - 10 ns
      - APB port
 
-clk and pclk are asynchronous. Declare them as asynchronous clock groups at chip level. The block contains its own crossing between them, so no chip-level path may run from a clk register to a pclk register or back. The block's crossing also assumes that the clk period never exceeds the pclk period, which holds in both modes.
+clk and pclk are asynchronous. The block contains its own crossing between them, and its constraints bound that crossing to one core period with set_max_delay -ignore_clock_latency instead of a clock group. Keep those bounds at chip level rather than declaring the clocks as asynchronous groups, which would drop them. No chip-level path may run from a clk register to a pclk register or back. The block's crossing also assumes that the clk period never exceeds the pclk period, which holds in both modes.
 
 clk and rst_n enter at the middle of the north edge. Every port on the north, south and MMU edges is timed against clk, and the APB port against pclk.
 
@@ -77,7 +77,7 @@ Scan and test modes
      - ignore
      - chain outputs
 
-The block has full scan. Chain 15 holds the pclk flip-flops, and chains 0 to 14 share the clk flip-flops in balanced lengths, so no chain mixes domains. Shift both clocks at 10 ns. The chains are stitched in the netlist after synthesis, so scan_out is 0 in the RTL and you must use the netlist for any test pattern work.
+The block has full scan. Chain 0 holds the pclk flip-flops, and chains 1 to 15 share the clk flip-flops in balanced lengths, so no chain mixes domains. Shift both clocks at 10 ns. The chains are stitched in the netlist after synthesis, so scan_out is 0 in the RTL and you must use the netlist for any test pattern work.
 
 test_mode bypasses both reset synchronizers, so that rst_n and presetn reach the logic directly, and opens every clock gate. The four flip-flops of the two reset synchronizers have an asynchronous reset and no scan equivalent in the kit, so they are not on any chain.
 
@@ -126,7 +126,7 @@ What to tie and constrain
    * - scan_en, test_mode
      - 0 in functional operation
    * - clk, pclk
-     - asynchronous clock groups
+     - asynchronous, with the block's bounded crossing constraints kept
    * - rst_n
      - low for at least four pclk cycles, shared with the frame-buffer controller's port for this block
    * - presetn

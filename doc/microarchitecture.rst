@@ -216,6 +216,8 @@ An unmap clears its way at the end of IX, while its pending entry exists only fr
 
 An operation answered with zero states because of a pending unmap also checks busy_line with the unmapped group, and waits behind that fill when one is outstanding. Operations of the same line accepted before the unmap can still be waiting for a line fill of the old group, and they must be answered first.
 
+An older operation of the same page and line can still be on its way to the pool, in the three cycles between its TG stage and the pool's view of it, or can wait on the line of the page's earlier group, which a line query of the new group does not find. Three flags in cta_lookup carry "an older operation of this page and line has just waited" from the pool insert and from TG, and bq_access asks the pool for a valid, older slot of the same page and line in any group. An operation that either finds is not answered. It waits as an index waiter of its page, so that its replay finds the older waiter through the page query and stays behind it.
+
 Responses
 ~~~~~~~~~
 
@@ -349,7 +351,7 @@ An entry fetches one index word or one tag line. It holds its kind (INDEX or LIN
    * - DRAIN
      - four cycles without waiters, then FREE
 
-A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. Its entry goes from READY straight to REPLAY, so that its waiters still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
+A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. A line fill that is allocated while its group is being unmapped is marked unread, because it never reads and its buffer still holds an earlier fill's data. An unread entry is never installed, even when the group has been pushed back to the pool before the entry reaches READY. Its entry goes from READY straight to REPLAY, so that its waiters still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
 
 The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Installs go first, then drop passes, then replays. Read requests are loaded the same way, the lowest ISSUE entry first.
 

@@ -113,7 +113,9 @@ The index ways are single-port and every L2 operation reads all four. Hits at 0.
 Fill table
 ~~~~~~~~~~
 
-A fill entry is held for one carve-out round trip. At 400 cycles and FILL_ENTRIES = 16 the table completes one fill every 25 cycles. The accepted range is 8 to 24 entries. FILL_ENTRIES is set from the first synthesis to bring revision A nearest 46,000 cells.
+A fill entry is held for one carve-out round trip. At 400 cycles and FILL_ENTRIES = 16 the table completes one fill every 25 cycles. The accepted range is 8 to 24 entries.
+
+FILL_ENTRIES is 16. The first synthesis of revision A at 16 entries gave 102,711 cells, about 91,000 without buffers, against the specification's planned size of 92,000 cells (the figure that the size check counts). The customer's estimate of 46,000 cells is half of that figure, and no setting in the accepted range comes near it: the fill entries account for about 13,000 cells, so 8 entries would save about 6,500. The cells that the estimate did not foresee are the index state read and written in one cycle (256 sets of 14 bits behind a 256-to-1 read), the 32-slot waiting pool with its age matrix, and the 32-entry pending buffer with a page compare per entry.
 
 Pending buffer
 ~~~~~~~~~~~~~~
@@ -155,9 +157,9 @@ The clock enters at the middle of the north edge, which keeps the longest branch
 Floorplan
 ---------
 
-The outline is a rectangle about four times as long as it is tall. It is set by 50% starting utilization of the base, counting standard cells after scan insertion and the macros over the core. The macros total 16,949 um2. With A um2 of standard cells, the core area is 2 (16,949 + A) and the core height is the square root of a quarter of that, rounded to whole placement rows. The figures of the first synthesis are in the run records, and both revisions keep the outline that it gave. Revision B may raise utilization to 55%.
+The outline is a rectangle about four times as long as it is tall. It is set by 50% starting utilization of the base, counting standard cells after scan insertion and the macros over the core. The macros total 16,949 um2. With A um2 of standard cells, the core area is 2 (16,949 + A) and the core height is the square root of a quarter of that, rounded to whole placement rows. The first synthesis of revision A gave 15,359 um2 of standard cells after scan insertion, so the core is 507.60 by 127.44 um (64,688 um2) and the die adds a 1.08 um margin on each side for the pins. The outline is generated into flow/outline.tcl by make outline, and both revisions read it. Revision B fills the same core to 50.3% at synthesis and may reach 55%.
 
-All 20 macros form one band 84 um tall, centered, which leaves a strip along each long edge for the buses that run the long way. From west to east the band holds:
+All 20 macros form one band 84 um tall, centered, which leaves a strip of 21.7 um along each long edge for the buses that run the long way. From west to east the band holds:
 
 1. a logic bay for the MMU and APB interfaces and the allocator,
 2. the free list as two stacked pairs,

@@ -83,8 +83,7 @@ module cta_alloc (
 
     // Check the context quota
 `ifdef CTA_QUOTA
-    reg [12:0] usage [0:15];
-    wire [12:0] context_usage = usage[request_context];
+    wire [12:0] context_usage = usage_flat[request_context*13 +: 13];
     wire [12:0] context_share = share_flat[request_context*13 +: 13];
     wire quota_ok = context_usage < context_share;
 `else
@@ -174,17 +173,19 @@ module cta_alloc (
     genvar c;
     generate
         for (c = 0; c < 16; c = c + 1) begin : gen_usage
+            reg [12:0] usage;
+
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    usage[c] <= 13'd0;
+                    usage <= 13'd0;
                 end else if (pop & (request_context == c)) begin
-                    usage[c] <= usage[c] + 13'd1;
-                end else if (unmap_result & ~ures_error & (request_context == c) & (usage[c] != 13'd0)) begin
-                    usage[c] <= usage[c] - 13'd1;
+                    usage <= usage + 13'd1;
+                end else if (unmap_result & ~ures_error & (request_context == c) & (usage != 13'd0)) begin
+                    usage <= usage - 13'd1;
                 end
             end
 
-            assign usage_flat[c*13 +: 13] = usage[c];
+            assign usage_flat[c*13 +: 13] = usage;
         end
     endgenerate
 `endif

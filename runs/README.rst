@@ -1,0 +1,116 @@
+Fillet-CTA runs
+===============
+
+Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with 5% OCV and 40 ps setup uncertainty, on placement parasitics and ideal clocks unless the stage says otherwise. Area is the standard-cell area without the macros. A record of each run that decided something is kept beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-a-1
+     - fillet_cta
+     - trial netlist
+     - synthesis
+     - 102,711
+     -
+     -
+     -
+     -
+     -
+     - 13,175
+     - place_a_1
+   * - place-a-1
+     - fillet_cta
+     - trial netlist
+     - placement, test controls free
+     - 120,224
+     - -4.23
+     - -14,856
+     - not run
+     - not run
+     - not run
+     - not read
+     - place_a_1
+   * - place-a-2
+     - fillet_cta
+     - trial netlist
+     - placement, repair unfinished
+     - 120,224
+     - -1.57
+     - -6,614
+     - not run
+     - not run
+     - not run
+     - not read
+     - place_a_1
+   * - place-a-3
+     - fillet_cta
+     - trial netlist
+     - placement, 100 repair passes
+     - 118,887
+     - -1.20
+     - not read
+     - not run
+     - not run
+     - not run
+     - 17,927
+     - place_a_1
+   * - synth-b-1
+     - fillet_cta_quota
+     - trial netlist
+     - synthesis
+     - 110,478
+     -
+     -
+     -
+     -
+     -
+     - 13,974
+     -
+   * - synth-a-2
+     - fillet_cta
+     - 4ee0e57
+     - synthesis
+     - 118,011
+     -
+     -
+     -
+     -
+     -
+     - 14,630
+     - place_a_2
+   * - place-a-4
+     - fillet_cta
+     - 4ee0e57
+     - placement, 100 repair passes
+     - 122,617
+     - -0.73
+     - -807
+     - not run
+     - not run
+     - not run
+     - not read
+     - place_a_2
+   * - synth-b-2
+     - fillet_cta_quota
+     - 4ee0e57
+     - synthesis
+     - 123,348
+     -
+     -
+     -
+     -
+     -
+     - 15,217
+     -
