@@ -49,7 +49,7 @@ The project needs these installed tools: `signoff` (the project's sign-off), Ope
 
 ## Status
 
-Figures in this file come from commit 4ee0e57 for synthesis and placement (runs/place_a_2.rst) and from the latest commit for the bench. The RTL changed after 4ee0e57 only to close two ordering and stale-data holes.
+Figures in this file come from commit 4ee0e57 for synthesis and placement (runs/place_a_2.rst) and from the latest commit for the bench. The RTL changed after 4ee0e57 only to close two ordering and stale-data holes and to hold revision B's quota usage in plain registers.
 
 Closed:
 - The specification of the ports, registers and carve-out, and the plan with its sizing, floorplan and clocking.
@@ -61,7 +61,7 @@ Open:
 - Timing at placement misses the clock by 0.73 ns (the goal at this stage is -0.06 ns). The worst cones are the fill entries' drain decision and the index set-state read (runs/place_a_2.rst).
 - Revision B is synthesized and checked on its netlist but not placed.
 - No clock tree, routing, GDS, final netlist, hold, IR-drop, DRC or LVS yet, so nothing is signed off. `make signoff` has no stages past placement, and `signoff/pending` lists each check that therefore fails.
-- Coverage is not measured yet. MUTANTS_STATUS
+- Coverage is not measured yet. The bench catches 21 of 30 mutants in revision A (70%, bar 85%) and 12 of 20 in control logic (60%, bar 70%); the survivors need new tests. In revision B the mutant check cannot run: the Verilog that its Yosys step writes holds a part-select that Verilator simulates wrongly, so its baseline run test=pool fails. That is a fault of the tool chain, listed with a 'tool:' reason in signoff/pending, and the plain bench run test=pool of revision B stands in for the quota check.
 - The project's own scan shift simulation and four-state reset simulation are not written yet.
 - Synthesis gives 118,011 cells for revision A (106,300 without buffers) against the specification's planned 92,000.
 - The hit throughput of 900 operations per 1,000 cycles meets its goal with no margin, because the workload offers exactly 0.9 a cycle.
