@@ -38,7 +38,7 @@ flow_b() {
 }
 
 rm -f build/ci/*.result
-only=lock,design,bench,mutants
+only=lock,design,bench,coverage,mutants
 step function_a verdict signoff/fillet_cta.toml -j 3 --only $only --out build/ci/function_a &
 step function_b verdict signoff/fillet_cta_quota.toml -j 2 --only $only --out build/ci/function_b &
 step flow_a flow_a &

@@ -26,7 +26,7 @@ The figures below come from the runs that each row names. Timing is at the slow 
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`scripts/ci.sh`): sign-off's lock, design, bench and mutant checks on both levels, the flow of revision A through placement with the floorplan checks, and the early constraint checks on both levels |
+| `make test` | what CI runs (`scripts/ci.sh`): sign-off's lock, design, bench, coverage and mutant checks on both levels, the flow of revision A through placement with the floorplan checks, and the early constraint checks on both levels |
 | `make LEVEL=fillet_cta synth` | ORFS synthesis at the slow corner |
 | `make LEVEL=fillet_cta place` | floorplan, macros, pins, power grid, scan insertion and placement, one database per stage under `build/LEVEL/` |
 | `make bench LEVEL=fillet_cta` | the testbench's twelve runs on the RTL (`tb/run.sh`) |
@@ -55,13 +55,14 @@ Closed:
 - The specification of the ports, registers and carve-out, and the plan with its sizing, floorplan and clocking.
 - Murphi models of the carve-out messages, the lookup pipeline and the register bridge (`make model`, all three pass).
 - Full-size RTL of both revisions with FILL_ENTRIES = 16, and the twelve bench runs, which pass on both revisions. Random seeds 1 to 100 of the random run also pass as a probe.
+- Coverage of the RTL by the bench: revision A 99.4% of lines and 98.8% of branches, revision B 99.4% and 98.8% (sign-off's coverage check, now in CI).
 - Synthesis of both revisions, and revision A placed on the designed floorplan with scan chains stitched. The floorplan check and the early sign-off checks pass on both levels.
 
 Open:
 - Timing at placement misses the clock by 0.73 ns (the goal at this stage is -0.06 ns). The worst cones are the fill entries' drain decision and the index set-state read (runs/place_a_2.rst).
 - Revision B is synthesized and checked on its netlist but not placed.
 - No clock tree, routing, GDS, final netlist, hold, IR-drop, DRC or LVS yet, so nothing is signed off. `make signoff` has no stages past placement, and `signoff/pending` lists each check that therefore fails.
-- Coverage is not measured yet. The bench catches 21 of 30 mutants in revision A (70%, bar 85%) and 12 of 20 in control logic (60%, bar 70%); the survivors need new tests. In revision B the mutant check cannot run: the Verilog that its Yosys step writes holds a part-select that Verilator simulates wrongly, so its baseline run test=pool fails. That is a fault of the tool chain, listed with a 'tool:' reason in signoff/pending, and the plain bench run test=pool of revision B stands in for the quota check.
+- The bench catches 21 of 30 mutants in revision A (70%, bar 85%) and 12 of 20 in control logic (60%, bar 70%); the survivors need new tests. In revision B the mutant check cannot run: the Verilog that its Yosys step writes holds a part-select that Verilator simulates wrongly, so its baseline run test=pool fails. That is a fault of the tool chain, listed with a 'tool:' reason in signoff/pending, and the plain bench run test=pool of revision B stands in for the quota check.
 - The project's own scan shift simulation and four-state reset simulation are not written yet.
 - Synthesis gives 118,011 cells for revision A (106,300 without buffers) against the specification's planned 92,000.
 - The hit throughput of 900 operations per 1,000 cycles meets its goal with no margin, because the workload offers exactly 0.9 a cycle.
