@@ -15,7 +15,9 @@ if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $messages warning]} {
 # Place globally
 # Timing- and routability-driven modes are left off: on about 100,000 cells the first's virtual repair took longer than
 # the rest of the stage, and the second reverted a dozen times without inflating a cell. Congestion is judged by global route.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# Aim at a density of 0.65: at 0.60 the placer passed 0.23 overflow, then spread the cells until the wire length grew
+# twentyfold, stalled at 0.47 overflow and diverged (GPL-0305) on the netlist of about 120,000 cells.
+global_placement -density 0.65 -pad_left 1 -pad_right 1
 write_db $::env(BUILD)/3_1_global.odb
 
 # Stitch the scan chains by location
