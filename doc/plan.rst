@@ -157,7 +157,7 @@ The clock enters at the middle of the north edge, which keeps the longest branch
 Floorplan
 ---------
 
-The outline is a rectangle about four times as long as it is tall. It is set by 50% starting utilization of the base, counting standard cells after scan insertion and the macros over the core. The macros total 16,949 um2. With A um2 of standard cells, the core area is 2 (16,949 + A) and the core height is the square root of a quarter of that, rounded to whole placement rows. The first synthesis of revision A gave 15,359 um2 of standard cells after scan insertion, so the core is 507.60 by 127.44 um (64,688 um2) and the die adds a 1.08 um margin on each side for the pins. The outline is generated into flow/outline.tcl by make outline, and both revisions read it. Revision B fills the same core to 50.3% at synthesis and may reach 55%.
+The outline is a rectangle about four times as long as it is tall. It is set by 50% starting utilization of the base, counting standard cells after scan insertion and the macros over the core. The macros total 16,949 um2. With A um2 of standard cells, the core area is 2 (16,949 + A) and the core height is the square root of a quarter of that, rounded to whole placement rows. The first synthesis of revision A gave 15,359 um2 of standard cells after scan insertion, so the core is 507.60 by 127.44 um (64,688 um2) and the die adds a 1.08 um margin on each side for the pins. The outline is generated into flow/outline.tcl by make outline, and both revisions read it. Revision B's synthesis gives about 4% more standard-cell area than revision A's, in the same core, and may reach 55%.
 
 All 20 macros form one band 84 um tall, centered, which leaves a strip of 21.7 um along each long edge for the buses that run the long way. From west to east the band holds:
 

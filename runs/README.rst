@@ -114,3 +114,51 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      - 15,217
      -
+   * - synth-a-3
+     - fillet_cta
+     - a9c3275
+     - synthesis
+     - 119,699
+     -
+     -
+     -
+     -
+     -
+     - 14,839
+     - place_a_3
+   * - place-a-5
+     - fillet_cta
+     - a9c3275
+     - global placement at density 0.60
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - place_a_3
+   * - place-a-6
+     - fillet_cta
+     - 81c1c31
+     - placement, density 0.65, 100 repair passes
+     - 122,983
+     - -0.73
+     - -717
+     - not run
+     - not run
+     - not run
+     - 17,286
+     - place_a_3
+   * - synth-b-3
+     - fillet_cta_quota
+     - 047de60
+     - synthesis
+     - 124,100
+     -
+     -
+     -
+     -
+     -
+     - 15,334
+     -
