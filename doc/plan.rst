@@ -161,6 +161,11 @@ Floorplan
 
 The outline is a rectangle about four times as long as it is tall. It is set by 50% starting utilization of the base, counting standard cells after scan insertion and the macros over the core. The macros total 16,949 um2. With A um2 of standard cells, the core area is 2 (16,949 + A) and the core height is the square root of a quarter of that, rounded to whole placement rows. The synthesis of revision A's current RTL gives 16,856 um2 of standard cells after scan insertion, so the core is 522.72 by 129.60 um (67,745 um2) and the die adds a 1.08 um margin on each side for the pins. The first synthesis had given 507.60 by 127.44 um, and the outline was derived again when the pipeline's timing changes grew the logic. The outline is generated into flow/outline.tcl by make outline, and both revisions read it. Revision B's synthesis gives about 4% more standard-cell area than revision A's, in the same core, and may reach 55%.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3ddad78 with FILL_ENTRIES = 16. Its synthesis gives 125,005 cells for revision A and 129,363 for revision B, and the 50% starting utilization of revision A gives a core of 522.72 by 129.60 um (67,745 um2) and a die of 524.88 by 131.76 um (69,158 um2), which both revisions keep. From here on an RTL change needs a reason from a report, a review finding or a failing test, and that reason goes in its commit message.
+
 All 20 macros form one band 84 um tall, centered, which leaves a strip of 21.7 um along each long edge for the buses that run the long way. From west to east the band holds:
 
 1. a logic bay for the MMU and APB interfaces and the allocator,

@@ -75,6 +75,7 @@ Closed:
 - Sign-off's function checks pass on both revisions: design, bench, coverage (A 98.9% of lines and 98.7% of branches, B 98.9% and 98.7%) and mutants. Of the mutant survivors, three were judged equivalent by reading the RTL (a stuck bit of a one-hot read-address OR, the initialisation-done flag, a fill entry's override value that a later write always replaces), and one, the idle test of a zeroing write ID, would need a zeroing pass for each of its IDs.
 - Revision A has a routed database, GDS and final netlist (route-a-1), and a full sign-off run judged them on every check but routing, goals and record, which had not finished when the session's time ran out. On that layout sign-off's placement, macros, grid, antenna, equiv, gatesim (the bench on the final netlist), size, corners, parasitics, power and IR-drop checks pass, and so do the crossing and structure checks with the entries that signoff/fillet_cta.toml now lists (checked again alone after the full run). The project's scan shift simulation passes through all 16 chains of the final netlist, the four-state reset simulation finds no unknown control output, and the layout check passes (A final 53.5%, SLVT 18.4%).
 - On revision B's global-route database (grt-b-5) the scan shift and four-state simulations pass, and the layout check passes against revision A's final layout (B 54.3%, outline, pins and macros identical).
+- RTL freeze is declared at commit 3ddad78 (FILL_ENTRIES = 16): synthesis gives 125,005 cells for revision A and 129,363 for revision B, and the 50% starting utilization gives a core of 522.72 x 129.60 um (67,745 um2) and a die of 524.88 x 131.76 um (69,158 um2) for both revisions (doc/plan.rst, Floorplan). An RTL change from here on needs a reason from a report, a review finding or a failing test.
 - Placement repairs at both corners, as the later stages do; hold is repaired with the kit's hold buffers, which cut the hold buffers from 12,076 to 4,992 (A) after the tree (runs/cts_a_4.rst).
 
 Open:
@@ -89,4 +90,3 @@ Open:
 - Synthesis gives 125,005 cells for revision A and 129,363 for B against the specification's planned 92,000 and 100,000, inside the size bar.
 - The hit throughput of 900 operations per 1,000 cycles meets its goal with no margin, because the workload offers exactly 0.9 a cycle.
 - CI takes about 45 minutes against an aim of 20, most of it synthesis and placement of revision A.
-- RTL freeze is not declared. The outline that the 50% starting utilization gave (core 522.72 x 129.60 um, die 524.88 x 131.76 um, 69,158 um2; cells A 125,005, B 129,363 at commit 3ddad78) does not yet route, and the fix for the congestion may change the floorplan or the RTL of the waiting pool.
