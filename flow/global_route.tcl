@@ -48,16 +48,18 @@ read_sdc constraints/func.sdc
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 detailed_placement
 
-# Route globally with a 25% reserve on M2 and M3, where the router needs room for pin access, and 15% above
+# Route globally with a 25% reserve on M2 and M3, where the router needs room for pin access, and 10% above
 # With 25% on every layer, a ten-iteration global route of place-a-9 kept 152 overflow, 117 of it on M4 and M6 at the
 # data banks' SRAM pin edges and over the central bay; M4 to M7 carry no cell pins. Pin access is left to the
 # detailed router. The stage keeps going past overflow so that its report and map are written, with five rip-up
 # iterations: on the tree-stage databases of cts-a-4 and cts-b-4, twenty took 50 minutes and kept 937 and 3,122
 # overflow, mostly at the waiting pool above the band and the fill entries below it.
+# With 15% above M3, grt-a-5 kept 1,226 overflow, 1,036 of it on M4 and M6 over and between the data banks, where the
+# banks' long-way buses cross; the same route with 5% kept 256 (runs/congestion_a_1.rst).
 set congestion_report $::env(BUILD)/5_1_congestion.rpt
 file delete -force $congestion_report
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_report -verbose
 
 # Count the congested gcells that the route left, for the detailed-routing stage to check

@@ -534,6 +534,18 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - not run
      - 20,074
      - grt_a_4
+   * - grt-a-7
+     - fillet_cta
+     - 3ddad78 with the M6 straps every 10.8 um and 10% reserve on M4 to M7 (commit of runs/congestion_a_1.rst)
+     - global routing, repair before the route
+     - 139,474
+     - -0.349
+     - -93.7
+     - -0.051 (5,646 buffers)
+     - 121 in 116 gcells
+     - not run
+     - 19,550
+     - congestion_a_1
    * - route-a-1
      - fillet_cta
      - b8e8cd2, ROUTE_ITERATIONS=1; finished at 2557ca0 with ECO=skip
@@ -546,3 +558,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 23,446 (router), 1,326 shorts (LVS)
      - 19,302
      - route_a_1, signoff_a_1
+   * - route-b-1
+     - fillet_cta_quota
+     - a07a142 to the global route; routed and finished at 13787a6, ROUTE_ITERATIONS=1, ECO=skip
+     - detailed routing (two iterations on twelve threads), final database, GDS, full sign-off run
+     - 143,633 (without taps, fillers and decaps)
+     - -0.499 (final report)
+     - -600 (final report)
+     - -0.066 at SS (final report)
+     - 2,339 (from grt-b-5)
+     - 25,213 (router)
+     - 19,826
+     - route_b_1
