@@ -555,9 +555,9 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - -253 (sign-off)
      - -0.169 at FF, 3,701 endpoints (sign-off)
      - 1,223 (from grt-a-5)
-     - 23,446 (router), 1,326 shorts (LVS)
+     - 23,446 (router), 22,487 (routing check), 1,326 shorts (LVS)
      - 19,302
-     - route_a_1, signoff_a_1
+     - route_a_1, signoff_a_1, signoff_a_2
    * - route-b-1
      - fillet_cta_quota
      - a07a142 to the global route; routed and finished at 13787a6, ROUTE_ITERATIONS=1, ECO=skip
