@@ -4,24 +4,24 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 ![Revision A after detailed routing: cells by kind, the router's violations as black squares](runs/fillet_cta_route.png)
 
-Revision A has been taken to a routed database and GDS, and sign-off has judged it on every check but the routing check, goals and record, which had not finished when the session's time ran out; it is not signed off. Revision B has its clock tree and global route, but was not routed. The figures below come from the runs that each row names (runs/README.rst), on the RTL of commit 3ddad78 (unchanged since) and the flow of commit 2557ca0, except where a row says otherwise. Timing is at the slow corner with 5% OCV and 40 ps setup uncertainty, and at the fast corner with 10 ps hold uncertainty.
+Both revisions have a routed database, GDS and final netlist, and a full sign-off run of each has judged them: revision A ends SIGNOFF OPEN (22 checks pass, every miss on the pending list), and revision B's run is described under Status. Neither is signed off: detailed routing ran two iterations only on global routes that kept overflow, so routing, DRC, LVS, slack, slew and clock checks miss. A change to the grid's M6 straps and the global-route reserve has since cut revision A's global-route overflow from 1,223 to 121, but that layout is not detail-routed yet. The figures below come from the runs that each row names (runs/README.rst), on the RTL of commit 3ddad78 (frozen), except where a row says otherwise. Timing is at the slow corner with 5% OCV and 40 ps setup uncertainty, and at the fast corner with 10 ps hold uncertainty.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | A after routing -0.454 ns (2,011 endpoints fail, TNS -253 ns); after placement -0.065 ns, after the tree -0.116 ns; B -0.053 ns placed, -0.127 ns after the tree, -0.414 ns on its global route | sign-off of route-a-1; place-a-10, cts-a-4, place-b-4, cts-b-4, grt-b-5 |
-| hold | met at FF with 10 ps uncertainty | A after routing -0.169 ns at FF (3,701 endpoints); met after the tree in both revisions with 4,992 (A) and 5,196 (B) hold buffers | sign-off of route-a-1; cts-a-4, cts-b-4 |
-| routing | M1 to M7, no overflow, clean | A: 1,223 global-route overflow, 23,446 detailed-routing violations after two iterations, 1,326 shorts in LVS; B: 2,339 overflow, not routed | grt-a-5, route-a-1, grt-b-5 |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | A after routing -0.454 ns (2,011 endpoints fail, TNS -253 ns), B -0.499 ns (3,816 endpoints, TNS -600 ns); A after placement -0.065 ns, after the tree -0.116 ns, on its global route -0.381 ns (grt-a-5) and -0.349 ns (grt-a-7) | sign-off of route-a-1 and route-b-1; place-a-10, cts-a-4, grt-a-5, grt-a-7 |
+| hold | met at FF with 10 ps uncertainty | A after routing -0.169 ns at FF (3,701 endpoints), B -0.045 ns at FF (353) and -0.066 ns at SS; met after the tree in both revisions with 4,992 (A) and 5,196 (B) hold buffers | sign-off of route-a-1 and route-b-1; cts-a-4, cts-b-4 |
+| routing | M1 to M7, no overflow, clean | A: 1,223 global-route overflow, 23,446 detailed-routing violations after two iterations, 22,487 in sign-off's routing check, 1,326 shorts in LVS; B: 2,339 overflow, 25,213 violations, 1,312 shorts; A with the M6 straps every 10.8 um: 121 overflow, not detail-routed | grt-a-5, route-a-1, grt-b-5, route-b-1, grt-a-7 |
 | APB and scan shift clocks | 10 ns | constrained; the clock-domain crossings of the register bridge pass sign-off's crossing check | sign-off of route-a-1 |
-| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | constrained; A misses output setup by 0.095 ns on frame-buffer write data after routing | sign-off of route-a-1 |
-| outline | about 4:1, 50% starting utilization (B at most 55%) | 522.72 x 129.60 um core (67,745 um2), die 524.88 x 131.76 um; A starts at 50.3% and ends at 53.5%; B starts at 51.1% and is at 54.3% after global routing | scripts/check_layout.sh on route-a-1 and grt-b-5 |
-| pin sides | L2 north, frame buffer south, MMU, APB and test west | held by the floorplan check; outline, 736 pin shapes and 20 macros identical in A and B | scripts/check_layout.sh on route-a-1 and grt-b-5 |
-| static IR drop | 3% per rail | A 1.61% on VDD (11.3 mV) and 10.3 mV on VSS, fed at the bump points | sign-off of route-a-1 |
-| SLVT share | at most 32% of cells | A 18.4% routed, B 15.7% after global routing | scripts/check_layout.sh |
+| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | constrained; after routing A misses output setup by 0.095 ns and B by 0.052 ns on frame-buffer write data; in shift mode presetn reaches apb_pready through the test-mode reset bypass and misses by 4.06 ns | sign-off of route-a-1 and route-b-1 |
+| outline | about 4:1, 50% starting utilization (B at most 55%) | 522.72 x 129.60 um core (67,745 um2), die 524.88 x 131.76 um; A starts at 50.3% and ends at 53.5%; B starts at 51.1% and ends at 54.3% | scripts/check_layout.sh on route-a-1 and route-b-1 |
+| pin sides | L2 north, frame buffer south, MMU, APB and test west | held by the floorplan check; outline, 736 pin shapes and 20 macros identical in A and B | scripts/check_layout.sh on route-a-1 and route-b-1 |
+| static IR drop | 3% per rail | A 1.61% on VDD (11.3 mV) and 10.3 mV on VSS, fed at the bump points; B passes | sign-off of route-a-1 and route-b-1 |
+| SLVT share | at most 32% of cells | A 18.4%, B 15.7%, routed | scripts/check_layout.sh |
 | hit latency | at most 6 cycles | 5 cycles | bench, test=latency |
 | hit throughput | at least 900 operations per 1,000 cycles | 900 | bench, test=workload |
 | map throughput | at least 62 maps per 1,000 cycles | 63 | bench, test=workload |
-| mutants | 85% caught, 70% in control logic | passes on both revisions | sign-off runs of 2557ca0 |
-| cells | planned 92,000 (A) and 100,000 (B) | A 125,005, B 129,363 after synthesis; A 139,474 routed, without taps, fillers and decaps | synthesis of 3ddad78; scripts/check_layout.sh |
+| mutants | 85% caught, 70% in control logic | passes on both revisions | sign-off of route-a-1 and route-b-1 |
+| cells | planned 92,000 (A) and 100,000 (B) | A 125,005, B 129,363 after synthesis; A 139,474 and B 143,633 routed, without taps, fillers and decaps | synthesis of 3ddad78; scripts/check_layout.sh |
 
 ## Using the repository
 
@@ -66,27 +66,30 @@ Utilization counts standard cells and macros over the core, at the floorplan and
 
 ## Status
 
-Figures in this file come from the RTL of commit 3ddad78, the flow of commit 2557ca0 (runs/README.rst names each run and its commit), and the sign-off runs of both revisions on that commit (runs/signoff_a_1.rst).
+Figures in this file come from the RTL of commit 3ddad78 (frozen), the runs that runs/README.rst lists with their commits, and the full sign-off runs of both revisions on the routed layouts route-a-1 and route-b-1 (runs/signoff_a_2.rst, runs/signoff.csv, and revision B's run below).
 
 Closed:
 - The specification of the ports, registers and carve-out, and the plan with its sizing, floorplan and clocking.
 - Murphi models of the carve-out messages, the lookup pipeline and the register bridge (`make model`, all three pass).
 - Full-size RTL of both revisions with FILL_ENTRIES = 16, and the twelve bench runs, which pass on both revisions. Random seeds 1 to 60 of the random run also pass on both revisions as a probe.
 - Sign-off's function checks pass on both revisions: design, bench, coverage (A 98.9% of lines and 98.7% of branches, B 98.9% and 98.7%) and mutants. Of the mutant survivors, three were judged equivalent by reading the RTL (a stuck bit of a one-hot read-address OR, the initialisation-done flag, a fill entry's override value that a later write always replaces), and one, the idle test of a zeroing write ID, would need a zeroing pass for each of its IDs.
-- Revision A has a routed database, GDS and final netlist (route-a-1), and a full sign-off run judged them on every check but routing, goals and record, which had not finished when the session's time ran out. On that layout sign-off's placement, macros, grid, antenna, equiv, gatesim (the bench on the final netlist), size, corners, parasitics, power and IR-drop checks pass, and so do the crossing and structure checks with the entries that signoff/fillet_cta.toml now lists (checked again alone after the full run). The project's scan shift simulation passes through all 16 chains of the final netlist, the four-state reset simulation finds no unknown control output, and the layout check passes (A final 53.5%, SLVT 18.4%).
-- On revision B's global-route database (grt-b-5) the scan shift and four-state simulations pass, and the layout check passes against revision A's final layout (B 54.3%, outline, pins and macros identical).
 - RTL freeze is declared at commit 3ddad78 (FILL_ENTRIES = 16): synthesis gives 125,005 cells for revision A and 129,363 for revision B, and the 50% starting utilization gives a core of 522.72 x 129.60 um (67,745 um2) and a die of 524.88 x 131.76 um (69,158 um2) for both revisions (doc/plan.rst, Floorplan). An RTL change from here on needs a reason from a report, a review finding or a failing test.
+- Both revisions have a routed database, GDS and final netlist (route-a-1, route-b-1, each with two detailed-routing iterations and without the ECO).
+- Revision A's full sign-off run ends SIGNOFF OPEN: 22 checks pass (among them placement, macros, grid, equiv, rtl, gatesim, structure, crossings, corners, parasitics, power, IR drop, sdc, constrained, exceptions, mutants and goals), and routing, drc, lvs, slack, clocks and electrical are open with their figures in signoff/pending (runs/signoff_a_2.rst). Its figures are in runs/signoff.csv.
+- Revision B's full sign-off run: lock, design, size, structure, grid, equiv, crossings, bench, placement, coverage, gatesim, power, macros, parasitics, corners and mutants pass; lvs, electrical, slack and drc are open with their figures; the rtl check fails (below).
+- The project's scan shift simulation passes through all 16 chains of both final netlists, the four-state reset simulation finds no unknown control output in either, and the layout check passes on both final layouts (A 53.5%, B 54.3%, SLVT 18.4% and 15.7%, outline, pins and macros identical).
 - Placement repairs at both corners, as the later stages do; hold is repaired with the kit's hold buffers, which cut the hold buffers from 12,076 to 4,992 (A) after the tree (runs/cts_a_4.rst).
+- The cause of the global-route overflow is found and a fix is in the flow: over the 84 um band only M6 runs horizontally, and the banks' long-way buses (the fill data broadcast to all eight banks, the eviction's line gather, the write-buffer entries) filled it over data banks 1 and 2. With the grid's M6 straps every 10.8 um instead of 5.4 um and 10% global-route reserve on M4 to M7 instead of 15%, revision A's overflow fell from 1,223 to 121, with setup on the global route's parasitics at -0.349 ns instead of -0.381 ns and hold at -0.051 ns instead of -0.139 ns (runs/congestion_a_1.rst, grt-a-7).
 
 Open:
 - Nothing is signed off. signoff/pending lists each check that fails, with its figure.
-- Routing congestion is the main problem. Global placement at a target density of 0.65 packs the logic into the west two thirds of the core and leaves the east third, around data banks 4 to 7, mostly to fillers (runs/fillet_cta_route.png). The global routes keep 1,223 (A) and 2,339 (B) overflow, in the channels of the two western data-bank pairs, where the SRAM inputs' hold buffers sit, and over the central bay, where the waiting pool lies (runs/grt_a_4.rst). A density bar in the pin channels failed legalization (runs/place_a_10.rst); moving the clock nets to M2 to M7 did not help.
-- Revision A's detailed routing ran two iterations only (ROUTE_ITERATIONS=1, 1 hour 58 minutes on fourteen threads, 47.7 GB) and left 23,446 violations; LVS finds 1,326 shorts, VDD to VSS among them (runs/route_a_1.rst).
-- Timing after routing (A): setup -0.454 ns at SS with 2,011 failing endpoints, hold -0.169 ns at FF with 3,701, and 7,812 slew misses. The stages' repairs run on placement parasitics, because repair on the global route's parasitics reran FastRoute's congestion passes for every buffer; the routes then detour, and the HB4xp67 hold buffers that sit on setup paths take up to 165 ps each at the slow corner (runs/grt_a_4.rst, runs/cts_a_4.rst).
-- The timing ECO stage (`make eco`) is written but has not run; route-a-1 was finished without it (ECO=skip).
-- Revision B has no routed database, GDS or final netlist, so its layout and timing checks cannot run.
+- Revision B's rtl check fails and is listed in signoff/pending with its figures: it reports 323 points that differ between the final netlist and the RTL, with 78 RTL registers and 42 netlist registers left without a partner, some of them of the same name on both sides. Revision A's same check passes, revision B's bench passes on its final netlist, and its final netlist equals its synthesized one; the cause is not found yet.
+- The routed layouts come from the flow before the M6 change: both were routed over global-route overflow (1,223 and 2,339) with two detailed-routing iterations only, which took 1 hour 58 minutes (A, fourteen threads, 47.7 GB) and 3 hours 28 minutes (B, twelve threads, partly in swap), and left 23,446 and 25,213 violations. LVS finds 1,326 and 1,312 shorts, VDD to VSS among them (runs/route_a_1.rst, runs/route_b_1.rst). Revision A's database after the M6 change (grt-a-7, 121 overflow) is built but not detail-routed, and revision B has not been built with the change.
+- Timing after routing: setup -0.454 ns (A) and -0.499 ns (B) at SS, hold -0.169 ns (A) and -0.045 ns (B) at FF, and about 7,600 to 7,800 slew misses in each. The stages' repairs run on placement parasitics, because repair on the global route's parasitics reran FastRoute's congestion passes for every buffer; the routes then detour, and the HB4xp67 hold buffers that sit on setup paths take up to 165 ps each at the slow corner (runs/grt_a_4.rst, runs/cts_a_4.rst).
+- In shift mode, with test_mode at 1, the reset synchronizers pass rst_n and presetn straight through, so the shift constraints time each reset port as data: setup misses by 0.69 to 0.71 ns into registers' synchronous resets and by 4.06 ns from presetn to apb_pready. The tester holds both resets inactive while it shifts; case analysis on them in the shift constraints, with that reason, is not written yet (runs/signoff_a_2.rst).
+- The timing ECO stage (`make eco`) is written but has not run; both layouts were finished without it (ECO=skip).
 - The SRAMs are clocked about 50 ps after the registers on average, which adds to their 50 ps of input hold; hanging them one level higher was tried and not kept (runs/cts_a_4.rst).
-- In revision A's draw two control mutants survive: an inverted reset of a fill entry's drain counter, which by reading the RTL only shortens a four-cycle drain, and the dirty-bit set decode of the index stuck at 1, which a hand-applied copy of the fault fails in test=review while the drawn one passes the bench. Neither has a test that explains the difference yet.
+- In revision A's draw two control mutants survive: an inverted reset of a fill entry's drain counter (rtl/cta_fill.v line 917), which by reading the RTL only shortens a four-cycle drain, and the dirty-bit set decode of the index stuck at 1 (rtl/cta_index.v line 372), which a hand-applied copy of the fault fails in test=review while the drawn one passes the bench. Neither has a test that explains the difference yet.
 - Synthesis gives 125,005 cells for revision A and 129,363 for B against the specification's planned 92,000 and 100,000, inside the size bar.
 - The hit throughput of 900 operations per 1,000 cycles meets its goal with no margin, because the workload offers exactly 0.9 a cycle.
 - CI takes about 45 minutes against an aim of 20, most of it synthesis and placement of revision A.
