@@ -89,7 +89,7 @@ Open:
 - In shift mode, with test_mode at 1, the reset synchronizers pass rst_n and presetn straight through, so the shift constraints time each reset port as data: setup misses by 0.69 to 0.71 ns into registers' synchronous resets and by 4.06 ns from presetn to apb_pready. The tester holds both resets inactive while it shifts; case analysis on them in the shift constraints, with that reason, is not written yet (runs/signoff_a_2.rst).
 - The timing ECO stage (`make eco`) is written but has not run; both layouts were finished without it (ECO=skip).
 - The SRAMs are clocked about 50 ps after the registers on average, which adds to their 50 ps of input hold; hanging them one level higher was tried and not kept (runs/cts_a_4.rst).
-- In revision A's draw two control mutants survive: an inverted reset of a fill entry's drain counter (rtl/cta_fill.v line 917), which by reading the RTL only shortens a four-cycle drain, and the dirty-bit set decode of the index stuck at 1 (rtl/cta_index.v line 372), which a hand-applied copy of the fault fails in test=review while the drawn one passes the bench. Neither has a test that explains the difference yet.
+- In both revisions' draws two control mutants survive: an inverted reset of a fill entry's drain counter (rtl/cta_fill.v line 917), which by reading the RTL only shortens a four-cycle drain, and the dirty-bit set decode of the index stuck at 1 (rtl/cta_index.v line 372), which a hand-applied copy of the fault fails in test=review while the drawn one passes the bench. Neither has a test that explains the difference yet.
 - Synthesis gives 125,005 cells for revision A and 129,363 for B against the specification's planned 92,000 and 100,000, inside the size bar.
 - The hit throughput of 900 operations per 1,000 cycles meets its goal with no margin, because the workload offers exactly 0.9 a cycle.
 - CI takes about 45 minutes against an aim of 20, most of it synthesis and placement of revision A.
