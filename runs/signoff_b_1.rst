@@ -1,7 +1,7 @@
 First full sign-off run of revision B
 ====================================
 
-``signoff run signoff/fillet_cta_quota.toml -j 8 --record`` ran on route-b-1's final database, GDS and netlist, with the pending list of commit 7449a78, beside revision A's second run for its first hour. The checks that it had finished after 1 hour 28 minutes:
+``signoff run signoff/fillet_cta_quota.toml -j 8 --record`` ran on route-b-1's final database, GDS and netlist, with the pending list of commit 7449a78, beside revision A's second run for its first hour. The checks that it had finished after 1 hour 40 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,14 @@ First full sign-off run of revision B
    * - routing
      - not finished
      - the routing check had judged three of its six strips at the first tile size when the run had to be stopped for the session's time
-   * - ir, clocks, sdc, constrained, exceptions, goals, record
-     - see below
-     -
+   * - ir, sdc, constrained, exceptions
+     - pass
+     - static drop within the limit at the bump feed points
+   * - clocks
+     - open
+     - port registers' arrival up to 0.065 ns from their mean at SS (3 of 3,210 beyond 0.0625 ns); clock slew up to 117 ps at TT on 141 of 18,440 clock pins (at most 60 ps)
+   * - goals, record
+     - not reached
+     - they run after the routing check
 
-Revision B's figures are therefore not in runs/signoff.csv yet, and signoff/pending lists the record as open.
+The run had not ended when the session's time ran out, so it has no verdict line, and revision B's figures are not in runs/signoff.csv yet; signoff/pending lists the record as open. Once the rtl row is settled and the routing check can end, the verdict would be SIGNOFF OPEN on the checks above.

@@ -4,7 +4,7 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 ![Revision A after detailed routing: cells by kind, the router's violations as black squares](runs/fillet_cta_route.png)
 
-Both revisions have a routed database, GDS and final netlist, and a full sign-off run of each has judged them: revision A ends SIGNOFF OPEN (22 checks pass, every miss on the pending list), and revision B's run is described under Status. Neither is signed off: detailed routing ran two iterations only on global routes that kept overflow, so routing, DRC, LVS, slack, slew and clock checks miss. A change to the grid's M6 straps and the global-route reserve has since cut revision A's global-route overflow from 1,223 to 121, but that layout is not detail-routed yet. The figures below come from the runs that each row names (runs/README.rst), on the RTL of commit 3ddad78 (frozen), except where a row says otherwise. Timing is at the slow corner with 5% OCV and 40 ps setup uncertainty, and at the fast corner with 10 ps hold uncertainty.
+Both revisions have a routed database, GDS and final netlist, and a full sign-off run of each has judged them: revision A ends SIGNOFF OPEN (22 checks pass, every miss on the pending list), and revision B's run had judged every check but routing, goals and record, with the rtl check failing, when the session's time ran out. Neither is signed off: detailed routing ran two iterations only on global routes that kept overflow, so routing, DRC, LVS, slack, slew and clock checks miss. A change to the grid's M6 straps and the global-route reserve has since cut revision A's global-route overflow from 1,223 to 121, but that layout is not detail-routed yet. The figures below come from the runs that each row names (runs/README.rst), on the RTL of commit 3ddad78 (frozen), except where a row says otherwise. Timing is at the slow corner with 5% OCV and 40 ps setup uncertainty, and at the fast corner with 10 ps hold uncertainty.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -76,7 +76,7 @@ Closed:
 - RTL freeze is declared at commit 3ddad78 (FILL_ENTRIES = 16): synthesis gives 125,005 cells for revision A and 129,363 for revision B, and the 50% starting utilization gives a core of 522.72 x 129.60 um (67,745 um2) and a die of 524.88 x 131.76 um (69,158 um2) for both revisions (doc/plan.rst, Floorplan). An RTL change from here on needs a reason from a report, a review finding or a failing test.
 - Both revisions have a routed database, GDS and final netlist (route-a-1, route-b-1, each with two detailed-routing iterations and without the ECO).
 - Revision A's full sign-off run ends SIGNOFF OPEN: 22 checks pass (among them placement, macros, grid, equiv, rtl, gatesim, structure, crossings, corners, parasitics, power, IR drop, sdc, constrained, exceptions, mutants and goals), and routing, drc, lvs, slack, clocks and electrical are open with their figures in signoff/pending (runs/signoff_a_2.rst). Its figures are in runs/signoff.csv.
-- Revision B's full sign-off run: lock, design, size, structure, grid, equiv, crossings, bench, placement, coverage, gatesim, power, macros, parasitics, corners and mutants pass; lvs, electrical, slack and drc are open with their figures; the rtl check fails (below).
+- Revision B's full sign-off run (runs/signoff_b_1.rst): lock, design, size, structure, grid, equiv, crossings, bench, placement, coverage, gatesim, power, IR drop, macros, parasitics, corners, sdc, constrained, exceptions and mutants pass; lvs, electrical, slack, clocks and drc are open with their figures; the rtl check fails (below); the routing check, goals and record had not ended when the session's time ran out, so the run has no verdict line yet.
 - The project's scan shift simulation passes through all 16 chains of both final netlists, the four-state reset simulation finds no unknown control output in either, and the layout check passes on both final layouts (A 53.5%, B 54.3%, SLVT 18.4% and 15.7%, outline, pins and macros identical).
 - Placement repairs at both corners, as the later stages do; hold is repaired with the kit's hold buffers, which cut the hold buffers from 12,076 to 4,992 (A) after the tree (runs/cts_a_4.rst).
 - The cause of the global-route overflow is found and a fix is in the flow: over the 84 um band only M6 runs horizontally, and the banks' long-way buses (the fill data broadcast to all eight banks, the eviction's line gather, the write-buffer entries) filled it over data banks 1 and 2. With the grid's M6 straps every 10.8 um instead of 5.4 um and 10% global-route reserve on M4 to M7 instead of 15%, revision A's overflow fell from 1,223 to 121, with setup on the global route's parasitics at -0.349 ns instead of -0.381 ns and hold at -0.051 ns instead of -0.139 ns (runs/congestion_a_1.rst, grt-a-7).
