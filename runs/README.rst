@@ -569,4 +569,4 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 2,339 (from grt-b-5)
      - 25,213 (router)
      - 19,826
-     - route_b_1
+     - route_b_1, signoff_b_1
