@@ -10,6 +10,11 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold both resets released, because the tester keeps them inactive while it shifts. The bypassed synchronizers would
+# otherwise time each reset port as data into the synchronous resets and apb_pready. The scan shift simulation holds both at 1.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
+
 # Drivers and loads of the tester
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

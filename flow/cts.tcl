@@ -150,6 +150,8 @@ read_sdc constraints/shift.sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 read_sdc constraints/func.sdc
+# The functional constraints set no case analysis on the resets: take off the one that the shift constraints left.
+unset_case_analysis [get_ports {rst_n presetn}]
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose

@@ -24,6 +24,8 @@ proc eco_slack {tag} {
   read_sdc constraints/shift.sdc
   set line [format "%s, shift hold %.1f ps" $line [expr {[sta::worst_slack_cmd min] * 1e12}]]
   read_sdc constraints/func.sdc
+  # The functional constraints set no case analysis on the resets: take off the one that the shift constraints left.
+  unset_case_analysis [get_ports {rst_n presetn}]
   puts $line
   return $line
 }
@@ -65,6 +67,8 @@ repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_sdc constraints/shift.sdc
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_sdc constraints/func.sdc
+# The functional constraints set no case analysis on the resets: take off the one that the shift constraints left.
+unset_case_analysis [get_ports {rst_n presetn}]
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp
 
