@@ -24,9 +24,8 @@ global_connect
 
 # Route signals and clocks along the global guides, on the layers that set_routing_layers gives (M2 to M7)
 # Stop after ROUTE_ITERATIONS search-and-repair iterations (24 unless make is given another count) rather than the
-# stock 64: the global routes of grt-a-5 and grt-b-5 keep 1,223 and 2,339 overflow, the later iterations then work on
-# the violations that the congestion keeps, and the violations left are counted in the DRC report and by sign-off.
-# On seven threads the first iteration had reached 10% of grt-a-5's layout after 20 minutes.
+# stock 64, because the gcells that global routing leaves over capacity (grt-a-7: 121 overflow in 116 gcells, over the
+# data banks on M6) keep violations that the late iterations cannot clear. The DRC report and sign-off count them.
 detailed_route -output_drc $::env(BUILD)/5_2_route_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 

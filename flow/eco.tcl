@@ -58,10 +58,14 @@ proc cell_places {block} {
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
 
-# Repair hold in both modes, then setup, on the routed parasitics
-# The decaps come out first so that new cells find room; the kit's hold buffers serve hold as in the tree stage.
+# Repair slew and capacitance, then setup, then hold in both modes, on the routed parasitics
+# The repairs before routing ran on placement parasitics, where the broadcast nets into the data banks looked light
+# (grt-a-7: BUFx2 stages driving 48 to 60 fF at 280 to 340 ps of slew on the worst setup path). The decaps come out
+# first so that new cells find room. The kit's hold buffers serve hold as in the tree stage.
 remove_fillers
 global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_sdc constraints/shift.sdc
@@ -70,7 +74,6 @@ read_sdc constraints/func.sdc
 # The functional constraints set no case analysis on the resets: take off the one that the shift constraints left.
 unset_case_analysis [get_ports {rst_n presetn}]
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp
 
 # Legalize the new and resized cells alone, holding every other cell where it is
 set held {}
