@@ -499,4 +499,4 @@ Performance
      - within 64 cycles
      - with mmu_rsp_ready high
 
-The index cache holds 1,024 page entries in 256 sets of four ways, set page[7:0]. The line cache holds 2,048 lines in 1,024 sets of two ways, set {group[5:0], line}. A working set fits both when no index set holds more than four of its pages and no line set more than two of its lines, for example 128 pages mapped right after enable, which hold groups 0 to 127.
+Lookups of one page share one index read. Those that arrive while its index word is being fetched wait for that fetch, and later ones find the entry cached. The index cache holds 1,024 page entries in 256 sets of four ways, set page[7:0]. The line cache holds 2,048 lines in 1,024 sets of two ways, set {group[5:0], line}. A working set fits both when no index set holds more than four of its pages and no line set more than two of its lines, for example 128 pages mapped right after enable, which hold groups 0 to 127.

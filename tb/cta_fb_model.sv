@@ -64,6 +64,7 @@ module cta_fb_model (
   bit late_read_data;
   bit zeroing;
   bit write_id_held[128];
+  bit read_id_held[32];
   bit check_read_wanted;
 
   // Outstanding requests
@@ -118,6 +119,9 @@ module cta_fb_model (
     check_read_wanted = 1;
     for (int i = 0; i < 128; i++) begin
       write_id_held[i] = 0;
+    end
+    for (int i = 0; i < 32; i++) begin
+      read_id_held[i] = 0;
     end
     serial = 0;
     stray_read_id = -1;
@@ -378,7 +382,7 @@ module cta_fb_model (
     int chosen;
     chosen = -1;
     foreach (reads[i]) begin
-      if (reads[i].due <= cycle) begin
+      if (reads[i].due <= cycle && !read_id_held[reads[i].id]) begin
         if (chosen < 0) begin
           chosen = i;
         end else if (order == ORDER_YOUNGEST) begin
@@ -512,6 +516,11 @@ module cta_fb_model (
       if (!read_open[i]) return i;
     end
     return 31;
+  endfunction
+
+  // Hold or release the responses of one read id
+  function void hold_read_id(int id, bit hold);
+    read_id_held[id] = hold;
   endfunction
 
   // Hold or release the responses of one write id

@@ -1609,6 +1609,193 @@ module fillet_cta_tb;
     index_lookup(other);
   endtask
 
+  // Look up an unmapped page twice, the second time around the first one's answer, in each fill entry
+  task automatic run_fill_join_sweep();
+    int latency;
+    note("two lookups of an unmapped page at offsets around the first one's answer, with the index fill in each fill entry in turn");
+    wait_quiet(10000);
+    u_fb.set_delays(20, 20, 20, 20);
+
+    // Measure the answer of a lookup that fills the index
+    u_l2.clear_latency();
+    u_l2.measure_latency = 1;
+    u_l2.lookup(16'hbfff, 3);
+    wait_quiet(4000);
+    u_l2.measure_latency = 0;
+    latency = u_l2.latency_max;
+    note($sformatf("a lookup that fills the index answers %0d cycles after its transfer", latency));
+
+    for (int entry = 0; entry < fill_entries; entry++) begin
+
+      // Occupy the lower entries with held index fills
+      for (int k = 0; k < entry; k++) u_fb.hold_read_id(k, 1);
+      for (int k = 0; k < entry; k++) u_l2.lookup(((16'hc0 + entry) << 8) | (16'ha0 + k), 0);
+      while (u_fb.pending_reads() < entry) @(posedge clk);
+
+      // Send the second lookup from 16 cycles before the answer to 4 after it
+      for (int offset = latency - 16; offset <= latency + 4; offset++) begin
+        int page;
+        longint index_before;
+        longint line_before;
+        page = ((16'hc0 + entry) << 8) | (offset - latency + 16);
+        index_before = u_fb.index_reads;
+        line_before = u_fb.line_reads;
+        u_l2.lookup(page, 3);
+        wait_cycles(offset);
+        u_l2.lookup(page, 77);
+        while (u_l2.queue_size() > 0 || u_l2.current != null || u_l2.in_flight() > entry || u_fb.pending_reads() > entry) begin
+          @(posedge clk);
+        end
+        wait_cycles(20);
+
+        // Expect a single index read
+        if (u_fb.index_reads - index_before != 1 || u_fb.line_reads - line_before != 0) begin
+          bench_fail($sformatf("two lookups of unmapped page 0x%04h %0d cycles apart, index fill in entry %0d, read %0d index words and %0d lines, expected one index word",
+                               page, offset, entry, u_fb.index_reads - index_before, u_fb.line_reads - line_before));
+        end
+      end
+      for (int k = 0; k < entry; k++) u_fb.hold_read_id(k, 0);
+      wait_quiet(4000);
+    end
+    u_fb.set_delays(30, 60, 30, 60);
+  endtask
+
+  // Unmap a page while its index fill is held in each fill entry, then map another page
+  task automatic run_unmap_during_index_fill();
+    note("index fill of a page held in each fill entry in turn while the page is unmapped and another page is mapped");
+    wait_quiet(10000);
+    u_fb.set_delays(10, 20, 10, 20);
+    for (int entry = 0; entry < fill_entries; entry++) begin
+      int set;
+      int page;
+      int other;
+      set = 16'h00e8 + entry;
+      page = (16'h81 << 8) | set;
+      other = (16'h82 << 8) | set;
+
+      // Map the page, then push it out of the index cache with four installs
+      void'(u_mmu.map(page, 3));
+      wait_quiet(4000);
+      for (int k = 0; k < 4; k++) begin
+        u_l2.lookup(((16'h83 + k) << 8) | set, 0);
+        wait_quiet(4000);
+      end
+
+      // Hold the reads, fill the lower entries, then miss on the page
+      u_fb.hold_reads = 1;
+      for (int k = 0; k < entry; k++) u_l2.lookup(((16'ha0 + entry) << 8) | (16'h90 + k), 0);
+      while (u_fb.pending_reads() < entry) @(posedge clk);
+      u_l2.lookup(page, 5 * 8);
+      while (u_fb.pending_reads() < entry + 1) @(posedge clk);
+
+      // Unmap the page and map another one, both written back before the fill returns
+      void'(u_mmu.unmap(page, model.page_group(page), 3));
+      wait_mmu_idle(2000);
+      while (u_fb.pending_writes() > 0) @(posedge clk);
+      void'(u_mmu.map(other, 3));
+      wait_mmu_idle(2000);
+      while (u_fb.pending_writes() > 0) @(posedge clk);
+      wait_cycles(20);
+      u_fb.hold_reads = 0;
+      wait_l2_idle(4000);
+
+      // Update the unmapped page, which must change nothing
+      u_l2.update(page, 5 * 8 + 1, 16'h5a5a, 4'hf);
+      u_l2.lookup(page, 5 * 8 + 1);
+      wait_quiet(4000);
+    end
+    u_fb.set_delays(30, 60, 30, 60);
+  endtask
+
+  // Compare the index words read in one step with a list, in any order
+  task automatic expect_index_words(string step, int expected[$]);
+    int seen[$];
+    string seen_text;
+    string wanted_text;
+    seen = u_fb.index_read_log;
+    seen.sort();
+    expected.sort();
+    if (seen != expected) begin
+      seen_text = "";
+      wanted_text = "";
+      foreach (seen[i]) seen_text = {seen_text, $sformatf(" %0d", seen[i])};
+      foreach (expected[i]) wanted_text = {wanted_text, $sformatf(" %0d", expected[i])};
+      bench_fail($sformatf("%s read index words {%s } from the carve-out, expected {%s }", step, seen_text, wanted_text));
+    end
+    u_fb.index_read_log.delete();
+  endtask
+
+  // Acknowledge a map in one set while 16 other sets hold a dirty way 0, over all 256 sets
+  task automatic run_dirty_clear_all_sets();
+    int mapped[$];
+    note("a map acknowledged in one index set while 16 others hold an unacknowledged map in way 0, every set in turn");
+    wait_quiet(10000);
+    u_fb.set_delays(10, 20, 10, 20);
+
+    // Unmap every page, which leaves only unmapped or invalid ways in each set
+    for (int page = 0; page < 65536; page++) begin
+      if (model.page_group(page) >= 0) mapped.push_back(page);
+    end
+    note($sformatf("unmapping all %0d mapped pages", mapped.size()));
+    foreach (mapped[i]) void'(u_mmu.unmap(mapped[i], model.page_group(mapped[i]), model.page_context(mapped[i])));
+    wait_quiet(40000);
+
+    for (int round = 0; round < 16; round++) begin
+      index_set_model sets[16];
+      int clearing;
+      int ids[$];
+      int expected[$];
+      clearing = (16 * round + 23) % 256;
+
+      // Map one page into way 0 of each set with its write held
+      u_fb.hold_writes = 1;
+      for (int k = 0; k < 16; k++) begin
+        sets[k] = new();
+        sets[k].map((16'h90 << 8) | (16 * round + k));
+        void'(u_mmu.map((16'h90 << 8) | (16 * round + k), 4));
+      end
+      wait_mmu_idle(4000);
+      while (u_fb.pending_writes() < 16) @(posedge clk);
+      wait_cycles(20);
+      void'(u_fb.write_ids_open(ids));
+      foreach (ids[i]) u_fb.hold_write_id(ids[i], 1);
+      u_fb.hold_writes = 0;
+
+      // Map a page in another set and let its write be acknowledged
+      void'(u_mmu.map((16'h98 << 8) | clearing, 4));
+      wait_mmu_idle(2000);
+      while (u_fb.pending_writes() > 16) @(posedge clk);
+      wait_cycles(20);
+      u_fb.index_read_log.delete();
+
+      // Fill ways 1 to 3, install past way 0, look up the replaced page
+      for (int step = 1; step <= 5; step++) begin
+        expected.delete();
+        for (int k = 0; k < 16; k++) begin
+          int page;
+          page = ((16'h90 + (step == 5 ? 1 : step)) << 8) | (16 * round + k);
+          if (sets[k].lookup(page, 0)) expected.push_back(page >> 3);
+          u_l2.lookup(page, 9);
+        end
+        wait_l2_idle(4000);
+        while (u_fb.pending_reads() > 0) @(posedge clk);
+        expect_index_words($sformatf("sets %0d to %0d, step %0d, after the acknowledged map in set %0d",
+                                     16 * round, 16 * round + 15, step, clearing), expected);
+      end
+
+      // Release the held maps, then unmap them
+      foreach (ids[i]) u_fb.hold_write_id(ids[i], 0);
+      wait_quiet(4000);
+      for (int k = 0; k < 16; k++) begin
+        int page;
+        page = (16'h90 << 8) | (16 * round + k);
+        void'(u_mmu.unmap(page, model.page_group(page), model.page_context(page)));
+      end
+      void'(u_mmu.unmap((16'h98 << 8) | clearing, model.page_group((16'h98 << 8) | clearing), 4));
+      wait_quiet(10000);
+    end
+  endtask
+
   // review: remaps with held writes, stray responses, evictions and bank pressure
   task automatic run_review();
     int pages[$];
@@ -1616,7 +1803,7 @@ module fillet_cta_tb;
     int group;
     int owner;
     longint start;
-    cycle_limit = 90000;
+    cycle_limit = 160000;
     u_fb.set_delays(30, 60, 30, 60);
     enable_block(0, 28'h0200000);
     u_mmu.check_bound = 1;
@@ -1738,6 +1925,10 @@ module fillet_cta_tb;
     wait_cycles(300);
     u_l2.hold_ready_low = 0;
     wait_l2_idle(4000);
+
+    run_fill_join_sweep();
+    run_unmap_during_index_fill();
+    run_dirty_clear_all_sets();
     finish_checks();
   endtask
 
@@ -1785,6 +1976,32 @@ module fillet_cta_tb;
     end
   endtask
 
+  // Hold the last run of the same ids over the end of the zeroing and release
+  // them one at a time, so that READY must wait for the last id released
+  task automatic hold_final_zero_ids();
+    int order[16];
+    for (int i = 0; i < 8; i++) begin
+      order[i] = i;
+      order[8 + i] = 16 + i;
+    end
+
+    // Hold each id between its last two runs
+    foreach (order[i]) begin
+      while (u_fb.write_count < CARVE_OUT_WORDS - 1024 + 16 * (order[i] + 1) || u_fb.write_open[64 + order[i]] > 0) begin
+        @(posedge clk);
+      end
+      u_fb.hold_write_id(64 + order[i], 1);
+    end
+
+    // Release them once every other zeroing write is acknowledged
+    while (u_fb.write_count < CARVE_OUT_WORDS || u_fb.pending_writes() > 16 * 16) @(posedge clk);
+    note($sformatf("releasing the last runs of zeroing write ids from %0d one at a time", 64 + order[0]));
+    foreach (order[i]) begin
+      wait_cycles(80);
+      u_fb.hold_write_id(64 + order[i], 0);
+    end
+  endtask
+
   // zero: enable with CTRL.ZERO over a carve-out full of old data
   task automatic run_zero();
     int pages[$];
@@ -1809,6 +2026,7 @@ module fillet_cta_tb;
     note("enable with CTRL.ZERO");
     fork
       hold_zero_ids();
+      hold_final_zero_ids();
     join_none
     enable_block(1, 28'h0200000);
     wait (scanned);
