@@ -37,6 +37,7 @@ signoff:
 	  signoff run signoff/$$level.toml -j 4 || status=1; \
 	  scripts/scan_shift.sh $$level || status=1; \
 	  scripts/four_state.sh $$level || status=1; \
+	  scripts/lockstep.sh $$level || status=1; \
 	done; \
 	scripts/check_layout.sh || status=1; \
 	exit $$status

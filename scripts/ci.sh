@@ -31,10 +31,11 @@ flow_a() {
     verdict signoff/fillet_cta.toml -j 4 --early build/fillet_cta/3_place.odb --out build/ci/early_a
 }
 
-# Synthesize revision B and check its constraints on the netlist
+# Synthesize revision B, check its constraints on the netlist, and simulate the netlist in lockstep with the RTL
 flow_b() {
   make LEVEL=fillet_cta_quota NUM_CORES=2 synth &&
-    verdict signoff/fillet_cta_quota.toml -j 2 --early build/fillet_cta_quota/1_synth.v --out build/ci/early_b
+    verdict signoff/fillet_cta_quota.toml -j 2 --early build/fillet_cta_quota/1_synth.v --out build/ci/early_b &&
+    scripts/lockstep.sh fillet_cta_quota build/fillet_cta_quota/1_synth.v
 }
 
 rm -f build/ci/*.result
