@@ -546,6 +546,30 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - not run
      - 19,550
      - congestion_a_1
+   * - grt-a-8
+     - fillet_cta
+     - 3ddad78 with the flow of a36ef30 (resets held in the shift constraints)
+     - tree and global routing again, repair before the route
+     - 139,474
+     - -0.349
+     - -93.7
+     - -0.051 (5,646 buffers)
+     - 121 in 116 gcells
+     - not run
+     - 19,550
+     - grt_b_6
+   * - grt-b-6
+     - fillet_cta_quota
+     - 3ddad78 with the flow of a36ef30 (M6 straps every 10.8 um, 10% reserve on M4 to M7)
+     - global routing, repair before the route
+     - not read
+     - -0.330
+     - -121.0
+     - -0.048 (5,742 buffers)
+     - 513 in 425 gcells
+     - not run
+     - 20,075
+     - grt_b_6
    * - route-a-1
      - fillet_cta
      - b8e8cd2, ROUTE_ITERATIONS=1; finished at 2557ca0 with ECO=skip
