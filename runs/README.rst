@@ -582,6 +582,18 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 23,446 (router), 22,487 (routing check), 1,326 shorts (LVS)
      - 19,302
      - route_a_1, signoff_a_1, signoff_a_2
+   * - route-a-2
+     - fillet_cta
+     - 3ddad78 with the flow of 54c2e09, from grt-a-8
+     - detailed routing on eight threads, stopped in its 1st iteration (nothing kept)
+     - 139,474
+     - not reached
+     - not reached
+     - not reached
+     - 121 (from grt-a-8)
+     - 70,637 (router, 0th iteration)
+     - 19,550
+     - route_a_2
    * - route-b-1
      - fillet_cta_quota
      - a07a142 to the global route; routed and finished at 13787a6, ROUTE_ITERATIONS=1, ECO=skip
