@@ -20,7 +20,7 @@ Both revisions have a routed database, GDS and final netlist, and a full sign-of
 | hit latency | at most 6 cycles | 5 cycles | bench, test=latency |
 | hit throughput | at least 900 operations per 1,000 cycles | 900 | bench, test=workload |
 | map throughput | at least 62 maps per 1,000 cycles | 63 | bench, test=workload |
-| mutants | 85% caught, 70% in control logic | passes on both revisions; with the bench of b759370, revision A's draw leaves two survivors, both equivalent | sign-off of route-a-1 and route-b-1; sign-off's mutant check alone at b759370 |
+| mutants | 85% caught, 70% in control logic | passes on both revisions; with the bench of b759370 each draw leaves two survivors, both equivalent | sign-off of route-a-1 and route-b-1; sign-off's mutant check alone at b759370 |
 | cells | planned 92,000 (A) and 100,000 (B) | A 125,005, B 129,363 after synthesis; A 139,474 and B 143,633 routed, without taps, fillers and decaps | synthesis of 3ddad78; scripts/check_layout.sh |
 
 ## Using the repository
@@ -73,7 +73,7 @@ Closed:
 - The specification of the ports, registers and carve-out, and the plan with its sizing, floorplan and clocking.
 - Murphi models of the carve-out messages, the lookup pipeline and the register bridge (`make model`, all three pass).
 - Full-size RTL of both revisions with FILL_ENTRIES = 16, and the twelve bench runs, which pass on both revisions. Random seeds 1 to 60 of the random run also pass on both revisions as a probe.
-- Sign-off's function checks pass on both revisions: design, bench, coverage (A 98.9% of lines and 98.7% of branches, B 98.9% and 98.7%) and mutants. The review and zero runs now catch four of the six survivors of the earlier draws, among them both control survivors (a fill entry's drain counter and the index's dirty-bit clear decode). Sign-off's mutant check on revision A at b759370 leaves two survivors, both equivalent by reading the RTL: a stuck bit of fill entry 15's address OR, whose input is 0 whenever entry 15 is the one selected entry, and the initialization-done flag, which is only read while init_busy is 1.
+- Sign-off's function checks pass on both revisions: design, bench, coverage (A 98.9% of lines and 98.7% of branches, B 98.9% and 98.7%) and mutants. The review and zero runs now catch four of the six survivors of the earlier draws, among them both control survivors (a fill entry's drain counter and the index's dirty-bit clear decode). Sign-off's mutant check at b759370 leaves the same two survivors in both revisions' draws, both equivalent by reading the RTL: a stuck bit of fill entry 15's address OR, whose input is 0 whenever entry 15 is the one selected entry, and the initialization-done flag, which is only read while init_busy is 1.
 - RTL freeze is declared at commit 3ddad78 (FILL_ENTRIES = 16): synthesis gives 125,005 cells for revision A and 129,363 for revision B, and the 50% starting utilization gives a core of 522.72 x 129.60 um (67,745 um2) and a die of 524.88 x 131.76 um (69,158 um2) for both revisions (doc/plan.rst, Floorplan). An RTL change from here on needs a reason from a report, a review finding or a failing test.
 - Both revisions have a routed database, GDS and final netlist (route-a-1, route-b-1, each with two detailed-routing iterations and without the ECO).
 - Revision A's full sign-off run ends SIGNOFF OPEN: 22 checks pass (among them placement, macros, grid, equiv, rtl, gatesim, structure, crossings, corners, parasitics, power, IR drop, sdc, constrained, exceptions, mutants and goals), and routing, drc, lvs, slack, clocks and electrical are open with their figures in signoff/pending (runs/signoff_a_2.rst). Its figures are in runs/signoff.csv.
@@ -92,7 +92,6 @@ Open:
 - Timing after routing: setup -0.454 ns (A) and -0.499 ns (B) at SS, hold -0.169 ns (A) and -0.045 ns (B) at FF, and about 7,600 to 7,800 slew misses in each. The stages' repairs run on placement parasitics, because repair on the global route's parasitics reran FastRoute's congestion passes for every buffer; the routes then detour, and the HB4xp67 hold buffers that sit on setup paths take up to 165 ps each at the slow corner (runs/grt_a_4.rst, runs/cts_a_4.rst). On grt-a-8's parasitics the worst setup path runs through BUFx2 stages of a broadcast net that drive 48 to 60 fF at up to 340 ps of slew.
 - The timing ECO stage (`make eco`) now repairs slew and capacitance ahead of setup and hold, but has not run; both layouts were finished without it (ECO=skip).
 - The SRAMs are clocked about 50 ps after the registers on average, which adds to their 50 ps of input hold; hanging them one level higher was tried and not kept (runs/cts_a_4.rst).
-- Revision B's mutant draw has not been run with the bench of b759370; its earlier draw left the same six survivors as revision A's.
 - The review run's check that lookups of one page share one index read tests a property that the specification's Performance section now states. It was added to catch the drain-counter mutant, whose only effect at the ports is a second index read.
 - Synthesis gives 125,005 cells for revision A and 129,363 for B against the specification's planned 92,000 and 100,000, inside the size bar.
 - The hit throughput of 900 operations per 1,000 cycles meets its goal with no margin, because the workload offers exactly 0.9 a cycle.
