@@ -714,6 +714,18 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - not run
      - 20,073
      - grt_a_10
+   * - rtl-b-1
+     - fillet_cta_quota
+     - 6c2640e (bank copies of the TG operation)
+     - sign-off's rtl check alone on grt-b-8's database: passes (294 outputs, 18,857 registers, 1,764 macro inputs proved equal)
+     - 129,086 (synthesis)
+     - not run
+     - not run
+     - not run
+     - 351 (from grt-b-8)
+     - not run
+     - 20,073
+     - rtl_b_1
    * - route-b-1
      - fillet_cta_quota
      - a07a142 to the global route; routed and finished at 13787a6, ROUTE_ITERATIONS=1, ECO=skip

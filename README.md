@@ -78,7 +78,8 @@ Closed:
 - RTL freeze is declared at commit 3ddad78 (FILL_ENTRIES = 16): synthesis gives 125,005 cells for revision A and 129,363 for revision B, and the 50% starting utilization gives a core of 522.72 x 129.60 um (67,745 um2) and a die of 524.88 x 131.76 um (69,158 um2) for both revisions (doc/plan.rst, Floorplan). An RTL change from here on needs a reason from a report, a review finding or a failing test. One has followed, for grt-a-9's worst setup path: each bank now reads the TG operation's quad, states and mask from a register copy of its own (runs/grt_a_10.rst), which gives 125,537 cells for A and 129,086 for B. The CI's checks pass with it on a clean checkout (bench, coverage and mutants on both revisions, with the same two equivalent survivors in each draw), and the lockstep simulation passes on both revisions' synthesized netlists (A: 265,610 known output samples, B: 293,495, 0 mismatches); no layout has been routed from it yet.
 - Both revisions have a routed database, GDS and final netlist (route-a-1, route-b-1, each with two detailed-routing iterations and without the ECO).
 - Revision A's full sign-off run ends SIGNOFF OPEN: 22 checks pass (among them placement, macros, grid, equiv, rtl, gatesim, structure, crossings, corners, parasitics, power, IR drop, sdc, constrained, exceptions, mutants and goals), and routing, drc, lvs, slack, clocks and electrical are open with their figures in signoff/pending (runs/signoff_a_2.rst). Its figures are in runs/signoff.csv.
-- Revision B's full sign-off run (runs/signoff_b_1.rst): lock, design, size, structure, grid, equiv, crossings, bench, placement, coverage, gatesim, power, IR drop, macros, parasitics, corners, sdc, constrained, exceptions and mutants pass; lvs, electrical, slack, clocks and drc are open with their figures; the rtl check fails (below). Its routing check, goals and record had not ended when the run was stopped, so the run has no verdict line.
+- Revision B's full sign-off run (runs/signoff_b_1.rst): lock, design, size, structure, grid, equiv, crossings, bench, placement, coverage, gatesim, power, IR drop, macros, parasitics, corners, sdc, constrained, exceptions and mutants pass; lvs, electrical, slack, clocks and drc are open with their figures; the rtl check failed on route-b-1's netlist, a fault of the check that signoff 1.6d no longer shows (below). Its routing check, goals and record had not ended when the run was stopped, so the run has no verdict line.
+- Revision B's rtl check passes with signoff 1.6d on the RTL with the bank copies, run alone on grt-b-8's database (294 outputs, 18,857 registers and 1,764 macro inputs proved equal, runs/rtl_b_1.rst). Earlier versions of the check left registers that synthesis merged without a partner on revision B and reported differences, and the item stood in signoff/pending as a fault of the check; it is off the list now. The check has not yet run on a final database of revision B.
 - The project's scan shift simulation passes through all 16 chains of both final netlists, the four-state reset simulation finds no unknown control output in either, and the layout check passes on both final layouts (A 53.5%, B 54.3%, SLVT 18.4% and 15.7%, outline, pins and macros identical).
 - The lockstep simulation of the RTL and the netlist passes on both revisions' synthesized netlists and on the final netlists of route-a-1 and route-b-1 (revision B: 13,969 clk cycles, 293,495 known output samples, 0 mismatches), and fails on the gate swap of its test case.
 - The shift constraints hold rst_n and presetn released, as the tester does while it shifts, so the reset ports are no longer timed as data through the test-mode reset bypass (setup misses of 0.69 to 0.71 ns into synchronous resets and 4.06 ns from presetn to apb_pready in the earlier runs). The early sign-off runs pass with them; no full run has judged them yet.
@@ -89,7 +90,6 @@ Closed:
 
 Open:
 - Nothing is signed off. signoff/pending lists each check that fails, with its figure.
-- Revision B's rtl check fails, and its row in signoff/pending starts with 'tool:'. Synthesis merges registers that the RTL loads alike (fb_wr_rsp_ready into fb_rd_rsp_ready, each odd bit of fb_wr_req_strb into the even one), in both revisions alike. The check pairs those merges on revision A and passes, but on revision B it leaves 78 RTL and 42 netlist registers without a partner, same-named ones among them, and then reports 9 outputs, 710 next states and 124 SRAM inputs as differing. A second run of the check alone gave the same points. The lockstep simulation stands in for it.
 - The routed layouts with final databases come from the flow before the M6 change: both were routed over global-route overflow (1,223 and 2,339) with two detailed-routing iterations only, and left 23,446 and 25,213 violations; LVS finds 1,326 and 1,312 shorts, VDD to VSS among them (runs/route_a_1.rst, runs/route_b_1.rst). Revision A's route from the M6 change (route-a-5) left 686 violations after 14 of its 24 iterations, spread over M2 to M4, 562 after 17 and 3,018 after 18, and its later iterations run on about one core for 12 to 15 minutes each, so the whole route takes about five hours on this machine. Revision B's route (route-b-2) left 74,805 violations after its 0th iteration and was stopped, since a second route beside route-a-5 slowed it (runs/route_a_5.rst). Neither has run its ECO, final database, GDS or sign-off.
 - Revision B with the M6 change keeps 513 global-route overflow, three quarters of it in the central bay's upper strip over the waiting pool and fill table, and is not detail-routed (runs/grt_b_6.rst). On this machine's 47 GB the detailed router of one revision (42 to 48 GB) leaves no room for a second route or a sign-off run beside it.
 - Timing after routing: setup -0.454 ns (A) and -0.499 ns (B) at SS, hold -0.169 ns (A) and -0.045 ns (B) at FF, and about 7,600 to 7,800 slew misses in each. The stages' repairs run on placement parasitics, because repair on the global route's parasitics reran FastRoute's congestion passes for every buffer; the routes then detour, and the HB4xp67 hold buffers that sit on setup paths take up to 165 ps each at the slow corner (runs/grt_a_4.rst, runs/cts_a_4.rst). On grt-a-8's parasitics the worst setup path runs through BUFx2 stages of a broadcast net that drive 48 to 60 fF at up to 340 ps of slew.
