@@ -34,7 +34,10 @@ GRT_HASH := $(call hash,$(TIMING_INPUTS) flow/clock_balance.tcl flow/global_rout
 # only repair around the violations: on revision A's route they took 3,584 violations to 3,465, and the pass's fourth
 # to 2,391 (runs/route_a_4.rst). The whole route is therefore one pass, and further passes serve a route that was
 # stopped or that ends with violations.
-ROUTE_ITERATIONS ?= 24
+# The route stops after 17 iterations (the 0th to the 16th). In route-a-5 the 17th, a step of the router's schedule that
+# rips up more, took the violations from 562 to 3,018, and the 18th had not ended after an hour on about one core; the
+# ECO's route goes on from the 17th iteration's wires (runs/route_a_5.rst).
+ROUTE_ITERATIONS ?= 17
 ROUTE_PASS_ITERATIONS ?= 24
 # The router runs on jemalloc, which hands freed memory back: each batch of about a thousand workers holds its grids
 # until the batch ends, and under glibc's allocator the freed batches stayed resident and grew from 19 GB at 10% of

@@ -32,7 +32,7 @@ Both revisions have a routed database, GDS and final netlist from the earlier fl
 | `make LEVEL=fillet_cta place` | floorplan, macros, pins, power grid, scan insertion and placement, one database per stage under `build/LEVEL/` |
 | `make LEVEL=fillet_cta cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, repair and global routing, detailed routing, the timing ECO on the routed database, fill with the final database, DEF and netlist, and the GDS |
 | `make LEVEL=fillet_cta ROUTE_ITERATIONS=2 ECO=skip gds` | the same with two detailed-routing iterations and without the ECO, as route-a-1 was built (`ROUTE_WITH_OVERFLOW` must give the reason to route over global-route overflow) |
-| `make LEVEL=fillet_cta route` | detailed routing in passes of `ROUTE_PASS_ITERATIONS` (24) iterations up to `ROUTE_ITERATIONS` (24), each pass saving its database, so that a stopped route or one with violations left goes on from its last pass (`flow/route_passes.sh`), and a pass that stops on a pin without an access point runs again with that net unrouted (`flow/route_retry.sh`); the router runs on jemalloc (Debian's libjemalloc2) |
+| `make LEVEL=fillet_cta route` | detailed routing in passes of `ROUTE_PASS_ITERATIONS` (24) iterations up to `ROUTE_ITERATIONS` (17, since the router's 17th iteration rips up more and raised the count in route-a-5), each pass saving its database, so that a stopped route or one with violations left goes on from its last pass (`flow/route_passes.sh`), and a pass that stops on a pin without an access point runs again with that net unrouted (`flow/route_retry.sh`); the router runs on jemalloc (Debian's libjemalloc2) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's scan, reset and layout checks |
 | `make bench LEVEL=fillet_cta` | the testbench's twelve runs on the RTL (`tb/run.sh`) |
 | `make model` | the Murphi models of the carve-out messages, the lookup pipeline and the register bridge (outside CI) |
