@@ -714,6 +714,30 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - not run
      - 20,073
      - grt_a_10
+   * - route-a-6
+     - fillet_cta
+     - 6c2640e with the flow of 3c8ca88, from grt-a-11
+     - detailed routing in one pass of 17 iterations on fourteen threads, 1 hour 36 minutes; finished without the ECO in a copy of the build folder (final report on extracted parasitics)
+     - 139,072 (final, without taps, fillers, decaps and SRAMs)
+     - -0.282 (final report)
+     - -26.1 (final report)
+     - -0.051 at SS (final report)
+     - 32 (from grt-a-11)
+     - 17 (router)
+     - 19,473
+     - route_a_6
+   * - route-b-3
+     - fillet_cta_quota
+     - 6c2640e with the flow of 3c8ca88, from grt-b-8
+     - first detailed-routing pass of four iterations on nine threads beside route-a-6 and its ECO, stopped in its 1st iteration (nothing kept)
+     - 129,086 (synthesis)
+     - not reached
+     - not reached
+     - not reached
+     - 351 (from grt-b-8)
+     - 72,103 (router, 0th iteration)
+     - 20,073
+     - route_a_6
    * - rtl-b-1
      - fillet_cta_quota
      - 6c2640e (bank copies of the TG operation)
