@@ -1,8 +1,8 @@
 # Fillet-CTA timing ECO on the routed database: repair
 #
-# Repairs the routed layout on its extracted parasitics, takes the wires off the nets that the repair changed and
-# writes 5_3_eco_repaired.odb. The ECO stage then routes it again (flow/detail_route.tcl under flow/route_retry.sh)
-# and reports the slack after it (flow/eco_report.tcl).
+# Repairs the routed layout on its extracted parasitics (5_3_eco_routed.spef from flow/eco_extract.tcl), takes the wires
+# off the nets that the repair changed and writes 5_3_eco_repaired.odb. The ECO stage then routes it again
+# (flow/detail_route.tcl under flow/route_retry.sh) and reports the slack after it (flow/eco_report.tcl).
 
 source flow/libraries.tcl
 read_db $::env(BUILD)/5_2_route.odb
@@ -12,11 +12,9 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Time the routed wires as extracted, with the same parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# Time the routed wires as extracted (flow/eco_extract.tcl, in a session of its own that keeps this database's wires
+# and the router's patches as routed), with the same parasitics at both corners
 set spef $::env(BUILD)/5_3_eco_routed.spef
-write_spef $spef
 foreach corner $::corners {
   read_spef -corner $corner $spef
 }

@@ -50,7 +50,7 @@ ROUTE_PASS_KEY := $(call hash,flow/detail_route.tcl flow/route_passes.sh,$(GRT_H
 ROUTE_HASH := $(call hash,flow/route_passes.sh,$(ROUTE_PASS_KEY) $(ROUTE_ITERATIONS))
 # The ECO routes the nets that it changed with fewer iterations than the routing stage, since it starts from a routed layout
 ECO_ROUTE_ITERATIONS ?= 13
-ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco.tcl flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl,$(ROUTE_HASH) $(ECO_ROUTE_ITERATIONS))
+ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl,$(ROUTE_HASH) $(ECO_ROUTE_ITERATIONS))
 # ECO=skip finishes from the routed database without the timing ECO
 ECO ?= run
 FINAL_FROM = $(if $(filter skip,$(ECO)),route,eco)
@@ -138,11 +138,12 @@ $(BUILD)/route.stamp: | $(BUILD)/grt.stamp
 	  flow/route_passes.sh
 	echo $(ROUTE_HASH) > $@
 
-# Timing ECO on the routed database, hold in both modes and setup at both corners: repair, route again, report
+# Timing ECO on the routed database, hold in both modes and setup at both corners: extract, repair, route again, report
 # The repair runs on glibc's allocator: under jemalloc the extraction of route-a-4's database stopped with signal 11
 # in odb::dbWirePathItr::getNextShape, and under glibc the same extraction ended (1,775,642 wires, 140,681 nets).
 $(BUILD)/eco.stamp: | $(BUILD)/route.stamp
 	@test -f $(JEMALLOC) || { echo "eco: no $(JEMALLOC); install Debian's libjemalloc2 (scripts/setup.sh)"; exit 1; }
+	BUILD=$(BUILD) CORNERS=slow $(OPENROAD) -log $(BUILD)/5_3_eco_extract.log flow/eco_extract.tcl
 	BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
 	test ! -f $(BUILD)/5_2_route_drc.rpt || cp $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_2_route_drc.rpt.route
 	BUILD=$(BUILD) ROUTE_START=$(BUILD)/5_3_eco_repaired.odb ROUTE_FIRST=0 ROUTE_COUNT=$(ECO_ROUTE_ITERATIONS) \
