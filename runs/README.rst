@@ -724,8 +724,20 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - -0.051 at SS (final report)
      - 32 (from grt-a-11)
      - 17 (router)
-     - 19,473
-     - route_a_6
+     - 19,225 (sign-off)
+     - route_a_6, signoff_a_3
+   * - eco-a-1
+     - fillet_cta
+     - 6c2640e with the flow of c2e878d and 974be84, from route-a-6
+     - timing ECO: repair ended (setup -282 to -128 ps, hold met, on extracted parasitics before the route); its route stopped three times (out of memory, the dropped patches, DRT-1231 on untouched pins)
+     - 139,072 before the repair
+     - -0.128 (repair's own figure)
+     - -11.0 (repair's own figure, by endpoint)
+     - met (repair's own figure)
+     - 32 (from grt-a-11)
+     - not reached
+     - not read
+     - eco_a_1
    * - route-b-3
      - fillet_cta_quota
      - 6c2640e with the flow of 3c8ca88, from grt-b-8
