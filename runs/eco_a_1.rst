@@ -14,4 +14,6 @@ The cause is the order in the repair's session: it extracted the parasitics from
 
 The fix (commit of this record): the extraction runs in a session of its own (flow/eco_extract.tcl), which writes only the SPEF, and the repair reads the routed database afresh with that SPEF. The repaired database from it keeps 260,395 patch rectangles, those of the nets that the repair did not touch, and the router's own wire encoding.
 
-Third route, with the extraction in its own session, on six threads beside the second full sign-off run of route-a-6: the repair gave the same figures, and the route's 0th iteration counted 13,874 violations at 30 to 40% of the layout, a count of the usual kind. About 20 minutes in, the router stopped with DRT-1231 on u_fill.u_pool.gen_payload[8].op_q[2] (SE), a pin of a net that the repair had not changed, whose access points, computed afresh, no longer met its wire. The retry wrapper took that net's wires off and ran the route again, which stopped about 20 minutes in on two more such pins (u_fill.gen_entry[8].buffer_q[81] D, u_fill.gen_entry[0].buffer_q[54] SE). At that pace, a retry for each few pins, the route could not end within the session, and it was stopped before its third attempt; nothing of it was kept. The next step is to take the wires off every net with a pin beside a cell that the repair added, moved or resized before the first attempt, or to route all nets again from their kept guides.
+Third route, with the extraction in its own session, on six threads beside the second full sign-off run of route-a-6: the repair gave the same figures, and the route's 0th iteration counted 13,874 violations at 30 to 40% of the layout, a count of the usual kind. About 20 minutes in, the router stopped with DRT-1231 on u_fill.u_pool.gen_payload[8].op_q[2] (SE), a pin of a net that the repair had not changed, whose access points, computed afresh, no longer met its wire. The retry wrapper took that net's wires off and ran the route again, which stopped about 20 minutes in on two more such pins (u_fill.gen_entry[8].buffer_q[81] D, u_fill.gen_entry[0].buffer_q[54] SE). At that pace, a retry for each few pins, the route could not end within the session, and it was stopped before its third attempt; nothing of it was kept.
+
+The three cells are not neighbors of the repair's changes: a comparison of every cell's place and master in the routed and the repaired databases puts them 3.78 um, 1.35 um and 3.19 um from the nearest cell that the repair added, moved or resized (a filler, a buffer and a buffer), while they themselves are unchanged. Route-a-4's continuation pass met the same error on a database that no repair had touched. Taking the wires off the nets of the cells within 1 um and one row of each changed cell, tried as a probe, would have rerouted 49,781 nets and still left these pins out, so it was not kept. The next step is the one that the pins do not decide: route every net again from its kept guides after the repair.

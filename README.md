@@ -88,7 +88,7 @@ Open:
 - Nothing is signed off. signoff/pending lists each check that fails, with its figure.
 - Revision A's routing: 17 router violations, 16 of them in one window at the west edge of line-tag SRAM 1 (x 265 to 269 um, y 105 to 123 um), where the global route's overflow also gathers, and one M3 short to VDD; sign-off's routing check finds 7 shorts and 9 other rule markers there, and LVS 6 shorts. The ECO's route, which would take them on, has not run to its end.
 - Revision A's timing after routing, without the ECO: setup -0.282 ns at SS (380 endpoints, 20.1 ns in all) into the index's early registers, where the fill queue's page and the unmap request select one of 256 index sets through a BUFx2 tree that synthesis built; output setup -0.124 ns on frame-buffer write data; hold -0.051 ns at SS and -0.033 ns at FF into scan inputs; 4,179 pins over the slew limit at SS and up to 43 over their capacitance limit; clock slew up to 113 ps at TT on 147 clock pins. The register clock arrivals spread from 416 to 567 ps, the gated branches furthest apart (runs/route_a_6.rst); grt-a-11's worst path lost 68 ps to it.
-- The timing ECO (runs/eco_a_1.rst): its repair on route-a-6's extracted parasitics took setup from -282 to -128 ps and met hold before its route, but could not buffer the broadcast drivers of the worst paths (RSZ-0075). Its route ran out of memory beside revision B's route, and then counted 6.6 million violations because the repair's session had extracted the layout and written its database after, which drops the router's patches. The extraction now runs in a session of its own, and the repaired database keeps the patches; the route on it then stopped every 20 minutes or so with DRT-1231 on pins of nets that the repair had not changed, beside its new cells, and was stopped after two attempts. The next step is to take the wires off the nets beside the repaired cells before the route, or to route all nets again from their guides.
+- The timing ECO (runs/eco_a_1.rst): its repair on route-a-6's extracted parasitics took setup from -282 to -128 ps and met hold before its route, but could not buffer the broadcast drivers of the worst paths (RSZ-0075). Its route ran out of memory beside revision B's route, and then counted 6.6 million violations because the repair's session had extracted the layout and written its database after, which drops the router's patches. The extraction now runs in a session of its own, and the repaired database keeps the patches; the route on it then stopped every 20 minutes or so with DRT-1231 on pins of nets that the repair had not changed, 1.4 to 3.8 um from its nearest changed cell, and was stopped after two attempts. The next step is to route all nets again from their kept guides after the repair.
 - Revision B on the RTL with the bank copies stops at its global route: 351 overflow in 301 gcells, most of it in the central bay's upper strip, setup -0.239 ns (grt-b-8). Its routed database, GDS and full sign-off run come from the frozen RTL and the earlier flow (route-b-1, runs/signoff_b_1.rst: no verdict line, since its routing check had not ended) and are not on this machine. A first pass of its route (route-b-3) was stopped for memory.
 - On this machine's 47 GB one detailed route, first or ECO, needs the memory to itself (42 to 48 GB in its 0th to 2nd iterations); a second route beside it stopped one of them for want of memory.
 - The SRAMs are clocked about 30 ps after the registers' mean (route-a-6's clock report: 500 ps against 468 ps), which adds to their 50 ps of input hold.
