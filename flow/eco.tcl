@@ -1,8 +1,9 @@
 # Fillet-CTA timing ECO on the routed database: repair
 #
 # Repairs the routed layout on its extracted parasitics (5_3_eco_routed.spef from flow/eco_extract.tcl), takes the wires
-# off the nets that the repair changed and writes 5_3_eco_repaired.odb. The ECO stage then routes it again
-# (flow/detail_route.tcl under flow/route_retry.sh) and reports the slack after it (flow/eco_report.tcl).
+# off every signal net, keeping the guides, and writes 5_3_eco_repaired.odb. The ECO's route stage then routes all nets
+# again from their guides (flow/detail_route.tcl under flow/route_retry.sh) and reports the slack after it
+# (flow/eco_report.tcl).
 
 source flow/libraries.tcl
 read_db $::env(BUILD)/5_2_route.odb
@@ -89,7 +90,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every net whose pins changed or whose cells moved, and route them again
+# Count the nets whose pins changed or whose cells moved, for the record
 set places_after [cell_places $block]
 set moved {}
 foreach {name place} $places_after {
@@ -109,22 +110,34 @@ foreach {name pins} [net_pins $block] {
     }
   }
   if {$touched} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr changed
   }
 }
 global_route -end_incremental -allow_congestion -congestion_iterations 5
-puts "eco: [dict size $moved] cells added, moved or resized, $changed nets to route again"
+puts "eco: [dict size $moved] cells added, moved or resized, $changed nets changed"
 
 # Put the decaps back into the gaps before the changed nets are routed, so that the router sees them
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
   FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
-lappend summary "eco: [dict size $moved] cells added, moved or resized, $changed nets routed again"
 check_placement -verbose
+
+# Take the wires off every signal and clock net, keeping their guides, so that the route stage routes the whole layout
+# again. Routing only the changed nets on route-a-6's repaired database stopped every 20 minutes or so with DRT-1231
+# on pins of nets that the repair had not touched, 1.4 to 3.8 um from its nearest changed cell, and route-a-4's
+# continuation without any change met the same error (runs/eco_a_1.rst).
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: took the wires off $unrouted nets"
+lappend summary "eco: [dict size $moved] cells added, moved or resized, $changed nets changed, wires taken off all $unrouted routed nets"
 
 write_db $::env(BUILD)/5_3_eco_repaired.odb
 set out [open $::env(BUILD)/5_3_eco_repair.txt w]

@@ -48,9 +48,12 @@ ROUTER_MALLOC = env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,di
 # The passes' progress is keyed without the bound, so that a route stopped at one bound goes on under a higher one
 ROUTE_PASS_KEY := $(call hash,flow/detail_route.tcl flow/route_passes.sh,$(GRT_HASH) $(ROUTE_PASS_ITERATIONS))
 ROUTE_HASH := $(call hash,flow/route_passes.sh,$(ROUTE_PASS_KEY) $(ROUTE_ITERATIONS))
-# The ECO routes the nets that it changed with fewer iterations than the routing stage, since it starts from a routed layout
-ECO_ROUTE_ITERATIONS ?= 13
-ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl,$(ROUTE_HASH) $(ECO_ROUTE_ITERATIONS))
+# The ECO's repair (extraction and repair, 5_3_eco_repaired.odb) and its route (5_3_eco.odb and the report) are stages
+# of their own, so that a route can start again without the repair. The ECO's route routes every net again from its
+# guides, with the routing stage's iterations.
+ECO_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_slack.tcl,$(ROUTE_HASH))
+ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
+ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl flow/route_retry.sh,$(ECO_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
 # ECO=skip finishes from the routed database without the timing ECO
 ECO ?= run
 FINAL_FROM = $(if $(filter skip,$(ECO)),route,eco)
@@ -58,13 +61,14 @@ FINAL_SOURCE = $(if $(filter skip,$(ECO)),5_2_route.odb,5_3_eco.odb)
 FINAL_HASH := $(call hash,$(TIMING_INPUTS) flow/finish.tcl,$(if $(filter skip,$(ECO)),$(ROUTE_HASH) without the ECO,$(ECO_HASH)))
 GDS_HASH := $(call hash,flow/flow.mk,$(FINAL_HASH))
 
-.PHONY: synth floorplan place cts grt route eco final gds outline image congestion power-sources
+.PHONY: synth floorplan place cts grt route eco-repair eco final gds outline image congestion power-sources
 synth: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/floorplan.stamp
 place: $(BUILD)/place.stamp
 cts: $(BUILD)/cts.stamp
 grt: $(BUILD)/grt.stamp
 route: $(BUILD)/route.stamp
+eco-repair: $(BUILD)/eco_repair.stamp
 eco: $(BUILD)/eco.stamp
 final: $(BUILD)/final.stamp
 gds: $(BUILD)/gds.stamp
@@ -86,6 +90,9 @@ ifneq ($(call stale,$(GRT_HASH),$(BUILD)/5_1_grt.odb,$(BUILD)/grt.stamp),)
 endif
 ifneq ($(call stale,$(ROUTE_HASH),$(BUILD)/5_2_route.odb,$(BUILD)/route.stamp),)
 .PHONY: $(BUILD)/route.stamp
+endif
+ifneq ($(call stale,$(ECO_REPAIR_HASH),$(BUILD)/5_3_eco_repaired.odb,$(BUILD)/eco_repair.stamp),)
+.PHONY: $(BUILD)/eco_repair.stamp
 endif
 ifneq ($(call stale,$(ECO_HASH),$(BUILD)/5_3_eco.odb,$(BUILD)/eco.stamp),)
 .PHONY: $(BUILD)/eco.stamp
@@ -138,13 +145,17 @@ $(BUILD)/route.stamp: | $(BUILD)/grt.stamp
 	  flow/route_passes.sh
 	echo $(ROUTE_HASH) > $@
 
-# Timing ECO on the routed database, hold in both modes and setup at both corners: extract, repair, route again, report
+# Timing ECO on the routed database, hold in both modes and setup at both corners: extract and repair
 # The repair runs on glibc's allocator: under jemalloc the extraction of route-a-4's database stopped with signal 11
 # in odb::dbWirePathItr::getNextShape, and under glibc the same extraction ended (1,775,642 wires, 140,681 nets).
-$(BUILD)/eco.stamp: | $(BUILD)/route.stamp
-	@test -f $(JEMALLOC) || { echo "eco: no $(JEMALLOC); install Debian's libjemalloc2 (scripts/setup.sh)"; exit 1; }
+$(BUILD)/eco_repair.stamp: | $(BUILD)/route.stamp
 	BUILD=$(BUILD) CORNERS=slow $(OPENROAD) -log $(BUILD)/5_3_eco_extract.log flow/eco_extract.tcl
 	BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
+	echo $(ECO_REPAIR_HASH) > $@
+
+# The ECO's route: every net again from its guides, then the report on extracted parasitics
+$(BUILD)/eco.stamp: | $(BUILD)/eco_repair.stamp
+	@test -f $(JEMALLOC) || { echo "eco: no $(JEMALLOC); install Debian's libjemalloc2 (scripts/setup.sh)"; exit 1; }
 	test ! -f $(BUILD)/5_2_route_drc.rpt || cp $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_2_route_drc.rpt.route
 	BUILD=$(BUILD) ROUTE_START=$(BUILD)/5_3_eco_repaired.odb ROUTE_FIRST=0 ROUTE_COUNT=$(ECO_ROUTE_ITERATIONS) \
 	  ROUTE_OUT=$(BUILD)/5_3_eco.odb CORNERS=slow flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD) \
