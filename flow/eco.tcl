@@ -51,7 +51,7 @@ proc cell_places {block} {
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
 
-# Repair slew and capacitance, then setup, then hold in both modes, on the routed parasitics
+# Repair the clock leaves, then slew and capacitance, then setup, then hold in both modes, on the routed parasitics
 # The repairs before routing ran on placement parasitics, where the broadcast nets into the data banks looked light
 # (grt-a-7: BUFx2 stages driving 48 to 60 fF at 280 to 340 ps of slew on the worst setup path). The decaps come out
 # first so that new cells find room. The kit's hold buffers serve hold as in the tree stage.
@@ -62,6 +62,9 @@ remove_fillers
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental -allow_congestion -congestion_iterations 5
+# Repair the clock leaf nets whose registers see too much clock slew, ahead of the data repairs that see their delay
+source flow/eco_clock.tcl
+lappend summary [eco_clock_leaves $block]
 repair_design
 # Setup repair takes 100 passes: on route-a-1's database the probe's 20 passes took setup from -454 to -227 ps and left
 # 977 endpoints failing.

@@ -51,7 +51,7 @@ ROUTE_HASH := $(call hash,flow/route_passes.sh,$(ROUTE_PASS_KEY) $(ROUTE_ITERATI
 # The ECO's repair (extraction and repair, 5_3_eco_repaired.odb) and its route (5_3_eco.odb and the report) are stages
 # of their own, so that a route can start again without the repair. The ECO's route routes every net again from its
 # guides, with the routing stage's iterations.
-ECO_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_slack.tcl,$(ROUTE_HASH))
+ECO_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slack.tcl,$(ROUTE_HASH))
 ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl flow/route_retry.sh,$(ECO_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
 # ECO=skip finishes from the routed database without the timing ECO
