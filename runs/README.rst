@@ -774,3 +774,27 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 25,213 (router)
      - 19,826
      - route_b_1, signoff_b_1
+   * - route-b-4
+     - fillet_cta_quota
+     - 6c2640e with the flow of 5d6f362, from grt-b-8; finished at f8b75be with ECO=skip
+     - detailed routing in one pass of 17 iterations on fourteen threads, 5 hours; final database, DEF, netlist and GDS without the ECO (final report on extracted parasitics)
+     - 143,429 (final, without taps, fillers, decaps and SRAMs)
+     - -0.322 (final report)
+     - -73.2 (final report)
+     - -0.027 at SS (final report)
+     - 351 (from grt-b-8)
+     - 1,181 (router)
+     - 19,825 (scripts/check_layout.sh)
+     - route_b_4
+   * - eco-a-2
+     - fillet_cta
+     - 6c2640e with the flow of f8b75be, from route-a-6
+     - timing ECO: clock leaves mended, repair ended (setup -282 to -128 ps, hold met, on extracted parasitics before the route); every net routed again from its guides on twelve threads beside route-b-4, 698 violations after the 14th of 17 iterations when recorded
+     - 139,072 before the repair
+     - -0.128 (repair's own figure)
+     - -11.0 (repair's own figure, by endpoint)
+     - met (repair's own figure)
+     - 32 (from grt-a-11)
+     - 698 after the 14th iteration (router)
+     - not read
+     - eco_a_2

@@ -29,4 +29,4 @@ The routing stage took 3 hours 28 minutes. The final database, DEF, netlist and 
     clock_report: clk  registers  18353 pins  late arrival  507.0 to  680.6 ps (mean  562.7, skew 173.6)
     clock_report: clk  srams         20 pins  late arrival  562.2 to  676.3 ps (mean  608.0, skew 114.1)
 
-Revision A's route-a-1 reads -0.454 ns there, with its registers' arrival from 436 to 867 ps. The layout picture is runs/fillet_cta_quota_route.png, with the router's violations in black.
+Revision A's route-a-1 reads -0.454 ns there, with its registers' arrival from 436 to 867 ps. Its layout picture was replaced by route-b-4's (runs/route_b_4.rst).

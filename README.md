@@ -4,24 +4,24 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 ![Revision A after route-a-6: cells by kind, the router's 17 violations as black squares](runs/fillet_cta_route.png)
 
-Revision A on the RTL with the bank copies of the TG operation (commit 6c2640e) is routed with the current flow (route-a-6): global routing left 32 overflow in 30 gcells, and detailed routing, one pass of 17 iterations, took 1 hour 36 minutes and left 17 violations, 16 of them at the west edge of one line-tag SRAM. Finished without the ECO, it has a final database, GDS and netlist, and a full sign-off run judges it SIGNOFF OPEN: 23 checks pass, and routing, lvs, slack, clocks and electrical are open with their figures in signoff/pending (runs/signoff_a_3.rst). Nothing is signed off. The timing ECO on the routed layout has run its repair (setup -282 to -128 ps on extracted parasitics) but not yet a route to its end (runs/eco_a_1.rst). Revision B on the same RTL stops at its global route (351 overflow in 301 gcells); its routed database, GDS and sign-off run are from the earlier flow and frozen RTL (route-b-1), and are not on this machine. The figures below come from the runs that each row names (runs/README.rst). Timing is at the slow corner with 5% OCV and 40 ps setup uncertainty, and at the fast corner with 10 ps hold uncertainty.
+Revision A on the RTL with the bank copies of the TG operation (commit 6c2640e) is routed with the current flow (route-a-6): global routing left 32 overflow in 30 gcells, and detailed routing, one pass of 17 iterations, took 1 hour 36 minutes and left 17 violations, 16 of them at the west edge of one line-tag SRAM. Finished without the ECO, it has a final database, GDS and netlist, and a full sign-off run judges it SIGNOFF OPEN: 23 checks pass, and routing, lvs, slack, clocks and electrical are open with their figures in signoff/pending (runs/signoff_a_3.rst). Nothing is signed off. The timing ECO on the routed layout, which now mends the clock leaves and routes every net again from its guides, had not ended its route when these figures were written (runs/eco_a_2.rst). Revision B on the same RTL is routed with the current flow (route-b-4): 17 iterations over grt-b-8's 351 overflow took 5 hours and left 1,181 violations, 1,179 of them in one window above line-tag SRAM 1, where A's also lie; finished without the ECO, it has a final database, GDS and netlist (runs/route_b_4.rst), and its full sign-off run had not ended when these figures were written. The figures below come from the runs that each row names (runs/README.rst). Timing is at the slow corner with 5% OCV and 40 ps setup uncertainty, and at the fast corner with 10 ps hold uncertainty.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | A after routing -0.282 ns (380 of 38,104 endpoints fail, 20.1 ns in all), into the index's early registers; output setup -0.124 ns on fb_wr_req_data; after the ECO's repair -0.128 ns on the same parasitics, before its route; on the global route -0.161 ns (A) and -0.239 ns (B) | sign-off of route-a-6; eco-a-1; grt-a-11, grt-b-8 |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | A after routing -0.282 ns (380 of 38,104 endpoints fail, 20.1 ns in all), into the index's early registers; output setup -0.124 ns on fb_wr_req_data; after the ECO's repair -0.128 ns on the same parasitics, before its route; B after routing -0.322 ns (TNS -73.2 ns) by the final stage's report, at u_lookup.l2_rsp_data[11]; on the global route -0.161 ns (A) and -0.239 ns (B) | sign-off of route-a-6; eco-a-2; route-b-4; grt-a-11, grt-b-8 |
 | hold | met at FF with 10 ps uncertainty | A after routing -0.033 ns at FF (29 endpoints) and -0.051 ns at SS (40), all into scan inputs; the ECO's hold repair met it before its route (98 buffers) | sign-off of route-a-6; eco-a-1 |
-| routing | M1 to M7, no overflow, clean | A: 32 global-route overflow in 30 gcells, 17 router violations after 17 iterations, in sign-off's routing check 7 shorts and 9 other rule markers; B: 351 overflow in 301 gcells, not routed on this RTL | grt-a-11, route-a-6, sign-off of route-a-6; grt-b-8 |
+| routing | M1 to M7, no overflow, clean | A: 32 global-route overflow in 30 gcells, 17 router violations after 17 iterations, in sign-off's routing check 7 shorts and 9 other rule markers; B: 351 overflow in 301 gcells, 1,181 router violations after 17 iterations, 1,179 of them in one window above line-tag SRAM 1 | grt-a-11, route-a-6, sign-off of route-a-6; grt-b-8, route-b-4 |
 | APB and scan shift clocks | 10 ns | constrained; the clock-domain crossings of the register bridge pass sign-off's crossing check; shift mode meets setup with both resets held released | sign-off of route-a-6 |
 | port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | constrained; after routing A misses output setup by 0.124 ns on 89 of 307 outputs (frame-buffer write data) | sign-off of route-a-6 |
-| outline | about 4:1, 50% starting utilization (B at most 55%) | 522.72 x 129.60 um core (67,745 um2), die 524.88 x 131.76 um; A starts at 50.3% and ends at 53.4%; B starts at 51.1% and reaches 54.3% at its global route | scripts/check_layout.sh on route-a-6 and on grt-b-8 |
-| pin sides | L2 north, frame buffer south, MMU, APB and test west | held by the floorplan check; outline, 736 pin shapes and 20 macros identical in A and B | scripts/check_layout.sh on route-a-6 and grt-b-8 |
+| outline | about 4:1, 50% starting utilization (B at most 55%) | 522.72 x 129.60 um core (67,745 um2), die 524.88 x 131.76 um; A starts at 50.3% and ends at 53.4%; B starts at 51.1% and ends at 54.3% | scripts/check_layout.sh on route-a-6 and route-b-4 |
+| pin sides | L2 north, frame buffer south, MMU, APB and test west | held by the floorplan check; outline, 736 pin shapes and 20 macros identical in A and B | scripts/check_layout.sh on route-a-6 and route-b-4 |
 | static IR drop | 3% per rail | A 1.36% on VDD (9.55 mV) and 1.07% on VSS (7.5 mV), fed at the bump points | sign-off of route-a-6 |
-| SLVT share | at most 32% of cells | A 16.2% routed (22,599 of 139,072 cells), B 15.6% at its global route | scripts/check_layout.sh |
+| SLVT share | at most 32% of cells | A 16.2% routed (22,599 of 139,072 cells), B 15.6% routed (22,342 of 143,429 cells) | scripts/check_layout.sh |
 | hit latency | at most 6 cycles | 5 cycles | bench, test=latency, in sign-off of route-a-6 |
 | hit throughput | at least 900 operations per 1,000 cycles | 900 | bench, test=workload, in sign-off of route-a-6 |
 | map throughput | at least 62 maps per 1,000 cycles | 63 | bench, test=workload, in sign-off of route-a-6 |
 | mutants | 85% caught, 70% in control logic | 28 of 30 (93.3%) and 20 of 20 in control logic; the two survivors are equivalent | sign-off of route-a-6 |
-| cells | planned 92,000 (A) and 100,000 (B) | A 125,537 and B 129,086 after synthesis; A 139,072 routed and B 143,429 at its global route, without taps, fillers, decaps and SRAMs | synthesis of 6c2640e; scripts/check_layout.sh |
+| cells | planned 92,000 (A) and 100,000 (B) | A 125,537 and B 129,086 after synthesis; A 139,072 and B 143,429 routed, without taps, fillers, decaps and SRAMs | synthesis of 6c2640e; scripts/check_layout.sh |
 
 ## Using the repository
 
@@ -68,7 +68,7 @@ Utilization counts standard cells and macros over the core, at the floorplan and
 
 ## Status
 
-Figures in this file come from the RTL of commit 6c2640e (the frozen RTL of 3ddad78 with the bank copies of the TG operation) and the runs that runs/README.rst lists with their commits: for revision A the route route-a-6 (flow of c2e878d), finished without the ECO, its full sign-off run (runs/signoff_a_3.rst, runs/signoff.csv) and the project's checks on it; for revision B the global route grt-b-8. Rows that name route-a-1 or route-b-1 come from the frozen RTL and the earlier flow.
+Figures in this file come from the RTL of commit 6c2640e (the frozen RTL of 3ddad78 with the bank copies of the TG operation) and the runs that runs/README.rst lists with their commits: for revision A the route route-a-6 (flow of c2e878d), finished without the ECO, its full sign-off run (runs/signoff_a_3.rst, runs/signoff.csv) and the project's checks on it; for revision B the route route-b-4 (flow of 5d6f362), finished without the ECO, and the project's checks on it. Rows that name route-a-1 or route-b-1 come from the frozen RTL and the earlier flow.
 
 Closed:
 - The specification of the ports, registers and carve-out, and the plan with its sizing, floorplan and clocking.
@@ -77,7 +77,8 @@ Closed:
 - Sign-off's function checks pass on both revisions: design, bench, coverage (A 98.9% of lines and 98.7% of branches, B 98.9% and 98.7%) and mutants. The review and zero runs catch four of the six survivors of the earlier draws, among them both control survivors. Each revision's draw leaves the same two survivors, both equivalent by reading the RTL: a stuck bit of fill entry 15's address OR, whose input is 0 whenever entry 15 is the one selected entry, and the initialization-done flag, which is only read while init_busy is 1.
 - RTL freeze is declared at commit 3ddad78 (FILL_ENTRIES = 16): synthesis gave 125,005 cells for revision A and 129,363 for revision B, and the 50% starting utilization gives a core of 522.72 x 129.60 um (67,745 um2) and a die of 524.88 x 131.76 um (69,158 um2) for both revisions (doc/plan.rst, Floorplan). An RTL change from here on needs a reason from a report, a review finding or a failing test. One has followed, for grt-a-9's worst setup path: each bank reads the TG operation's quad, states and mask from a register copy of its own (commit 6c2640e, runs/grt_a_10.rst), which gives 125,537 cells for A and 129,086 for B. With it the global-route overflow of A fell from 121 to 32 and its detailed route from about five hours to 1 hour 36 minutes.
 - Revision A is routed on this RTL (route-a-6): 17 router violations after 17 iterations, and a final database, GDS and netlist without the ECO. Its full sign-off run ends SIGNOFF OPEN: lock, size, placement, structure, design, grid, crossings, equiv, rtl, bench, coverage, mutants, gatesim, power, IR drop, macros, parasitics, corners, drc (on the 149 windows that it draws), sdc, constrained, exceptions and goals pass; routing, lvs, slack, clocks and electrical are open with their figures in signoff/pending (runs/signoff_a_3.rst).
-- The project's checks on route-a-6's final netlist: the scan shift simulation passes through all 16 chains (chain 15: 128 bits after 1,209 inverting stages), the four-state reset simulation finds no unknown control output, and the lockstep simulation of the RTL and the netlist finds 0 mismatches in 265,610 known output samples over 12,797 clk and 1,604 pclk cycles. The layout check passes on route-a-6 and on revision B's global route grt-b-8, which stands in for B's final layout: A 50.3% at the floorplan and 53.4% at the end, B 51.1% and 54.3%, SLVT 16.2% and 15.6%, outline, 736 pin shapes and 20 macros identical.
+- Revision B is routed on this RTL (route-b-4): 1,181 router violations after 17 iterations, and a final database, GDS and netlist without the ECO; its full sign-off run had not ended when these figures were written.
+- The project's checks on the final netlists: the scan shift simulation passes through all 16 chains (chain 15: 128 bits after 1,209 inverting stages), the four-state reset simulation finds no unknown control output, and the lockstep simulation of the RTL and the netlist finds 0 mismatches in 265,610 known output samples over 12,797 clk and 1,604 pclk cycles. The same three checks pass on route-b-4's final netlist: all 16 chains shift (chain 15: 128 bits after 1,237 inverting stages), no unknown control output after reset, and 0 mismatches in 293,495 known output samples over 13,969 clk and 1,751 pclk cycles. The layout check passes on the final databases of route-a-6 and route-b-4: A 50.3% at the floorplan and 53.4% at the end, B 51.1% and 54.3% (at most 55%), SLVT 16.2% and 15.6%, outline, 736 pin shapes and 20 macros identical.
 - Revision B's rtl check passes with signoff 1.6d on the RTL with the bank copies, run alone on grt-b-8's database (294 outputs, 18,857 registers and 1,764 macro inputs proved equal, runs/rtl_b_1.rst). Earlier versions of the check left registers that synthesis merged without a partner on revision B; that item is off the pending list.
 - The shift constraints hold rst_n and presetn released, as the tester does while it shifts; route-a-6's sign-off run meets setup in shift mode (0.984 ns at SS).
 - Placement repairs at both corners, as the later stages do; hold is repaired with the kit's hold buffers (runs/cts_a_4.rst).
@@ -88,12 +89,12 @@ Open:
 - Nothing is signed off. signoff/pending lists each check that fails, with its figure.
 - Revision A's routing: 17 router violations, 16 of them in one window at the west edge of line-tag SRAM 1 (x 265 to 269 um, y 105 to 123 um), where the global route's overflow also gathers, and one M3 short to VDD; sign-off's routing check finds 7 shorts and 9 other rule markers there, and LVS 6 shorts. The ECO's route, which would take them on, has not run to its end.
 - Revision A's timing after routing, without the ECO: setup -0.282 ns at SS (380 endpoints, 20.1 ns in all) into the index's early registers, where the fill queue's page and the unmap request select one of 256 index sets through a BUFx2 tree that synthesis built; output setup -0.124 ns on frame-buffer write data; hold -0.051 ns at SS and -0.033 ns at FF into scan inputs; 4,179 pins over the slew limit at SS and up to 43 over their capacitance limit; clock slew up to 113 ps at TT on 147 clock pins. The register clock arrivals spread from 416 to 567 ps, the gated branches furthest apart (runs/route_a_6.rst); grt-a-11's worst path lost 68 ps to it.
-- The timing ECO (runs/eco_a_1.rst): its repair on route-a-6's extracted parasitics took setup from -282 to -128 ps and met hold before its route, but could not buffer the broadcast drivers of the worst paths (RSZ-0075). Its route ran out of memory beside revision B's route, and then counted 6.6 million violations because the repair's session had extracted the layout and written its database after, which drops the router's patches. The extraction now runs in a session of its own, and the repaired database keeps the patches; the route on it then stopped every 20 minutes or so with DRT-1231 on pins of nets that the repair had not changed, 1.4 to 3.8 um from its nearest changed cell, and was stopped after two attempts. The next step is to route all nets again from their kept guides after the repair.
-- Revision B on the RTL with the bank copies stops at its global route: 351 overflow in 301 gcells, most of it in the central bay's upper strip, setup -0.239 ns (grt-b-8). Its routed database, GDS and full sign-off run come from the frozen RTL and the earlier flow (route-b-1, runs/signoff_b_1.rst: no verdict line, since its routing check had not ended) and are not on this machine. A first pass of its route (route-b-3) was stopped for memory.
-- On this machine's 47 GB one detailed route, first or ECO, needs the memory to itself (42 to 48 GB in its 0th to 2nd iterations); a second route beside it stopped one of them for want of memory.
+- The timing ECO (runs/eco_a_1.rst, runs/eco_a_2.rst): its repair on route-a-6's extracted parasitics now mends the clock leaves first (33 BUFx12 added and 14 leaf buffers sized up on the 42 clock nets whose registers saw over 55 ps of clock slew at SS), then takes setup from -282 to -128 ps and meets hold before its route, but cannot buffer the broadcast drivers of the worst paths (RSZ-0075). Its route now routes every net again from the kept guides, since routing the changed nets alone met DRT-1231 on untouched pins; that route converges slower than route-a-6's (698 violations after the 14th iteration, against 38) and had not ended when these figures were written.
+- Revision B's routing (route-b-4): 1,181 router violations after 17 iterations, 1,179 of them in x 269.5 to 279.7 um, y 110.3 to 124.8 um, above line-tag SRAM 1 at the north mouth of the channel into which all four line-tag SRAMs face their pins; its global route left 351 overflow there and in the central bay's upper strip. The next step is to keep logic cells out of that channel's mouth (a soft placement blockage, or a wider channel) and judge it at global routing on both revisions.
+- On this machine's 47 GB one detailed route needs the memory to itself in its 0th to 2nd iterations (42 to 48 GB); from the 3rd on a route holds 1 to 25 GB, and route-b-4's later iterations ran beside the ECO's route without swapping more than 6 GB.
 - The SRAMs are clocked about 30 ps after the registers' mean (route-a-6's clock report: 500 ps against 468 ps), which adds to their 50 ps of input hold.
 - The review run's check that lookups of one page share one index read tests a property that the specification's Performance section now states. It was added to catch the drain-counter mutant, whose only effect at the ports is a second index read.
 - Synthesis gives 125,537 cells for revision A and 129,086 for B against the specification's planned 92,000 and 100,000, inside the size bar.
 - The hit throughput of 900 operations per 1,000 cycles meets its goal with no margin, because the workload offers exactly 0.9 a cycle.
 - CI takes 35 to 45 minutes against an aim of 20, most of it the function checks and the placement of revision A.
-- Time: from a clean checkout on this machine, synthesis to global route takes about 30 minutes for both revisions side by side, one revision's detailed route about 1.5 hours (route-a-6), and a full sign-off run about 47 minutes on ten threads.
+- Time: from a clean checkout on this machine, synthesis to global route takes about 30 minutes for both revisions side by side, one revision's detailed route 1.5 hours for A (route-a-6) and 5 hours for B (route-b-4), whose later iterations ran on about one core, and a full sign-off run about 47 minutes on ten threads.
