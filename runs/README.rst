@@ -789,12 +789,24 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
    * - eco-a-2
      - fillet_cta
      - 6c2640e with the flow of f8b75be, from route-a-6
-     - timing ECO: clock leaves mended, repair ended (setup -282 to -128 ps, hold met, on extracted parasitics before the route); every net routed again from its guides on twelve threads beside route-b-4, 698 violations after the 14th of 17 iterations when recorded
+     - timing ECO: clock leaves mended, repair ended (setup -282 to -128 ps, hold met, before the route); every net routed again from its guides on twelve threads beside route-b-4, 3 hours 49 minutes; not finished or signed off
      - 139,072 before the repair
-     - -0.128 (repair's own figure)
-     - -11.0 (repair's own figure, by endpoint)
-     - met (repair's own figure)
+     - -0.242 (ECO report, extracted)
+     - not read
+     - -0.030 at SS (ECO report, extracted)
      - 32 (from grt-a-11)
-     - 698 after the 14th iteration (router)
+     - 470 (router)
      - not read
      - eco_a_2
+   * - signoff-b-2
+     - fillet_cta_quota
+     - route-b-4's final database, GDS and netlist, signoff 1.6d, -j 10, --record
+     - full sign-off run, 45 minutes: SIGNOFF FAIL on the stale pending row fillet_cta_quota:record (now removed); routing, drc, lvs, slack, clocks and electrical open, 22 checks pass
+     - 129,066 (synthesis, sign-off's count)
+     - -0.322
+     - -70.9
+     - -0.026 at SS, -0.019 at FF
+     - 351 (from grt-b-8)
+     - 323 shorts, 10 cut shorts and 835 other markers (routing check)
+     - 19,825
+     - signoff_b_2

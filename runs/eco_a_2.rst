@@ -85,7 +85,24 @@ The route, on twelve threads beside route-b-4's later iterations:
      - 698
      - 38
      - 18.3
+   * - 15th
+     - 546
+     - 18
+     - 15.8
+   * - 16th
+     - 470
+     - 17
+     - 24.8
 
 The same router on the same guides of the unchanged nets converges far slower than route-a-6 did: 3.5 times the violations after the 5th iteration, and 9 times after the 13th. The repaired layout holds 1,150 more cells than route-a-6's (1,023 slew buffers, 97 hold buffers and 33 clock buffers), which detailed placement put into the gaps between the held cells, and the changed nets' guides come from the incremental global route in the repair's session.
 
-The route's 15th and 16th iterations were still running when this record was written; the ECO's report and the finished layout follow when it ends. On this count the ECO's route ends with several hundred violations where route-a-6 ended with 17, so the ECO's layout is not taken for sign-off before its routing is judged against route-a-6's.
+The route took 3 hours 49 minutes by the router's own count and ended with 470 violations (225 end-of-line keep-out, 113 shorts, 55 metal spacing, 54 end-of-line spacing and others), 1.784 m of wire and 1,979,973 vias; 467 of them lie in x 260 to 280 um, y 100 to 140 um, the window at line-tag SRAM 1 where route-a-6's 16 and route-b-4's 1,179 lie. The ECO's report on the routed and extracted layout::
+
+    eco: before: func setup -282.5 ps, func hold -51.2 ps, shift hold -10.4 ps
+    eco_clock: 42 clock nets over 55 ps, 33 buffers added, 14 drivers sized up
+    eco: 3346 cells added, moved or resized, 7934 nets changed, wires taken off all 133190 routed nets
+    eco: after: func setup -241.8 ps, func hold -29.6 ps, shift hold -29.6 ps
+
+The repair's -128 ps on route-a-6's wires became -241.8 ps on the new ones: routing every net again gives every net new wires, and the repair had sized its cells for the old ones. Hold, met by the repair with 5 ps of margin, misses by 29.6 ps after the new route. With 470 router violations against route-a-6's 17 and 40 ps of setup gained, the ECO's layout is not finished or signed off; route-a-6 without the ECO stays revision A's signed-off layout (runs/signoff_a_3.rst).
+
+What this decides: an ECO on this block cannot route all nets afresh and keep the repair's slack. The next ECO repairs on the layout that its own route will keep, which needs a route of the changed nets alone that ends. DRT-1231 stopped that route on untouched pins near the changes (runs/eco_a_1.rst); the next attempt takes the wires off the changed nets and off every net with a pin in the cells next to them, routes with the router's pin access computed for the changed cells only, and is judged on the hot window's count first. Before that, the window itself needs the placement fix that route-b-4's record names, since every route of both revisions leaves its violations there.
