@@ -54,8 +54,10 @@ ROUTE_HASH := $(call hash,flow/route_passes.sh,$(ROUTE_PASS_KEY) $(ROUTE_ITERATI
 ECO_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slack.tcl,$(ROUTE_HASH))
 ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl flow/route_retry.sh,$(ECO_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
-# ECO=skip finishes from the routed database without the timing ECO
-ECO ?= run
+# ECO=skip finishes from the routed database without the timing ECO, and is the default: the ECO that routes every net
+# again ended with 470 router violations and setup -241.8 ps on route-a-6, against the route's own 17 and -282 ps
+# (runs/eco_a_2.rst), so the layouts that are signed off are finished without it. ECO=run finishes from the ECO.
+ECO ?= skip
 FINAL_FROM = $(if $(filter skip,$(ECO)),route,eco)
 FINAL_SOURCE = $(if $(filter skip,$(ECO)),5_2_route.odb,5_3_eco.odb)
 FINAL_HASH := $(call hash,$(TIMING_INPUTS) flow/finish.tcl,$(if $(filter skip,$(ECO)),$(ROUTE_HASH) without the ECO,$(ECO_HASH)))

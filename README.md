@@ -30,8 +30,8 @@ Revision A on the RTL with the bank copies of the TG operation (commit 6c2640e) 
 | `make test` | what CI runs (`scripts/ci.sh`): sign-off's lock, design, bench, coverage and mutant checks on both levels, the flow of revision A through placement with the floorplan checks, and the early constraint checks on both levels |
 | `make LEVEL=fillet_cta synth` | ORFS synthesis at the slow corner |
 | `make LEVEL=fillet_cta place` | floorplan, macros, pins, power grid, scan insertion and placement, one database per stage under `build/LEVEL/` |
-| `make LEVEL=fillet_cta cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, repair and global routing, detailed routing, the timing ECO on the routed database, fill with the final database, DEF and netlist, and the GDS |
-| `make LEVEL=fillet_cta ECO=skip gds` | the same without the timing ECO, as route-a-6 was finished (`ROUTE_WITH_OVERFLOW` must give the reason to route over global-route overflow) |
+| `make LEVEL=fillet_cta cts`, `grt`, `route`, `final`, `gds` | clock tree, repair and global routing, detailed routing, fill with the final database, DEF and netlist, and the GDS; the final database comes from the routed one without the timing ECO, as route-a-6 and route-b-4 were finished (`ROUTE_WITH_OVERFLOW` must give the reason to route over global-route overflow) |
+| `make LEVEL=fillet_cta eco-repair`, `eco`, `ECO=run gds` | the timing ECO on the routed database: clock-leaf and timing repair on extracted parasitics, then every net routed again from its guides and the slack reported; ECO=run finishes from it (runs/eco_a_2.rst: not taken, 470 router violations) |
 | `make LEVEL=fillet_cta route` | detailed routing in passes of `ROUTE_PASS_ITERATIONS` (24) iterations up to `ROUTE_ITERATIONS` (17, since the router's 17th iteration rips up more and raised the count in route-a-5), each pass saving its database, so that a stopped route or one with violations left goes on from its last pass (`flow/route_passes.sh`), and a pass that stops on a pin without an access point runs again with that net unrouted (`flow/route_retry.sh`); the router runs on jemalloc (Debian's libjemalloc2) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's scan, reset and layout checks |
 | `make bench LEVEL=fillet_cta` | the testbench's twelve runs on the RTL (`tb/run.sh`) |
