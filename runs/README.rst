@@ -810,3 +810,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 323 shorts, 10 cut shorts and 835 other markers (routing check)
      - 19,825
      - signoff_b_2
+   * - signoff-b-3
+     - fillet_cta_quota
+     - route-b-4's final database, GDS and netlist, signoff 1.6d, -j 10, --record, pending list of 1f121b4
+     - full sign-off run, 41 minutes: SIGNOFF OPEN; routing, drc, lvs, slack, clocks and electrical open with every failure under a pending row, 22 checks pass
+     - 129,066 (synthesis, sign-off's count)
+     - -0.322
+     - -70.9
+     - -0.026 at SS, -0.019 at FF
+     - 351 (from grt-b-8)
+     - 323 shorts, 10 cut shorts and 835 other markers (routing check)
+     - 19,825
+     - signoff_b_3
