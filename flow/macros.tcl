@@ -86,6 +86,19 @@ foreach column $plan {
   }
 }
 
+# Keep the global placer's cells out of the north mouth of the line-tag channel
+# Both revisions' detailed routers left their violations in the north strip over line-tag SRAM 1 and the channel's
+# mouth (route-a-6: 16 of 17 at x 265 to 269 um; route-b-4: 1,179 of 1,181 at x 269.5 to 279.7 um, y 110 to 125 um),
+# where the north strip's buses to the data banks cross the tag channel's own wires leaving north, and the placer had
+# filled the strip there to 40 to 50%. A soft blockage from 6.48 um west of the line-tag columns to the channel's east
+# side, over the whole strip, frees M1 to M3 there; repair and legalization may still put buffers in it.
+set mouth_box [$tag1 getBBox]
+set mouth [list [expr {[$mouth_box xMin] / double($dbu) - 6.48}] [expr {[$mouth_box yMax] / double($dbu)}] \
+  [expr {[[$tag3 getBBox] xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set blockage [odb::dbBlockage_create $block {*}[lmap value $mouth {expr {round($value * $dbu)}}]]
+$blockage setSoft
+puts [format "macros: soft placement blockage x %.2f to %.2f  y %.2f to %.2f" {*}[list [lindex $mouth 0] [lindex $mouth 2] [lindex $mouth 1] [lindex $mouth 3]]]
+
 # Report the band
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

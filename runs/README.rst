@@ -822,3 +822,27 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 323 shorts, 10 cut shorts and 835 other markers (routing check)
      - 19,825
      - signoff_b_3
+   * - grt-a-12
+     - fillet_cta
+     - 6c2640e with the soft blockage over the line-tag channel's north mouth
+     - floorplan to global route, six threads
+     - 128,638 (placement)
+     - -0.125 (global route)
+     - -4.3 (global route)
+     - -0.019 at SS (global route)
+     - 40
+     - not run
+     - 36,524 with macros (54%)
+     - grt_b_9
+   * - grt-b-9
+     - fillet_cta_quota
+     - 6c2640e with the soft blockage over the line-tag channel's north mouth
+     - floorplan to global route, four and nine threads
+     - 132,729 (placement)
+     - -0.144 (global route)
+     - -6.8 (global route)
+     - -0.025 at SS (global route)
+     - 87
+     - not run
+     - 37,066 with macros (55%)
+     - grt_b_9
