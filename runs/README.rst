@@ -832,7 +832,7 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - -0.019 at SS (global route)
      - 40
      - not run
-     - 36,524 with macros (54%)
+     - 19,575 (54% with the macros)
      - grt_b_9
    * - grt-b-9
      - fillet_cta_quota
@@ -844,5 +844,5 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - -0.025 at SS (global route)
      - 87
      - not run
-     - 37,066 with macros (55%)
+     - 20,117 (55% with the macros)
      - grt_b_9
