@@ -846,3 +846,27 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - not run
      - 20,117 (55% with the macros)
      - grt_b_9
+   * - route-b-5
+     - fillet_cta_quota
+     - 6c2640e with the flow of 1edfbe1, from grt-b-9; finished with ECO=skip
+     - detailed routing in one pass of 17 iterations on nine threads, 1 hour 34 minutes; final database, DEF, netlist and GDS without the ECO (final report on extracted parasitics)
+     - 132,729 (placement)
+     - -0.299 (final report)
+     - -33.8 (final report)
+     - -0.028 at SS (final report)
+     - 87 (from grt-b-9)
+     - 1 (router)
+     - 20,117 (55% with the macros)
+     - route_b_5
+   * - signoff-b-4
+     - fillet_cta_quota
+     - route-b-5's final database, GDS and netlist, signoff 1.6d, -j 5, --record, pending list of f86de01
+     - full sign-off run, 71 minutes: SIGNOFF FAIL on the stale pending rows for lvs and drc, which now pass (rows removed); routing, slack, clocks and electrical open, 22 checks pass
+     - 129,066 (synthesis, sign-off's count)
+     - -0.299
+     - -32.8
+     - -0.028 at SS, -0.036 at FF
+     - 87 (from grt-b-9)
+     - 1 spacing marker (routing check); lvs and drc pass
+     - 19,868
+     - signoff_b_4

@@ -20,16 +20,16 @@ fillet_cta_quota,bench_cycles,68273
 fillet_cta_quota,bench_hit_latency_cycles,5
 fillet_cta_quota,bench_hit_ops_per_kcycle,900
 fillet_cta_quota,bench_map_ops_per_kcycle,63
-fillet_cta_quota,cell_area_um2,19825
+fillet_cta_quota,cell_area_um2,19867.6
 fillet_cta_quota,core_area_um2,67744.5
 fillet_cta_quota,die_area_um2,69158.2
 fillet_cta_quota,excepted_endpoints,310
 fillet_cta_quota,exceptions,12
-fillet_cta_quota,hold_slack_ns,-0.026349
+fillet_cta_quota,hold_slack_ns,-0.035798
 fillet_cta_quota,max_delays_ns,1.25
 fillet_cta_quota,period_ns,1.25
-fillet_cta_quota,power_mw,103.093
-fillet_cta_quota,setup_slack_ns,-0.321887
+fillet_cta_quota,power_mw,103.021
+fillet_cta_quota,setup_slack_ns,-0.299098
 fillet_cta_quota,synth_cells,129066
 fillet_cta_quota,timed_endpoints,78500
-fillet_cta_quota,wire_length_um,1.85884e+06
+fillet_cta_quota,wire_length_um,1.861e+06
