@@ -177,7 +177,7 @@ All 20 macros form one band 84 um tall, centered, which leaves a strip of 21.7 u
 5. the line tags as two stacked pairs,
 6. the eight data banks as four facing pairs.
 
-Every macro has its pins on its west edge (M4). Each pair is therefore placed with one macro mirrored, so that the two pin edges face a shared channel that holds that memory's logic, and back-to-back edges abut with a power channel only. The north strip carries the lookup address and the gathered quads. The south strip carries the 128-bit fill and evict data.
+Every macro has its pins on its west edge (M4). Each pair is therefore placed with one macro mirrored, so that the two pin edges face a shared channel that holds that memory's logic, and back-to-back edges abut with a power channel only. The north strip carries the lookup address and the gathered quads. The south strip carries the 128-bit fill and evict data. A soft placement blockage keeps the placer's cells out of the north strip over the line-tag columns and the mouth of their channel (x 262.22 to 297.00 um), where the north strip's buses to the data banks cross the tag channel's own wires leaving north: with the strip there filled to 40 to 50%, both revisions' detailed routers left their violations in that window, and without the cells revision B's router left one violation in the whole block (runs/grt_b_9.rst, runs/route_b_5.rst).
 
 Pins
 ~~~~
