@@ -870,3 +870,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 1 spacing marker (routing check); lvs and drc pass
      - 19,868
      - signoff_b_4
+   * - route-a-7
+     - fillet_cta
+     - 6c2640e with the flow of 1edfbe1, from grt-a-12; finished with ECO=skip
+     - detailed routing on ten threads, no violation after the 9th iteration, 1 hour 31 minutes; final database, DEF, netlist and GDS without the ECO (final report on extracted parasitics)
+     - 128,638 (placement)
+     - -0.197 (final report)
+     - -20.3 (final report)
+     - -0.018 at SS (final report)
+     - 40 (from grt-a-12)
+     - 0 (router)
+     - 19,575 (54% with the macros)
+     - route_a_7
