@@ -882,3 +882,27 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 0 (router)
      - 19,575 (54% with the macros)
      - route_a_7
+   * - signoff-a-4
+     - fillet_cta
+     - route-a-7's final database, GDS and netlist, signoff 1.6d, -j 9, --record
+     - full sign-off run, 38 minutes: SIGNOFF OPEN; routing, lvs and drc pass; slack, clocks and electrical open, 25 checks pass
+     - 125,048 (synthesis, sign-off's count)
+     - -0.197
+     - -19.8
+     - -0.018 at SS, -0.002 at FF
+     - 40 (from grt-a-12)
+     - 0 (routing check)
+     - 19,326
+     - signoff_a_4
+   * - signoff-b-5
+     - fillet_cta_quota
+     - route-b-5's final database, GDS and netlist, signoff 1.6d, -j 5, --record, lvs and drc rows removed
+     - full sign-off run, 64 minutes: SIGNOFF OPEN; lvs and drc pass; routing, slack, clocks and electrical open, 24 checks pass
+     - 129,066 (synthesis, sign-off's count)
+     - -0.299
+     - -32.8
+     - -0.028 at SS, -0.036 at FF
+     - 87 (from grt-b-9)
+     - 1 spacing marker (routing check)
+     - 19,868
+     - signoff_a_4
