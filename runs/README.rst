@@ -906,3 +906,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 1 spacing marker (routing check)
      - 19,868
      - signoff_a_4
+   * - eco-a-3
+     - fillet_cta
+     - 6c2640e with the flow of 1edfbe1, from route-a-7
+     - timing ECO's repair alone, 7 minutes: clock leaves mended, 999 slew buffers, setup -196.7 to -130.6 ps on the flow's extraction, hold met; its route not run
+     - 139,802 before the repair
+     - -0.131 (repair's estimate, before the route)
+     - not read
+     - met (repair's estimate, before the route)
+     - 40 (from grt-a-12)
+     - not routed
+     - not read
+     - eco_a_3

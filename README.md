@@ -88,7 +88,7 @@ Closed:
 Open:
 - Nothing is signed off. signoff/pending lists each check that fails, with its figure.
 - Revision A's timing after routing, without the ECO (runs/signoff_a_4.rst): setup -0.197 ns at SS (482 endpoints, 19.8 ns in all) into the index's early registers, where the fill queue's page and the unmap request select one of 256 index sets through a BUFx2 tree that synthesis built; output setup -0.067 ns on frame-buffer write data; hold -0.018 ns at SS and -0.002 ns at FF into scan inputs; 3,947 pins over the slew limit at SS and up to 43 over their capacitance limit; clock slew up to 116 ps at TT on 139 clock pins. The register clock arrivals spread from 417 to 563 ps (runs/route_a_7.rst).
-- The timing ECO (runs/eco_a_1.rst, runs/eco_a_2.rst): its repair on route-a-6's extracted parasitics now mends the clock leaves first (33 BUFx12 added and 14 leaf buffers sized up on the 42 clock nets whose registers saw over 55 ps of clock slew at SS), then takes setup from -282 to -128 ps and meets hold before its route, but cannot buffer the broadcast drivers of the worst paths (RSZ-0075). Its route now routes every net again from the kept guides, since routing the changed nets alone met DRT-1231 on untouched pins; that route converged slower than route-a-6's and ended with 470 violations against 17, and the extracted layout after it reads setup -241.8 ps and hold -29.6 ps, so the full reroute lost most of the repair's gain; route-a-6 without the ECO stayed revision A's layout. With the line-tag mouth freed, both routes are clean, and the ECO (repair, then every net routed again from its guides) has not yet run on route-a-7 or route-b-5: each needs about 15 minutes of repair and a route of about 1.5 hours with the machine's memory to itself.
+- The timing ECO (runs/eco_a_1.rst, runs/eco_a_2.rst): its repair on route-a-6's extracted parasitics now mends the clock leaves first (33 BUFx12 added and 14 leaf buffers sized up on the 42 clock nets whose registers saw over 55 ps of clock slew at SS), then takes setup from -282 to -128 ps and meets hold before its route, but cannot buffer the broadcast drivers of the worst paths (RSZ-0075). Its route now routes every net again from the kept guides, since routing the changed nets alone met DRT-1231 on untouched pins; that route converged slower than route-a-6's and ended with 470 violations against 17, and the extracted layout after it reads setup -241.8 ps and hold -29.6 ps, so the full reroute lost most of the repair's gain; route-a-6 without the ECO stayed revision A's layout. With the line-tag mouth freed, both routes are clean, and the ECO (repair, then every net routed again from its guides) has not yet run to its end on route-a-7 or route-b-5. Its repair alone on route-a-7 (eco-a-3, 7 minutes) mended 42 clock leaves, took setup from -196.7 to -130.6 ps on the flow's extraction and met hold; its route, about 1.5 hours with the machine's memory to itself, and a sign-off run after it have not run. That repair counts 741 slew violations where sign-off counts 3,947 pins over the limit on the same layout, so it may not close the electrical check (runs/eco_a_3.rst).
 - Revision B's routing (route-b-5): one M3 spacing violation between a signal and VSS at x 347.0 um, y 123.7 um, at the north mouth of the channel between data banks 0 and 1, which the router's last three iterations did not take. The soft blockage over the line-tag channel's mouth took the global-route overflow from 351 to 87 and the router's violations from 1,181 to one (runs/grt_b_9.rst, runs/route_b_5.rst); the 87 overflow left lies over data bank 1's pin edge.
 - Revision B's timing after routing, without the ECO (runs/signoff_b_4.rst): setup -0.299 ns at SS (621 endpoints, 32.8 ns in all) into the index's early registers, output setup -0.089 ns on frame-buffer write data, hold -0.028 ns at SS and -0.036 ns at FF, 4,473 pins over the slew limit at SS, and clock slew up to 134 ps at TT on 92 clock pins. The slew misses sit on long nets driven by x1 and x2 cells: the extracted wire capacitance runs at a median 1.35 times, and on one net in ten over 1.86 times, the platform's estimate per um of half-perimeter that the repairs before routing use (runs/signoff_b_4.rst).
 - On this machine's 47 GB one detailed route needs the memory to itself in its 0th to 2nd iterations (42 to 48 GB); from the 3rd on a route holds 1 to 25 GB, and route-b-4's later iterations ran beside the ECO's route without swapping more than 6 GB. Two routes in their 0th iterations side by side swapped 27 GB within ten minutes (route-b-5), so the second starts at the first's 3rd iteration.
