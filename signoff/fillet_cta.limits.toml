@@ -88,3 +88,14 @@ min = 62
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze by the base's 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 69200
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 3.5
+max = 4.5
