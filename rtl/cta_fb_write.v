@@ -39,7 +39,7 @@ module cta_fb_write (
     output reg fb_wr_req_valid,
     input fb_wr_req_ready,
     output reg [27:0] fb_wr_req_addr,
-    output [127:0] fb_wr_req_data,
+    output reg [127:0] fb_wr_req_data,
     output reg [15:0] fb_wr_req_strb,
     output reg [6:0] fb_wr_req_id,
     input fb_wr_rsp_valid,
@@ -219,11 +219,27 @@ module cta_fb_write (
         end
     end
 
-    // Drive the write data from its source
-    // An eviction's data stays in its slot until the acknowledgement, so the
-    // port takes it from there; an index entry is repeated over the word.
-    assign evict_read_slot = head_value[1:0];
-    assign fb_wr_req_data = (head_kind == KIND_EVICT) ? evict_read_data : ((head_kind == KIND_INDEX) ? {8{head_value}} : 128'd0);
+    // Register the write data with the head and the tail
+    // The port is driven from a flip-flop, so an eviction's data is read from
+    // its slot as the write is taken. The data stays in the slot until the
+    // acknowledgement, and an index entry is repeated over the word.
+    reg [127:0] tail_data;
+    wire [127:0] new_data = take_evict ? evict_read_data : (take_index ? {8{iw_value}} : 128'd0);
+    assign evict_read_slot = evict_slot;
+
+    always @(posedge clk) begin
+        if (head_from_tail) begin
+            fb_wr_req_data <= tail_data;
+        end else if (head_from_new) begin
+            fb_wr_req_data <= new_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (tail_from_new) begin
+            tail_data <= new_data;
+        end
+    end
 
     // Mark the accepted write outstanding
     wire accept_index = accept & (fb_wr_req_id[6:5] == 2'b00);

@@ -12,6 +12,7 @@ module cta_fill #(
     output reg [1:0] fq_kind,
     output reg [4:0] fq_entry,
     output reg [15:0] fq_page,
+    output reg [7:0] fq_set,
     output [15:0] fq_value,
     output reg [15:0] fq_line,
     output [127:0] fq_data,
@@ -667,17 +668,20 @@ module cta_fill #(
             fq_kind <= (install_kind == KIND_LINE) ? FQ_LINE_INSTALL : FQ_INDEX_INSTALL;
             fq_entry <= install_index;
             fq_page <= install_address;
+            fq_set <= (install_kind == KIND_LINE) ? fq_op[15:8] : install_address[7:0];
             fq_override <= install_override;
             fq_override_value <= install_override_value;
             fq_line <= install_address;
         end else if (load_drop) begin
             fq_kind <= FQ_DROP;
             fq_entry <= drop_slot;
+            fq_set <= fq_op[15:8];
             fq_line <= {drop_group, 2'b00, drop_pass};
         end else if (load_replay) begin
             fq_kind <= FQ_REPLAY;
             fq_entry <= pool_replay_entry;
             fq_op <= pool_replay_op;
+            fq_set <= pool_replay_op[15:8];
         end
     end
 

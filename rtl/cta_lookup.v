@@ -20,6 +20,7 @@ module cta_lookup (
     input [1:0] fq_kind,
     input [4:0] fq_entry,
     input [15:0] fq_page,
+    input [7:0] fq_set,
     input [15:0] fq_value,
     input [15:0] fq_line,
     input [127:0] fq_data,
@@ -302,8 +303,10 @@ module cta_lookup (
     wire [1:0] rq_pair = (rq_kind == KIND_LINE_INSTALL) ? rq_aux[1:0] : rq_op[28:27];
 
     // Choose the page of the next map or fill request
+    // The fill queue registers the set of its page, which selects one of the
+    // index's 256 sets, so that the set select passes one choice only.
     wire [15:0] fill_page = (fq_kind == FILL_INDEX) ? fq_page : fq_op[23:8];
-    wire [15:0] early_page = pp_valid ? pp_page : fill_page;
+    wire [15:0] early_page = pp_valid ? pp_page : {fill_page[15:8], fq_set};
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -307,6 +307,7 @@ module fillet_cta #(
     wire [1:0] fq_kind;
     wire [4:0] fq_entry;
     wire [15:0] fq_page;
+    wire [7:0] fq_set;
     wire [15:0] fq_value;
     wire [15:0] fq_line;
     wire [127:0] fq_data;
@@ -353,6 +354,7 @@ module fillet_cta #(
         .fq_kind(fq_kind),
         .fq_entry(fq_entry),
         .fq_page(fq_page),
+        .fq_set(fq_set),
         .fq_value(fq_value),
         .fq_line(fq_line),
         .fq_data(fq_data),
@@ -421,6 +423,7 @@ module fillet_cta #(
         .fq_kind(fq_kind),
         .fq_entry(fq_entry),
         .fq_page(fq_page),
+        .fq_set(fq_set),
         .fq_value(fq_value),
         .fq_line(fq_line),
         .fq_data(fq_data),
