@@ -51,9 +51,19 @@ proc ungated {net port} {
   return 0
 }
 
-# Hang each SRAM on the ungated core clock tree beside a register leaf, through a buffer of its own at its clock pin
-# The buffer takes the place of the leaf buffer, so the SRAM sees the leaf's latency less the leaf's own load, and the
-# SRAM pin and the wire to it stay off the leaf's registers.
+# Hang each SRAM on the ungated core clock tree one level above a register leaf, through a buffer of its own at its clock pin
+# The buffer takes the place of the buffer above the leaf, so the SRAM is clocked one buffer stage before the registers
+# beside it. Every SRAM input needs 50 ps of hold, and hung at the leaf's own level the SRAMs were clocked 68 ps after
+# the line-tag write buffer's registers at the fast corner; hold repair then put 290 ps of hold buffers at SS on the
+# line-tag SRAM's address pins, the worst setup path of grt-a-12.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set leaves {}
@@ -70,13 +80,16 @@ foreach inst [$block getInsts] {
     if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
       set parent [[$inst findITerm A] getNet]
       if {[ungated $parent clk]} {
-        lappend leaves [list $parent {*}[$inst getLocation]]
+        set upper [tree_driver $parent]
+        if {$upper ne "NULL" && [[$upper findITerm A] getNet] ne "NULL"} {
+          lappend leaves [list [[$upper findITerm A] getNet] {*}[$upper getLocation]]
+        }
       }
       break
     }
   }
 }
-puts "cts: [llength $leaves] ungated register leaves of clk"
+puts "cts: [llength $leaves] ungated register leaves of clk, each with the net above it"
 foreach entry $sram_pins {
   lassign $entry iterm root
   set sram [$iterm getInst]
@@ -112,10 +125,14 @@ foreach entry $sram_pins {
   }
   $buffer setLocation $buffer_x [expr {$pin_y - $pin_y % 270}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s through %s, %.0f um from the leaf buffer that it stands beside" [$sram getName] [$best_net getName] \
+  puts [format "cts: %s on %s through %s, %.0f um from the buffer above the leaf that it stands beside" [$sram getName] [$best_net getName] \
     [$buffer getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
+
+# Bring the leaf drivers to their registers
+source flow/clock_leaves.tcl
+detailed_placement
 
 # Reorder the scan chains so that the flip-flops of each clock leaf follow each other
 source flow/scan_restitch.tcl

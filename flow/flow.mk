@@ -27,7 +27,7 @@ PLACE_INPUTS = flow/libraries.tcl flow/parasitics.tcl flow/place.tcl flow/scan_s
 PLACE_CORNERS = slow fast
 PLACE_HASH := $(call hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH) $(PLACE_CORNERS))
 TIMING_INPUTS = flow/libraries.tcl flow/parasitics.tcl flow/clock_report.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-CTS_HASH := $(call hash,$(TIMING_INPUTS) flow/cts.tcl flow/scan_restitch.tcl,$(PLACE_HASH))
+CTS_HASH := $(call hash,$(TIMING_INPUTS) flow/cts.tcl flow/clock_leaves.tcl flow/scan_restitch.tcl,$(PLACE_HASH))
 GRT_HASH := $(call hash,$(TIMING_INPUTS) flow/clock_balance.tcl flow/global_route.tcl,$(CTS_HASH))
 # Search-and-repair iterations of the detailed router, in passes of ROUTE_PASS_ITERATIONS (flow/route_passes.sh)
 # A pass that goes on from a routed database starts the router's schedule again, whose first three iterations then
@@ -49,15 +49,14 @@ ROUTER_MALLOC = env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,di
 ROUTE_PASS_KEY := $(call hash,flow/detail_route.tcl flow/route_passes.sh,$(GRT_HASH) $(ROUTE_PASS_ITERATIONS))
 ROUTE_HASH := $(call hash,flow/route_passes.sh,$(ROUTE_PASS_KEY) $(ROUTE_ITERATIONS))
 # The ECO's repair (extraction and repair, 5_3_eco_repaired.odb) and its route (5_3_eco.odb and the report) are stages
-# of their own, so that a route can start again without the repair. The ECO's route routes every net again from its
-# guides, with the routing stage's iterations.
+# of their own, so that a route can start again without the repair. The ECO's route routes the changed nets and their
+# neighbours, with the routing stage's iterations, and its report keeps the routed database where the ECO made the
+# router's violations or the slack worse.
 ECO_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slack.tcl,$(ROUTE_HASH))
 ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl flow/route_retry.sh,$(ECO_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
-# ECO=skip finishes from the routed database without the timing ECO, and is the default: the ECO that routes every net
-# again ended with 470 router violations and setup -241.8 ps on route-a-6, against the route's own 17 and -282 ps
-# (runs/eco_a_2.rst), so the layouts that are signed off are finished without it. ECO=run finishes from the ECO.
-ECO ?= skip
+# ECO=run, the default, finishes from the ECO's database. ECO=skip finishes from the routed database without it.
+ECO ?= run
 FINAL_FROM = $(if $(filter skip,$(ECO)),route,eco)
 FINAL_SOURCE = $(if $(filter skip,$(ECO)),5_2_route.odb,5_3_eco.odb)
 FINAL_HASH := $(call hash,$(TIMING_INPUTS) flow/finish.tcl,$(if $(filter skip,$(ECO)),$(ROUTE_HASH) without the ECO,$(ECO_HASH)))
@@ -155,7 +154,7 @@ $(BUILD)/eco_repair.stamp: | $(BUILD)/route.stamp
 	BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
 	echo $(ECO_REPAIR_HASH) > $@
 
-# The ECO's route: every net again from its guides, then the report on extracted parasitics
+# The ECO's route of the changed nets, then the report on extracted parasitics
 $(BUILD)/eco.stamp: | $(BUILD)/eco_repair.stamp
 	@test -f $(JEMALLOC) || { echo "eco: no $(JEMALLOC); install Debian's libjemalloc2 (scripts/setup.sh)"; exit 1; }
 	test ! -f $(BUILD)/5_2_route_drc.rpt || cp $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_2_route_drc.rpt.route
