@@ -64,6 +64,30 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_report -verbose
 
+# Repair again on the global routes' parasitics, then route the changed nets
+# The routes give each net its length and layers, where the placement estimate has only a Steiner length at the
+# platform's mean wire RC: on route-b-4 the extracted wire capacitance ran at a median 1.35 times that estimate and
+# over 1.86 times on one net in ten (runs/signoff_b_4.rst), so the repairs before routing left x1 and x2 cells on 75
+# to 170 um nets that sign-off found over the slew limit. The margin of 10% covers the detailed route's detours. The
+# report of the incremental route replaces the first one, so the count below is the route that is saved.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 40 -skip_last_gasp
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+read_sdc constraints/shift.sdc
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {rst_n presetn}]
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+file delete -force $congestion_report
+global_route -start_incremental -allow_congestion -congestion_iterations 5
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_report
+
 # Count the congested gcells that the route left, for the detailed-routing stage to check
 # The router writes the report only when congestion remains (a stock run without overflow left none), and the old
 # report was deleted before the route, so a missing report means no overflow.
