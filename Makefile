@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 LEVELS = fillet_cta fillet_cta_quota
 
-.PHONY: all test ci bench model signoff early check-floorplan clean
+.PHONY: all test ci bench model signoff handoff early check-floorplan clean
 
 all: place
 
@@ -30,17 +30,35 @@ check-floorplan:
 # Build both levels to GDS, sign them off, and run the project's own checks of scan, reset and layout
 signoff:
 	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level gds || exit 1; \
+	  $(MAKE) LEVEL=$$level ECO=run gds || exit 1; \
 	done
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 || status=1; \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
 	  scripts/scan_shift.sh $$level || status=1; \
 	  scripts/four_state.sh $$level || status=1; \
 	  scripts/lockstep.sh $$level || status=1; \
 	done; \
 	scripts/check_layout.sh || status=1; \
 	exit $$status
+
+# Write the hand-off views of both levels from their final databases, then check that they agree
+# Each corner's timing view is written in a session of its own (flow/handoff.tcl).
+handoff:
+	for level in $(LEVELS); do \
+	  test -f build/$$level/6_final.odb -a -f build/$$level/6_final.gds || { echo "handoff: build $$level first (make signoff)"; exit 1; }; \
+	  mkdir -p build/$$level/handoff && cp build/$$level/6_final.gds build/$$level/handoff/fillet_cta.gds || exit 1; \
+	  for mode in func shift; do \
+	    BUILD=build/$$level HANDOFF_STEP=views HANDOFF_MODE=$$mode $(OPENROAD) -log build/$$level/handoff/views_$$mode.log flow/handoff.tcl || exit 1; \
+	  done; \
+	  for corner in slow typical fast; do \
+	    BUILD=build/$$level HANDOFF_STEP=timing HANDOFF_CORNER=$$corner $(OPENROAD) -log build/$$level/handoff/timing_$$corner.log flow/handoff.tcl || exit 1; \
+	  done; \
+	done
+	$(PYTHON_EXE) scripts/check_views.py build/fillet_cta/handoff/fillet_cta.lef build/fillet_cta/handoff/fillet_cta.gds \
+	  build/fillet_cta/handoff/fillet_cta.v build/fillet_cta_quota/handoff/fillet_cta.lef
+	$(PYTHON_EXE) scripts/check_views.py build/fillet_cta_quota/handoff/fillet_cta.lef build/fillet_cta_quota/handoff/fillet_cta.gds \
+	  build/fillet_cta_quota/handoff/fillet_cta.v
 
 clean:
 	rm -rf build/fillet_cta build/fillet_cta_quota build/signoff

@@ -1,9 +1,9 @@
 # Fillet-CTA timing ECO on the routed database: repair
 #
 # Repairs the routed layout on its extracted parasitics (5_3_eco_routed.spef from flow/eco_extract.tcl), takes the wires
-# off every signal net, keeping the guides, and writes 5_3_eco_repaired.odb. The ECO's route stage then routes all nets
-# again from their guides (flow/detail_route.tcl under flow/route_retry.sh) and reports the slack after it
-# (flow/eco_report.tcl).
+# off the nets that the repair changed and their neighbours, keeping the guides, and writes 5_3_eco_repaired.odb. The
+# ECO's route stage then routes those nets (flow/detail_route.tcl under flow/route_retry.sh) and reports the slack
+# after it (flow/eco_report.tcl).
 
 source flow/libraries.tcl
 read_db $::env(BUILD)/5_2_route.odb
@@ -65,7 +65,7 @@ global_route -start_incremental -allow_congestion -congestion_iterations 5
 # Repair the clock leaf nets whose registers see too much clock slew, ahead of the data repairs that see their delay
 source flow/eco_clock.tcl
 lappend summary [eco_clock_leaves $block]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 # Setup repair takes 100 passes: on route-a-1's database the probe's 20 passes took setup from -454 to -227 ps and left
 # 977 endpoints failing.
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_last_gasp
@@ -125,22 +125,70 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 global_connect
 check_placement -verbose
 
-# Take the wires off every signal and clock net, keeping their guides, so that the route stage routes the whole layout
-# again. Routing only the changed nets on route-a-6's repaired database stopped every 20 minutes or so with DRT-1231
-# on pins of nets that the repair had not touched, 1.4 to 3.8 um from its nearest changed cell, and route-a-4's
-# continuation without any change met the same error (runs/eco_a_1.rst).
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+# Take the wires off the changed nets and off every net with a pin near a changed cell, keeping their guides
+# The router computes the access points of the pins around a new or moved cell afresh, and on route-a-6's repaired
+# database it stopped with DRT-1231 on pins of untouched nets 1.4 to 3.8 um from the nearest changed cell
+# (runs/eco_a_1.rst). Those nets are routed again with the changed ones, and route_retry.sh unroutes any further pin
+# that the router names; every other wire stays as routed.
+set reach [expr {4 * [$block getDbUnitsPerMicron]}]
+set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]" $inst
+}
+set reroute {}
+foreach {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set reroute $name 1
+  }
+}
+foreach name [dict keys $moved] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bin_size}]
+  set row [expr {[$box yMin] / $bin_size}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach near [dict get $bins $key] {
+        set other [$near getBBox]
+        if {[$other xMin] > [$box xMax] + $reach || [$other xMax] < [$box xMin] - $reach ||
+            [$other yMin] > [$box yMax] + $reach || [$other yMax] < [$box yMin] - $reach} {
+          continue
+        }
+        foreach iterm [$near getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set reroute [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set unrouted 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
 }
-puts "eco: took the wires off $unrouted nets"
-lappend summary "eco: [dict size $moved] cells added, moved or resized, $changed nets changed, wires taken off all $unrouted routed nets"
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+puts "eco: took the wires off $unrouted nets, $changed of them changed; $routed_nets nets keep their wires"
+lappend summary "eco: [dict size $moved] cells added, moved or resized, $changed nets changed, wires taken off $unrouted nets, $routed_nets kept"
 
 write_db $::env(BUILD)/5_3_eco_repaired.odb
 set out [open $::env(BUILD)/5_3_eco_repair.txt w]

@@ -22,6 +22,44 @@ set in [open $::env(BUILD)/5_3_eco_repair.txt]
 set summary [split [string trim [read $in]] \n]
 close $in
 lappend summary [eco_slack after]
+
+# Keep the routed database where the ECO made anything worse
+# The ECO is taken only with no more router violations than the route left and no worse slack in either mode.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set in [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+  return $count
+}
+proc slack_figures {line} {
+  if {![regexp {func setup (-?[0-9.]+) ps, func hold (-?[0-9.]+) ps, shift hold (-?[0-9.]+) ps} $line -> setup hold shift]} {
+    error "eco_report: no slack figures in '$line'"
+  }
+  return [list $setup $hold $shift]
+}
+set before [slack_figures [lsearch -inline $summary "eco: before:*"]]
+set after [slack_figures [lindex $summary end]]
+set route_count [route_violations $::env(BUILD)/5_2_route_drc.rpt]
+set eco_count [route_violations $::env(BUILD)/5_3_eco_drc.rpt]
+set worse {}
+foreach name {{func setup} {func hold} {shift hold}} old $before new $after {
+  if {$new < $old && $new < 0} {
+    lappend worse "$name $old to $new ps"
+  }
+}
+if {$eco_count > $route_count} {
+  lappend worse "router violations $route_count to $eco_count"
+}
+if {[llength $worse]} {
+  lappend summary "eco: not taken, [join $worse {, }]; the final database comes from the route"
+  file copy -force $::env(BUILD)/5_2_route.odb $::env(BUILD)/5_3_eco.odb
+} else {
+  lappend summary "eco: taken, router violations $route_count to $eco_count"
+}
 set out [open $::env(BUILD)/5_3_eco_report.txt w]
 puts $out [join $summary \n]
 close $out
+puts [join $summary \n]
