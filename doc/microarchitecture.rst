@@ -254,7 +254,7 @@ cta_index holds the four index way macros and the per-set state in flip-flops. A
    * - pointer
      - the way from which the search for a clean way starts. It moves past the way written by each map or install.
 
-The set state has two read ports. Each is a 256:1 selection addressed from registers, so that no grant decision reaches it. The direct port reads, in RQ, the set of the head of the L2 request buffer, or of the unmap while cta_alloc presents one. The early port reads the set of the map on the pending port, else of the fill request, one cycle ahead of the grant into a copy. At the end of RQ the state of the granted request is registered into IX from the direct read or from the copy. The choice follows from registers, because an L2 request or an unmap is granted only while no fill request is valid, and a map or a fill request only with its copy.
+The set state has two read ports. Each is a 256:1 selection addressed from registers, so that no grant decision reaches it. The direct port reads, in RQ, the set of the head of the L2 request buffer, or of the unmap while cta_alloc presents one. The early port reads the set of the map on the pending port, else of the fill request, one cycle ahead of the grant into a copy. The fill queue registers its request's set (fq_set) as it loads the request, so the early set select passes one 2:1 choice before the 256 sets. At the end of RQ the state of the granted request is registered into IX from the direct read or from the copy. The choice follows from registers, because an L2 request or an unmap is granted only while no fill request is valid, and a map or a fill request only with its copy.
 
 Each read takes the writes that land at the end of its cycle, which are the registered map write, the held update of the LA cycle and the dirty clear. The update that the operation ahead makes in IX is not forwarded in RQ, because it depends on the way compares. Instead, when that operation has read the same set, IX uses the held update, which holds it by then, in place of the registered read. The copy is brought up to date in the same way in its grant cycle, from the held update and from a map write registered in its load cycle. The way search picks the lowest invalid way, else the first clean way from the pointer on.
 
@@ -395,7 +395,7 @@ A read issued after the acknowledgement sees the written value, and the pipeline
 Evict buffer
 ~~~~~~~~~~~~
 
-cta_evict holds four dirty victims from line installs, each with its line address and 128-bit data behind one clock gate per slot. A victim is written to BASE + 8192 + its line with a full strobe and leaves at its acknowledgement. The lowest slot waiting to be written and its line are registered from the next slot states, so the write channel starts its address from flip-flops. The evict buffer never answers lookups. A line fill of a line that is in the evict buffer waits in WAIT_EVICT until that slot is acknowledged, so its read sees the written data. The slot's data stays in place until the acknowledgement, and the write channel drives fb_wr_req_data from it.
+cta_evict holds four dirty victims from line installs, each with its line address and 128-bit data behind one clock gate per slot. A victim is written to BASE + 8192 + its line with a full strobe and leaves at its acknowledgement. The lowest slot waiting to be written and its line are registered from the next slot states, so the write channel starts its address from flip-flops. The evict buffer never answers lookups. A line fill of a line that is in the evict buffer waits in WAIT_EVICT until that slot is acknowledged, so its read sees the written data. The slot's data stays in place until the acknowledgement. The write channel reads it as it takes the write and drives fb_wr_req_data from a register loaded with the head of its queue, from a register copy of the queue's tail or from the new write, so the port comes straight from a flip-flop.
 
 Unmap engine
 ~~~~~~~~~~~~

@@ -152,7 +152,7 @@ Each reset asserts asynchronously and is released through a two-stage synchroniz
 
 The modes are func and shift. In shift, scan_en and test_mode are 1, both clocks run at 10 ns, the reset synchronizers are bypassed and every clock gate is open. The tester holds rst_n and presetn released while it shifts, so the shift constraints set both to 1. Without that, the bypassed synchronizers would let each reset port be timed as data into the synchronous resets and into apb_pready within the reset ports' 1.25 ns bound. The pclk flip-flops form chain 0. The clk flip-flops are balanced over chains 1 to 15.
 
-The clock enters at the middle of the north edge, which keeps the longest branch of the tree near half the block's length. The tree is built from LVT buffers up to BUFx12, with its wires estimated on M5. The SRAM clock pins hang on the register tree rather than on a tree of their own, so that the macros and the flip-flops that read them are balanced. Each SRAM takes a buffer of its own at its clock pin, fed from the net that drives the nearest register leaf, so the SRAM sees about the leaf's latency.
+The clock enters at the middle of the north edge, which keeps the longest branch of the tree near half the block's length. The tree is built from LVT buffers up to BUFx12, with its wires estimated on M5. The SRAM clock pins hang on the register tree rather than on a tree of their own, so that the macros and the flip-flops that read them are balanced. Each SRAM takes a buffer of its own at its clock pin, fed from the net one level above the nearest register leaf, so the SRAM is clocked one buffer stage before the registers beside it. Every SRAM input needs 50 ps of hold, and clocked at the leaf's own latency the SRAMs needed hold buffers on their address pins that cost the worst setup path 288 ps at SS (runs/grt_a_15.rst).
 
 The tree builder gives the ungated registers a tree of their own about ten levels deep, while the branches behind the clock gates pass about eight stages including the gate, so that the gated registers arrive some 110 ps early at the fast corner. Before hold is repaired on global-route parasitics, each clock gate therefore takes delay buffers ahead of its clock pin until its branch arrives at the mean of the ungated registers.
 

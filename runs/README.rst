@@ -918,3 +918,75 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - not routed
      - not read
      - eco_a_3
+   * - place-a-12
+     - fillet_cta
+     - RTL with the write-data register and fq_set, synthesis buffers removed
+     - placement, stopped: 19,912 repair buffers, setup -0.696 ns
+     - not read
+     - -0.696
+     - -629.0
+     - not run
+     - not run
+     - not run
+     - not read
+     - grt_a_15
+   * - grt-a-13
+     - fillet_cta
+     - as place-a-12 with the synthesis buffers kept; wire capacitance 1.35 times, 20% repair margins, bank 1 strip blockages, sink clusters of 16
+     - global route, stopped in its repair: 9,573 placement buffers, overflow 171, setup -0.367 ns before the repair on global-route parasitics
+     - not read
+     - -0.367
+     - not read
+     - -0.055
+     - 171
+     - not routed
+     - 36,889 with the macros at placement
+     - grt_a_15
+   * - grt-a-13m
+     - fillet_cta
+     - as grt-a-13 without the repair margins
+     - global route, stopped in its repair: 6,569 placement buffers, overflow 112, setup -0.452 ns before the repair
+     - not read
+     - -0.452
+     - not read
+     - -0.072
+     - 112
+     - not routed
+     - 36,051 with the macros at placement
+     - grt_a_15
+   * - grt-a-14
+     - fillet_cta
+     - tail copy of the write data; platform wire estimate; SRAMs one level above the leaves; bank 1 strip blockages
+     - global route, stopped in its incremental route: overflow 175, setup -0.317 ns before the repair on global-route parasitics and -0.095 ns after it
+     - 130,331 after placement
+     - -0.095
+     - not read
+     - not read
+     - 175
+     - not routed
+     - 35,335 with the macros at placement
+     - grt_a_15
+   * - grt-a-15
+     - fillet_cta
+     - as grt-a-14 without the bank 1 strip blockages
+     - global route with repair on its parasitics: overflow 16, setup -0.069 ns, hold met, register clock spread 110.3 ps
+     - 130,014 after placement
+     - -0.069
+     - -1.37
+     - +0.001
+     - 16
+     - not routed
+     - 37,015 with the macros (54.6%)
+     - grt_a_15
+   * - grt-b-11
+     - fillet_cta_quota
+     - as grt-a-15, before the incremental route allowed congestion
+     - global route, stopped in its incremental route: overflow 409, setup -0.380 ns before the repair on global-route parasitics and -0.097 ns after it, register clock spread 231.2 ps at the tree
+     - 133,855 after placement
+     - -0.097
+     - not read
+     - not read
+     - 409
+     - not routed
+     - 35,606 with the macros at placement
+     - grt_a_15
