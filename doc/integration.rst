@@ -141,3 +141,40 @@ What to tie and constrain
      - 5 ns of input and output delay against pclk
    * - power
      - M8 and M9 straps from the chip grid, with bumps every 50 um along the block
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each revision into build/LEVEL/handoff/ from its final database. Use them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - use
+   * - layout
+     - fillet_cta.gds
+     - chip assembly; the SRAMs are empty cells to be merged from their own layouts
+   * - abstract
+     - fillet_cta.lef
+     - chip floorplanning and routing: outline, pins, obstructions on M1 to M7, supply pins on M8 and M9
+   * - netlist
+     - fillet_cta.v, fillet_cta_supply.v
+     - chip timing and simulation, and with the supply connections for power checks; neither holds the physical-only cells
+   * - constraints
+     - fillet_cta_func.sdc, fillet_cta_shift.sdc
+     - the block's own constraints in each mode, with the propagated clock tree; the port budgets refer to internal register clock pins, so read them with the block's netlist
+   * - parasitics
+     - fillet_cta_slow.spef, fillet_cta_typical.spef, fillet_cta_fast.spef
+     - flat chip timing; the kit's extraction rules hold one process corner, so the three files are equal
+   * - timing model
+     - fillet_cta_slow.lib, fillet_cta_typical.lib, fillet_cta_fast.lib
+     - chip timing without the block's netlist, functional mode; each corner is written in a session of its own, and without the input driving cells, which the top's own drivers replace
+
+Both revisions keep the top module name fillet_cta, so their views carry the same cell name and differ only in their folders. ``scripts/check_views.py`` checks that the abstract's pins, the GDS's pin labels and the netlist's ports agree, and that both revisions' abstracts are identical.
+
+Open items
+----------
+
+Neither revision is signed off. The README and signoff/pending list each open item with its figure. The views have been written only from a globally routed test database, where the parasitics and timing models could not be extracted; they have not yet been built from a signed-off layout. The cost of the quota revision will be given here once both revisions are routed from one flow commit.

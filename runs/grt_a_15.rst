@@ -86,3 +86,8 @@ Not met
 -------
 
 The entry conditions for a detailed route are not met by grt-a-15: overflow is 16, not zero, and setup is -68.9 ps on global-route parasitics, not within -20 ps. It was routed (route-a-8) because the session's time left no further pass at the global route. Revision A's utilization rose 0.6 points with the repair on global-route parasitics; the same cost would take revision B past its 55% limit. The correlation of the global-route estimate with extraction waits for the route.
+
+route-a-8
+---------
+
+grt-a-15's database was routed on 14 threads with ROUTE_WITH_OVERFLOW given: 17 iterations in 1 hour 20 minutes (22:32 to 23:52), no router violation left. Memory peaked at 45.5 GB of the machine's 47 GB, with under 1 GB swapped. The ECO, fill, GDS and sign-off have not run on it.
