@@ -29,8 +29,8 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps setup unc
 | command | what it does | threads and time on this machine (15 cores, 47 GB) |
 |---|---|---|
 | `make test` | what CI runs (`scripts/ci.sh`): sign-off's lock, design, bench, coverage and mutant checks on both levels, revision A through placement with the floorplan checks, the early constraint checks on both levels, and the view check's failing case | about 25 minutes |
-| `make signoff` | both levels to GDS (synthesis, floorplan, placement, clock tree, global route with repair on its parasitics, detailed route, the timing ECO, fill and GDS), `signoff run` on each, then the project's scan, reset and layout checks | `NUM_CORES=10`: about 3.5 hours a level, one level at a time |
-| `make handoff` | the hand-off views of both levels into `build/LEVEL/handoff/` (GDS, LEF abstract, netlists with and without supplies, SDC per mode, SPEF and Liberty at SS, TT and FF) and the check that they agree (`scripts/check_views.py`) | two threads, about 10 minutes a level |
+| `make signoff` | both levels to GDS (synthesis, floorplan, placement, clock tree, global route with repair on its parasitics, detailed route, the timing ECO, fill and GDS), `signoff run` on each, then the project's scan, reset and layout checks | not yet run end to end; on revision A synthesis to global route took about 1.5 hours on 6 to 8 threads, the detailed route 1 hour 20 minutes on 14 (route-a-8), and a sign-off run about 40 minutes on ten; one level at a time |
+| `make handoff` | the hand-off views of both levels into `build/LEVEL/handoff/` (GDS, LEF abstract, netlists with and without supplies, SDC per mode, SPEF and Liberty at SS, TT and FF) and the check that they agree (`scripts/check_views.py`) | `NUM_CORES` threads; not yet timed on a final database (the abstract, netlists and SDC took under a minute a mode on a test database) |
 | `make LEVEL=L synth` ... `gds` | one stage at a time: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco-repair`, `eco`, `final`, `gds` | `NUM_CORES` threads |
 | `make bench LEVEL=L` | the testbench's twelve runs on the RTL (`tb/run.sh`) | under a minute after a 5-minute build |
 | `make model` | the Murphi models of the carve-out messages, the lookup pipeline and the register bridge | minutes |
