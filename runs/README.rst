@@ -990,3 +990,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - not routed
      - 35,606 with the macros at placement
      - grt_a_15
+   * - route-a-8
+     - fillet_cta
+     - RTL and flow of grt-a-15, ROUTE_WITH_OVERFLOW given, 14 threads, finished without the ECO
+     - detailed route, 17 iterations in 1 h 20 min; final report on extraction
+     - 130,014 after placement
+     - -0.147
+     - -11.9
+     - -0.029
+     - 16 (from grt-a-15)
+     - 0
+     - 37,015 with the macros (54.6%)
+     - grt_a_15

@@ -90,4 +90,23 @@ The entry conditions for a detailed route are not met by grt-a-15: overflow is 1
 route-a-8
 ---------
 
-grt-a-15's database was routed on 14 threads with ROUTE_WITH_OVERFLOW given: 17 iterations in 1 hour 20 minutes (22:32 to 23:52), no router violation left. Memory peaked at 45.5 GB of the machine's 47 GB, with under 1 GB swapped. The ECO, fill, GDS and sign-off have not run on it.
+grt-a-15's database was routed on 14 threads with ROUTE_WITH_OVERFLOW given: 17 iterations in 1 hour 20 minutes (22:32 to 23:52), no router violation left. Memory peaked at 45.5 GB of the machine's 47 GB, with under 1 GB swapped. It was finished without the ECO (``make ECO=skip gds``). The final stage's report on its extraction::
+
+    worst slack max -146.70
+    worst slack min -28.96
+    tns max -11865.29
+    clock_report: clk  registers  18363 pins  late arrival  431.2 to  547.2 ps (mean  478.4, skew 116.0)
+
+Against route-a-7 (runs/route_a_7.rst) setup improved from -196.7 to -146.7 ps and TNS from -20.3 to -11.9 ns, the register clock spread narrowed from 146.2 to 116.0 ps, and hold went from -17.7 to -29.0 ps. The worst setup paths end at the index's set reads (u_lookup.u_index.early_valid[3], ix_read_valid[0], u_lookup.ix_page_busy).
+
+Correlation of the global-route estimate with extraction, from ``runs/probes/correlation.py`` on grt-a-15's estimate (``estimate_parasitics -global_routing -spef_file``) against route-a-8's extraction (6_final.spef), 135,845 nets::
+
+    extracted cap (fF)  nets    cap ratio p10 / median / p90    res ratio p10 / median / p90
+         0 to 2        103284     0.30 /  0.67 /  1.06     0.48 /  0.69 /  0.94
+         2 to 5         10787     0.87 /  1.07 /  1.24     0.81 /  0.93 /  1.07
+         5 to 10         9282     0.91 /  1.12 /  1.28     0.84 /  0.95 /  1.09
+        10 to 20         9233     1.01 /  1.18 /  1.34     0.89 /  0.97 /  1.10
+        20 to 50         3233     1.08 /  1.23 /  1.35     0.93 /  1.00 /  1.11
+        50 to up           26     1.13 /  1.26 /  1.40     0.94 /  0.97 /  1.03
+
+The long nets, which set the slew misses, carry 18 to 26% more capacitance than the global-route estimate, and their resistance matches it. A capacitance scale of about 1.2 on the layers for the repair on global-route parasitics, or a capacitance margin of that size there, is the correction that these figures support. The ECO and the sign-off run had not finished when this record was written.

@@ -39,8 +39,11 @@ def read_spef(path):
                 current = None
                 section = None
             elif section == "names" and line.startswith("*"):
-                key, name = line.split(None, 1)
-                names[key] = name
+                fields = line.split(None, 1)
+                if len(fields) == 2 and fields[0][1:].isdigit():
+                    names[fields[0]] = fields[1]
+                else:
+                    section = None
             elif section == "res" and current is not None and line:
                 fields = line.split()
                 if len(fields) >= 4:

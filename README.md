@@ -4,7 +4,7 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 **The design is not signed off.** Neither revision has reached SIGNOFF PASS. The open items are listed below and, with their figures, in signoff/pending.
 
-![Revision A after route-a-7: cells by kind](runs/fillet_cta_route.png)
+![Revision A after route-a-8: cells by kind](runs/fillet_cta_route.png)
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ These scripts cover targets that the sign-off command does not measure, or that 
 
 ## Status
 
-Figures name the run that made them. The RTL and flow of this commit were run to the global route on both revisions and routed on revision A (runs/grt_a_15.rst). Revision A's route-a-8 on this commit's flow left no router violation after 17 iterations, but its ECO, final database, GDS and sign-off run have not run, so its last full sign-off is signoff-a-4 on route-a-7 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). Revision B's last full sign-off is signoff-b-5 on route-b-5 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). signoff/pending still describes those two sign-off runs.
+Figures name the run that made them. The RTL and flow of this commit were run to the global route on both revisions and routed on revision A (runs/grt_a_15.rst). Revision A's route-a-8 on this commit's flow left no router violation after 17 iterations and was finished without the ECO: the flow's report on its extraction reads setup -146.7 ps (TNS -11.9 ns) and hold -29.0 ps, against route-a-7's -196.7 ps (TNS -20.3 ns) and -17.7 ps. Its ECO and its sign-off run have not finished, so its last full sign-off is signoff-a-4 on route-a-7 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). Revision B's last full sign-off is signoff-b-5 on route-b-5 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). signoff/pending still describes those two sign-off runs.
 
 Closed:
 - Specification, plan, protocol models, full-size RTL of both revisions and the twelve bench runs, which pass on both revisions with this commit's RTL. Sign-off's design, bench, coverage and mutant checks pass on both revisions with it, and the lockstep simulation of revision B's synthesized netlist against the RTL finds 0 mismatches.
@@ -63,7 +63,7 @@ Closed:
 - `make handoff` and the view check exist; the views have been built only from a test database.
 
 Open (nothing is signed off):
-- Revision A: route-a-8 waits for its ECO, fill, GDS and sign-off run. Its global route did not meet the entry conditions for a detailed route (16 overflow, -68.9 ps setup against -20 ps), and it was routed with `ROUTE_WITH_OVERFLOW` giving the reason. The correlation of the global-route estimate with extraction is not yet measured on it.
+- Revision A: route-a-8 is finished without the ECO and waits for the ECO and a sign-off run. Its global route did not meet the entry conditions for a detailed route (16 overflow, -68.9 ps setup against -20 ps), and it was routed with `ROUTE_WITH_OVERFLOW` giving the reason. On it, the extracted wire capacitance of nets over 10 fF runs at a median 1.18 to 1.26 times the global-route estimate, and their resistance at 0.97 to 1.00 times (runs/grt_a_15.rst), so the repair on global-route parasitics still sees long nets light.
 - Revision B was not routed on this commit's RTL and flow. Its global route (grt-b-11) kept 409 overflow in the south strip at x 340 to 380 um, and some of its gated clock branches arrive up to 200 ps after the ungated registers, which the clock gate balancing cannot correct because it only delays early gates. Its utilization at the global route would pass 55% with the 0.6 points that the repair on global-route parasitics cost revision A.
 - Slack, clocks and electrical on both revisions, as listed in signoff/pending for the last sign-off runs. The clock tree is not yet designed from the floorplan as a trunk with balanced leaf clusters.
 - The cost of the quota revision cannot yet be given from one flow commit, and `signoff run --release` has not run.
