@@ -1,0 +1,34 @@
+Sign-off of route-a-8 without the ECO
+=====================================
+
+signoff-a-5
+-----------
+
+``signoff run signoff/fillet_cta.toml -j 14 --out build/signoff_a_5`` on route-a-8's final database, GDS and netlist (RTL and flow of grt-a-15, finished with ``make ECO=skip gds``), with the pending rows of signoff-a-4. The figures below are the checks that had ended when this record was written; the run had not reached its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-a-4 (route-a-7)
+     - signoff-a-5 (route-a-8)
+   * - slack, setup at SS
+     - -0.197 ns, 482 endpoints, 19.8 ns in all
+     - -0.147 ns, 415 of 38,572 endpoints, 11.8 ns in all (u_pending.pp_valid to u_lookup.u_index.early_valid[3])
+   * - slack, output setup
+     - -0.067 ns on 27 of 307 outputs (fb_wr_req_data)
+     - no output fails
+   * - slack, hold
+     - -0.018 ns at SS, -0.002 ns at FF (4 endpoints)
+     - -0.027 ns at SS, -0.020 ns at TT, -0.016 ns at FF (2 endpoints, scan_in[14] to u_lookup.u_index.valid_bits[805]/SI)
+   * - electrical, slew at SS, TT, FF
+     - 3,947, 283 and 102 pins
+     - 1,328, 48 and 38 pins (worst 0.552 ns at _131223_/A2)
+   * - electrical, capacitance
+     - 38 to 43 pins, worst 36.4 fF
+     - 1 to 3 pins, worst 25.4 fF against 23.0 fF
+   * - passed
+     - 25 checks
+     - size, structure, placement, grid, design, crossings, equiv, bench, coverage, lvs, macros, parasitics, gatesim and corners so far
+
+The output budgets are met because the frame-buffer write data now leaves from a register. The slew misses fell to a third with the repair on global-route parasitics, and the rest sit on nets whose extracted capacitance runs 18 to 26% over that estimate (runs/grt_a_15.rst). No repair has yet run on the extracted layout.

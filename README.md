@@ -10,12 +10,12 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock | 1.25 ns at SS | -0.069 ns on global-route parasitics (grt-a-15, RTL of this commit); routed in route-a-8, not yet signed off. Last sign-off: -0.197 ns (signoff-a-4, route-a-7, RTL 6c2640e) | -0.299 ns (signoff-b-5, route-b-5, RTL 6c2640e); -0.097 ns on global-route parasitics with this RTL (grt-b-11, not saved) |
-| hold | met at FF, 10 ps uncertainty | met on global-route parasitics (grt-a-15); -0.018 ns at SS in signoff-a-4 | -0.036 ns at FF (signoff-b-5) |
+| core clock | 1.25 ns at SS | -0.147 ns after routing, 415 endpoints (signoff-a-5 on route-a-8 without the ECO, RTL of this commit); -0.069 ns on global-route parasitics (grt-a-15); -0.197 ns in signoff-a-4 (route-a-7) | -0.299 ns (signoff-b-5, route-b-5, RTL 6c2640e); -0.097 ns on global-route parasitics with this RTL (grt-b-11, not saved) |
+| hold | met at FF, 10 ps uncertainty | -0.027 ns at SS and -0.016 ns at FF on 2 scan inputs (signoff-a-5); met on global-route parasitics (grt-a-15) | -0.036 ns at FF (signoff-b-5) |
 | routing | M1 to M7, no overflow, clean | 16 global-route overflow (grt-a-15); no router violation after 17 iterations (route-a-8, 1 h 20 min) | 87 overflow, one M3 spacing marker (signoff-b-5); 409 overflow with this RTL (grt-b-11) |
-| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | constrained; the frame-buffer write data now leaves from a register; -0.067 ns output setup in signoff-a-4 | -0.089 ns output setup (signoff-b-5) |
+| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | met: no output fails (signoff-a-5), since the frame-buffer write data leaves from a register; -0.067 ns in signoff-a-4 | -0.089 ns output setup (signoff-b-5) |
 | clock slew | 60 ps at TT | register clock arrivals spread 110.3 ps at SS (grt-a-15); 116 ps clock slew in signoff-a-4 | 134 ps (signoff-b-5) |
-| electrical | slew and capacitance limits | 658 slew violations repaired on global-route parasitics (grt-a-15); 3,947 pins over the slew limit in signoff-a-4 | 4,473 pins (signoff-b-5) |
+| electrical | slew and capacitance limits | 1,328 pins over the slew limit at SS and 1 to 3 over capacitance (signoff-a-5), against 3,947 and 43 in signoff-a-4 | 4,473 pins (signoff-b-5) |
 | outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 54.6% at the global route (grt-a-15) | 54.3% at the end (route-b-5) |
 | static IR drop | 3% per rail | 1.36% VDD, 1.07% VSS (signoff-a-4) | 1.37%, 1.24% (signoff-b-5) |
 | hit latency, throughput | at most 6 cycles, 900 ops and 62 maps per 1,000 cycles | 5 cycles, 900, 63 (bench on the RTL of this commit) | 5 cycles, 900, 63 (bench on the RTL of this commit) |
@@ -53,7 +53,7 @@ These scripts cover targets that the sign-off command does not measure, or that 
 
 ## Status
 
-Figures name the run that made them. The RTL and flow of this commit were run to the global route on both revisions and routed on revision A (runs/grt_a_15.rst). Revision A's route-a-8 on this commit's flow left no router violation after 17 iterations and was finished without the ECO: the flow's report on its extraction reads setup -146.7 ps (TNS -11.9 ns) and hold -29.0 ps, against route-a-7's -196.7 ps (TNS -20.3 ns) and -17.7 ps. Its ECO and its sign-off run have not finished, so its last full sign-off is signoff-a-4 on route-a-7 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). Revision B's last full sign-off is signoff-b-5 on route-b-5 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). signoff/pending still describes those two sign-off runs.
+Figures name the run that made them. The RTL and flow of this commit were run to the global route on both revisions and routed on revision A (runs/grt_a_15.rst). Revision A's route-a-8 on this commit's flow left no router violation after 17 iterations and was finished without the ECO: the flow's report on its extraction reads setup -146.7 ps (TNS -11.9 ns) and hold -29.0 ps, against route-a-7's -196.7 ps (TNS -20.3 ns) and -17.7 ps. Its sign-off run (signoff-a-5, runs/signoff_a_5.rst) had not reached its verdict when this file was written, and the ECO has not run on it, so its last finished sign-off is signoff-a-4 on route-a-7 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). Revision B's last full sign-off is signoff-b-5 on route-b-5 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). signoff/pending gives revision A's slack and electrical rows from signoff-a-5 and its other rows from signoff-a-4, and revision B's from signoff-b-5.
 
 Closed:
 - Specification, plan, protocol models, full-size RTL of both revisions and the twelve bench runs, which pass on both revisions with this commit's RTL. Sign-off's design, bench, coverage and mutant checks pass on both revisions with it, and the lockstep simulation of revision B's synthesized netlist against the RTL finds 0 mismatches.
