@@ -27,8 +27,13 @@ signoff-a-5
    * - electrical, capacitance
      - 38 to 43 pins, worst 36.4 fF
      - 1 to 3 pins, worst 25.4 fF against 23.0 fF
+   * - clocks, clock slew at TT
+     - 116.4 ps on 139 of 18,216 pins
+     - 214.6 ps on 86 of 18,450 pins, worst at u_lookup.gen_bank[7].tg_op_local[25] (at most 60 ps)
    * - passed
      - 25 checks
-     - size, structure, placement, grid, design, crossings, equiv, bench, coverage, lvs, macros, parasitics, gatesim and corners so far
+     - size, structure, placement, grid, design, crossings, equiv, bench, coverage, mutants, lvs, drc, macros, parasitics, gatesim, corners, power, IR drop, exceptions, constrained, sdc and rtl; routing and goals had not ended
 
-The output budgets are met because the frame-buffer write data now leaves from a register. The slew misses fell to a third with the repair on global-route parasitics, and the rest sit on nets whose extracted capacitance runs 18 to 26% over that estimate (runs/grt_a_15.rst). No repair has yet run on the extracted layout.
+The output budgets are met because the frame-buffer write data now leaves from a register. The slew misses fell to a third with the repair on global-route parasitics, and the rest sit on nets whose extracted capacitance runs 18 to 26% over that estimate (runs/grt_a_15.rst). No repair has yet run on the extracted layout. The clock slew got worse at its worst pin, at data bank 7's TG operation copy on the east edge, and its cause is not yet read.
+
+The ECO's repair (eco-a-4) ran beside the sign-off on route-a-8: before it, func setup -146.7 ps, func hold -32.2 ps, shift hold -19.5 ps on the flow's extraction; it added, moved or resized 2,040 cells and changed 4,665 nets. Its rule for neighbouring nets (any pin within 4 um of a changed cell) took the wires off 114,604 nets and kept them on only 24,427, so its route would be close to a full reroute. That rule must be narrowed before the ECO's route is run; the route has not run.

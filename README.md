@@ -14,7 +14,7 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 | hold | met at FF, 10 ps uncertainty | -0.027 ns at SS and -0.016 ns at FF on 2 scan inputs (signoff-a-5); met on global-route parasitics (grt-a-15) | -0.036 ns at FF (signoff-b-5) |
 | routing | M1 to M7, no overflow, clean | 16 global-route overflow (grt-a-15); no router violation after 17 iterations (route-a-8, 1 h 20 min) | 87 overflow, one M3 spacing marker (signoff-b-5); 409 overflow with this RTL (grt-b-11) |
 | port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | met: no output fails (signoff-a-5), since the frame-buffer write data leaves from a register; -0.067 ns in signoff-a-4 | -0.089 ns output setup (signoff-b-5) |
-| clock slew | 60 ps at TT | register clock arrivals spread 110.3 ps at SS (grt-a-15); 116 ps clock slew in signoff-a-4 | 134 ps (signoff-b-5) |
+| clock slew | 60 ps at TT | 214.6 ps on 86 pins at TT (signoff-a-5), against 116 ps on 139 in signoff-a-4; register clock arrivals spread 116.0 ps at SS (route-a-8) | 134 ps (signoff-b-5) |
 | electrical | slew and capacitance limits | 1,328 pins over the slew limit at SS and 1 to 3 over capacitance (signoff-a-5), against 3,947 and 43 in signoff-a-4 | 4,473 pins (signoff-b-5) |
 | outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 54.6% at the global route (grt-a-15) | 54.3% at the end (route-b-5) |
 | static IR drop | 3% per rail | 1.36% VDD, 1.07% VSS (signoff-a-4) | 1.37%, 1.24% (signoff-b-5) |
@@ -53,7 +53,7 @@ These scripts cover targets that the sign-off command does not measure, or that 
 
 ## Status
 
-Figures name the run that made them. The RTL and flow of this commit were run to the global route on both revisions and routed on revision A (runs/grt_a_15.rst). Revision A's route-a-8 on this commit's flow left no router violation after 17 iterations and was finished without the ECO: the flow's report on its extraction reads setup -146.7 ps (TNS -11.9 ns) and hold -29.0 ps, against route-a-7's -196.7 ps (TNS -20.3 ns) and -17.7 ps. Its sign-off run (signoff-a-5, runs/signoff_a_5.rst) had not reached its verdict when this file was written, and the ECO has not run on it, so its last finished sign-off is signoff-a-4 on route-a-7 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). Revision B's last full sign-off is signoff-b-5 on route-b-5 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). signoff/pending gives revision A's slack and electrical rows from signoff-a-5 and its other rows from signoff-a-4, and revision B's from signoff-b-5.
+Figures name the run that made them. The RTL and flow of this commit were run to the global route on both revisions and routed on revision A (runs/grt_a_15.rst). Revision A's route-a-8 on this commit's flow left no router violation after 17 iterations and was finished without the ECO: the flow's report on its extraction reads setup -146.7 ps (TNS -11.9 ns) and hold -29.0 ps, against route-a-7's -196.7 ps (TNS -20.3 ns) and -17.7 ps. Its sign-off run (signoff-a-5, runs/signoff_a_5.rst) had not reached its verdict when this file was written, and the ECO has not run on it, so its last finished sign-off is signoff-a-4 on route-a-7 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). Revision B's last full sign-off is signoff-b-5 on route-b-5 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). signoff/pending gives revision A's rows from signoff-a-5, and revision B's from signoff-b-5.
 
 Closed:
 - Specification, plan, protocol models, full-size RTL of both revisions and the twelve bench runs, which pass on both revisions with this commit's RTL. Sign-off's design, bench, coverage and mutant checks pass on both revisions with it, and the lockstep simulation of revision B's synthesized netlist against the RTL finds 0 mismatches.
@@ -63,7 +63,7 @@ Closed:
 - `make handoff` and the view check exist; the views have been built only from a test database.
 
 Open (nothing is signed off):
-- Revision A: route-a-8 is finished without the ECO and waits for the ECO and a sign-off run. Its global route did not meet the entry conditions for a detailed route (16 overflow, -68.9 ps setup against -20 ps), and it was routed with `ROUTE_WITH_OVERFLOW` giving the reason. On it, the extracted wire capacitance of nets over 10 fF runs at a median 1.18 to 1.26 times the global-route estimate, and their resistance at 0.97 to 1.00 times (runs/grt_a_15.rst), so the repair on global-route parasitics still sees long nets light.
+- Revision A: route-a-8 is finished without the ECO. Its sign-off run leaves slack, clocks and electrical open (signoff-a-5). The ECO's repair ran on it, but its rule for neighbouring nets took the wires off 114,604 of 139,031 nets and must be narrowed before its route runs. Its global route did not meet the entry conditions for a detailed route (16 overflow, -68.9 ps setup against -20 ps), and it was routed with `ROUTE_WITH_OVERFLOW` giving the reason. On it, the extracted wire capacitance of nets over 10 fF runs at a median 1.18 to 1.26 times the global-route estimate, and their resistance at 0.97 to 1.00 times (runs/grt_a_15.rst), so the repair on global-route parasitics still sees long nets light.
 - Revision B was not routed on this commit's RTL and flow. Its global route (grt-b-11) kept 409 overflow in the south strip at x 340 to 380 um, and some of its gated clock branches arrive up to 200 ps after the ungated registers, which the clock gate balancing cannot correct because it only delays early gates. Its utilization at the global route would pass 55% with the 0.6 points that the repair on global-route parasitics cost revision A.
 - Slack, clocks and electrical on both revisions, as listed in signoff/pending for the last sign-off runs. The clock tree is not yet designed from the floorplan as a trunk with balanced leaf clusters.
 - The cost of the quota revision cannot yet be given from one flow commit, and `signoff run --release` has not run.
