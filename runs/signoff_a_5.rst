@@ -4,7 +4,11 @@ Sign-off of route-a-8 without the ECO
 signoff-a-5
 -----------
 
-``signoff run signoff/fillet_cta.toml -j 14 --out build/signoff_a_5`` on route-a-8's final database, GDS and netlist (RTL and flow of grt-a-15, finished with ``make ECO=skip gds``), with the pending rows of signoff-a-4. The figures below are the checks that had ended when this record was written; the run had not reached its verdict.
+``signoff run signoff/fillet_cta.toml -j 14 --out build/signoff_a_5`` on route-a-8's final database, GDS and netlist (RTL and flow of grt-a-15, finished with ``make ECO=skip gds``), with the pending rows of signoff-a-4. It ran for 38 minutes and ended::
+
+    SIGNOFF FAIL fillet_cta (not signed off): 24 passed; failed: record; open: slack, clocks, electrical
+
+The record check fails because the run was started without --record, so runs/signoff.csv still holds signoff-a-4's figures (setup, cell area and wire length differ, and die_aspect_ratio is not yet in it). routing and goals pass.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +36,7 @@ signoff-a-5
      - 214.6 ps on 86 of 18,450 pins, worst at u_lookup.gen_bank[7].tg_op_local[25] (at most 60 ps)
    * - passed
      - 25 checks
-     - size, structure, placement, grid, design, crossings, equiv, bench, coverage, mutants, lvs, drc, macros, parasitics, gatesim, corners, power, IR drop, exceptions, constrained, sdc and rtl; routing and goals had not ended
+     - size, structure, placement, grid, design, crossings, equiv, bench, coverage, mutants, lvs, drc, macros, parasitics, gatesim, corners, power, IR drop, exceptions, constrained, sdc and rtl; routing and goals pass
 
 The output budgets are met because the frame-buffer write data now leaves from a register. The slew misses fell to a third with the repair on global-route parasitics, and the rest sit on nets whose extracted capacitance runs 18 to 26% over that estimate (runs/grt_a_15.rst). No repair has yet run on the extracted layout. The clock slew got worse at its worst pin, at data bank 7's TG operation copy on the east edge, and its cause is not yet read.
 

@@ -53,7 +53,7 @@ These scripts cover targets that the sign-off command does not measure, or that 
 
 ## Status
 
-Figures name the run that made them. The RTL and flow of this commit were run to the global route on both revisions and routed on revision A (runs/grt_a_15.rst). Revision A's route-a-8 on this commit's flow left no router violation after 17 iterations and was finished without the ECO: the flow's report on its extraction reads setup -146.7 ps (TNS -11.9 ns) and hold -29.0 ps, against route-a-7's -196.7 ps (TNS -20.3 ns) and -17.7 ps. Its sign-off run (signoff-a-5, runs/signoff_a_5.rst) had not reached its verdict when this file was written, and the ECO has not run on it, so its last finished sign-off is signoff-a-4 on route-a-7 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). Revision B's last full sign-off is signoff-b-5 on route-b-5 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). signoff/pending gives revision A's rows from signoff-a-5, and revision B's from signoff-b-5.
+Figures name the run that made them. The RTL and flow of this commit were run to the global route on both revisions and routed on revision A (runs/grt_a_15.rst). Revision A's route-a-8 on this commit's flow left no router violation after 17 iterations and was finished without the ECO: the flow's report on its extraction reads setup -146.7 ps (TNS -11.9 ns) and hold -29.0 ps, against route-a-7's -196.7 ps (TNS -20.3 ns) and -17.7 ps. Its sign-off run (signoff-a-5, runs/signoff_a_5.rst) ended SIGNOFF FAIL: 24 checks pass, including routing, lvs and drc; slack, clocks and electrical are open; the record check fails because the run was made without --record, so runs/signoff.csv still holds signoff-a-4's figures on route-a-7 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). Revision B's last full sign-off is signoff-b-5 on route-b-5 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). signoff/pending gives revision A's rows from signoff-a-5, and revision B's from signoff-b-5.
 
 Closed:
 - Specification, plan, protocol models, full-size RTL of both revisions and the twelve bench runs, which pass on both revisions with this commit's RTL. Sign-off's design, bench, coverage and mutant checks pass on both revisions with it, and the lockstep simulation of revision B's synthesized netlist against the RTL finds 0 mismatches.
