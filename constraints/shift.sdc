@@ -6,8 +6,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 # APB clock from the tester
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-# Hold the scan enable and test mode active
-set_case_analysis 1 [get_ports scan_en]
+# Hold test mode active
+# The scan enable is not held: it switches between shift and capture cycles, so its input delay against clk times the
+# scan enable tree to every scan flip-flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 
 # Hold both resets released, because the tester keeps them inactive while it shifts. The bypassed synchronizers would

@@ -150,7 +150,7 @@ Clocks and resets
 
 Each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain. Every other flip-flop has a synchronous reset, because the kit's scan flip-flops have no asynchronous reset. The registers live in the clk domain. APB reaches them through a four-phase request and acknowledge that idles low, with two-stage synchronizers and held data. Wide register arrays that load rarely sit behind clock gates, one gate per entry.
 
-The modes are func and shift. In shift, scan_en and test_mode are 1, both clocks run at 10 ns, the reset synchronizers are bypassed and every clock gate is open. The tester holds rst_n and presetn released while it shifts, so the shift constraints set both to 1. Without that, the bypassed synchronizers would let each reset port be timed as data into the synchronous resets and into apb_pready within the reset ports' 1.25 ns bound. The pclk flip-flops form chain 0. The clk flip-flops are balanced over chains 1 to 15.
+The modes are func and shift. In shift, test_mode is 1, both clocks run at 10 ns, the reset synchronizers are bypassed and every clock gate is open. scan_en switches between shift and capture cycles, so it is timed as an input with 250 ps of delay against clk, like the scan inputs, and the tree that carries it to every scan flip-flop and clock gate has its setup and hold checked in shift. The tester holds rst_n and presetn released while it shifts, so the shift constraints set both to 1. Without that, the bypassed synchronizers would let each reset port be timed as data into the synchronous resets and into apb_pready within the reset ports' 1.25 ns bound. The pclk flip-flops form chain 0. The clk flip-flops are balanced over chains 1 to 15.
 
 The clock enters at the middle of the north edge, which keeps the longest branch of the tree near half the block's length. The tree is built from LVT buffers up to BUFx12, with its wires estimated on M5. The SRAM clock pins hang on the register tree rather than on a tree of their own, so that the macros and the flip-flops that read them are balanced. Each SRAM takes a buffer of its own at its clock pin, fed from the net one level above the nearest register leaf, so the SRAM is clocked one buffer stage before the registers beside it. Every SRAM input needs 50 ps of hold, and clocked at the leaf's own latency the SRAMs needed hold buffers on their address pins that cost the worst setup path 288 ps at SS (runs/grt_a_15.rst).
 

@@ -14,8 +14,8 @@ set_wire_rc -clock -layer M5
 source flow/clock_balance.tcl
 
 # Buffer every port, and the scan enable and test mode nets behind theirs
-# The placement's repair leaves the test controls alone, because the functional case analysis holds them constant; in
-# shift mode they switch, and the scan enable alone reaches every one of 17,000 flip-flops.
+# The placement's repair leaves the test controls alone, because the functional case analysis holds them constant. The
+# scan enable reaches every one of 17,000 flip-flops and is timed in shift mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 estimate_parasitics -placement
