@@ -124,9 +124,9 @@ L2 port
      - states
      - sector k in bits [4*k+3:4*k]
 
-Every accepted operation gets exactly one response. A lookup returns the access's four sector states. An update merges its states into the line under its mask and returns the four states after the merge. An operation on a page that is not mapped returns zero states, and an update to such a page changes nothing.
+Every accepted operation gets exactly one response. A lookup returns the access's four sector states. An update merges its states into the line under its mask and returns the four states after the merge. An operation that takes effect while its page is not mapped returns zero states, and an update then changes nothing.
 
-The block does not interpret the id. Responses to operations on the same line, that is the same page and access[6:3], return in the order in which the operations were accepted, and each reflects every earlier accepted operation on that line. Responses to operations on different lines may return in any order. The order on a line holds within one mapping of its page. An operation accepted before the page's unmap has been answered may be answered after an operation accepted once the page is mapped again.
+The block does not interpret the id. Responses to operations on the same line, that is the same page and access[6:3], return in the order in which the operations were accepted, and each reflects every earlier accepted operation on that line. Responses to operations on different lines may return in any order. The order holds among the operations accepted between two successive unmap responses of the page, whether the page is mapped or not and whichever mapping they take effect in. An operation accepted before an unmap's response is not ordered against one accepted after it.
 
 A hit on an uncontended block returns its response five edges after the request's transfer. In other words, if the request transfers at edge n, l2_rsp_valid is first sampled high at edge n+5. The block accepts one operation per cycle when the operations hit, the response port is not stalled and no MMU work or fill is in progress. l2_req_ready can fall at any time, for example when the waiting pool, the response queue or a bank's write buffer is full, or while the block is not ready (STATUS.READY is 0).
 
@@ -189,13 +189,13 @@ MMU port
 
 Each request gets exactly one response, in request order.
 
-A *map* takes a group from the pool and records the page as mapped to it, with status OK. If the pool is empty the map is refused with status UNCOMPRESSED and changes nothing. In revision B a map is also refused with UNCOMPRESSED when its context's usage has reached its share (see `Per-context quotas`_). The MMU must map only pages that are not mapped. After core reset and enable, maps with no unmap in between receive groups 0, 1, 2 and so on in order. After an unmap, the group that a map receives is not otherwise specified, but it is never a group that a page owns.
+A *map* takes a group from the pool and records the page as mapped to it, with status OK. If the pool is empty the map is refused with status UNCOMPRESSED and changes nothing. In revision B a map is also refused with UNCOMPRESSED when its context's usage has reached its share (see `Per-context quotas`_). The MMU must map only pages that are not mapped, and unmap only pages that are mapped. After core reset and enable, maps with no unmap in between receive groups 0, 1, 2 and so on in order. After an unmap, the group that a map receives is not otherwise specified, but it is never a group that a page owns.
 
 An *unmap* records the page as not mapped and returns its group to the pool, with status OK. If the block holds the page's entry (cached or still being written) and that entry names a different group, the unmap is refused with status ERROR, changes nothing and increments ERR_UNMAP. The MMU must send back the group that the page was given. A reserved op is answered with ERROR and changes nothing.
 
-Before an unmapped group returns to the pool, the block drops its cached lines without writing them back, writes all 16 of its lines in the carve-out as zero and waits for those writes to be acknowledged. A group taken from the pool therefore always reads as all zero states. FREE counts the group only from that point.
+After an unmap, the block drops the group's cached lines without writing them back, writes all 16 of its lines in the carve-out as zero and waits for those writes to be acknowledged. A dirty line of the group that is evicted before the drop is written back, and its zero-line write follows that write's acknowledgement. The group then returns to the pool, and FREE counts it, at some point after those acknowledgements. A group taken from the pool therefore always reads as all zero states.
 
-With mmu_rsp_ready high, the response to a request follows its transfer within 64 cycles. mmu_req_ready is low while the block is not ready, while the pending-write buffer is full, and while 16 unmaps are still zeroing their groups.
+With mmu_rsp_ready high, the response to a request follows its transfer within 64 cycles. mmu_req_ready is low while the block is not ready, while the pending-write buffer is full, and while 16 unmaps are in progress, each from its acceptance until its group is back in the pool.
 
 Frame-buffer read channel
 -------------------------
@@ -277,7 +277,7 @@ The carve-out is 73,728 words (1.18 MB) from the word address in BASE. The block
    * - BASE + 8192 + 16*group + line
      - tag line: sector state s of the line in bits [4*s+3:4*s]
 
-An index entry is {valid, 3'b000, group}: bit 15 is 1 when the page is mapped and bits 11:0 hold its group. The block writes one entry at a time with a strobe of its two bytes. It writes lines whole.
+An index entry is {valid, 3'b000, group}: bit 15 is 1 when the page is mapped and bits 11:0 hold its group. An unmap writes the entry as 0. The block writes one entry at a time with a strobe of its two bytes. It writes lines whole.
 
 The block writes every map and unmap through to the carve-out. At most one write to an index entry is unacknowledged at a time. A dirty line is written back when it leaves the line cache. A line fill of a line waits while a write of that line is unacknowledged. After the block is idle for 1,000 cycles with every write acknowledged, the carve-out holds the mapping of every page, and the states of every line that is not cached dirty.
 
@@ -394,7 +394,7 @@ The port follows AMBA APB with wait states. apb_paddr[1:0] is ignored. Every reg
      - 0
      - [12:0] groups held by context c, revision B only
 
-In revision A the SHARE and USAGE offsets lie outside the register map. The core reset sets every register to its reset value. The APB reset changes no register.
+MAPS, REFUSED, UNMAPS, ERR_UNMAP and USAGE count a request when its response becomes valid. In revision A the SHARE and USAGE offsets lie outside the register map. The core reset sets every register to its reset value. The APB reset changes no register.
 
 CTRL.ENABLE is set once. Writing 1 starts initialization, and the bit then reads 1 until the next core reset, so a later write of 0 is ignored. ZERO is taken from the same write. BASE can be written only while ENABLE is 0. Later writes are ignored.
 
@@ -419,9 +419,9 @@ Requests that meet
    * - L2 operation on page p and a map of p
      - An operation accepted after the map's response has been sent sees the mapping. For one accepted earlier the order is free.
    * - L2 operation on page p and an unmap of p
-     - An operation accepted after the unmap's response has been sent sees p unmapped, so a lookup returns zero and an update changes nothing. For one accepted earlier the order is free.
+     - An operation accepted after the unmap's response has been sent sees p unmapped, so a lookup returns zero and an update changes nothing, unless the next map of p is accepted before it is answered, in which case it may take effect in that mapping. For one accepted earlier the order is free.
    * - L2 operations on one line
-     - Taken in acceptance order within one mapping of the page. Each response reflects every earlier operation on the line.
+     - Taken in acceptance order among the operations accepted between two successive unmap responses of the page. Each response reflects every earlier operation on the line in that span.
    * - L2 operations on different lines
      - Independent. Responses may return in any order.
    * - L2 operation and a fill or eviction of its line

@@ -388,9 +388,7 @@ BASE alternating with reads of it. Every read that ends without PSLVERR
 returns the last write that ended without PSLVERR after the reset, or 0, and
 no write that ended with PSLVERR is ever read back.
 
-**Open: an access whose acknowledge is crossing when the core is reset.**
-The specification says that an access in progress when a core reset begins
-ends with PSLVERR. An access that the core side performed before the reset,
-with its acknowledge already in the APB synchronizer, ends without PSLVERR,
-and the reset then clears what it wrote. The RTL and the model both allow
-this, and the specification does not yet.
+**Rule 15, an acknowledge crossing at a core reset.** An access that the core
+side performed before the reset, with its acknowledge already in the APB
+synchronizer, completes normally, as the interface specification allows, and
+the reset then clears what it wrote.
