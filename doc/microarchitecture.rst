@@ -147,7 +147,7 @@ The index set state is cleared by the core reset itself, so the index macros nee
 cta_lookup
 ----------
 
-cta_lookup is the lookup pipeline. It contains the request arbiter, the stage registers, the index unit cta_index, four line-tag slices cta_linetag, eight data-bank slices cta_bank and the response queue. A hit takes five cycles from the request's transfer to l2_rsp_valid.
+cta_lookup is the lookup pipeline. It contains the request arbiter, the stage registers, the index unit cta_index, four line-tag slices cta_linetag, eight data-bank slices cta_bank, each slice with its write-buffer room count cta_buffer_room, and the response queue. A hit takes five cycles from the request's transfer to l2_rsp_valid.
 
 .. list-table:: Pipeline stages
    :header-rows: 1
@@ -193,12 +193,12 @@ An L2 operation or a replay is admitted only when all of the following hold:
 
 * for a new L2 operation, the free pool slots reported by cta_fill exceed the new operations in IX, LA and TG plus the pool inserts of the last two cycles,
 * a response slot is free (the output register and the eight queue entries are counted as nine credits),
-* for an update, both bank slices of the pair access[4:3] and the pair's tag slice have a write-buffer entry that is not used or reserved,
+* for an update, both bank slices of the pair access[4:3] and the pair's tag slice will have a free write-buffer entry when the update reaches TG,
 * for a lookup, neither bank slice of the pair has a full write buffer.
 
 A replay keeps its pool slot until its completion at TG and re-inserts into that slot when it has to wait again, so a replay needs no free slot. Counting replays against the free slots would deadlock a full pool.
 
-An admitted update reserves one entry in both bank slices of its pair and in the pair's tag slice. At TG the reservation becomes a buffer entry in the slice that is written and is released in the others. A line install reserves the same way, and a drop pass reserves one entry in every tag slice. Because every buffer entry that TG can need is reserved at RQ, nothing stalls after RQ. A buffer drains in every cycle in which its macro is not read, and holding L2 requests to a full pair gives it those cycles.
+An admitted update reserves one entry in both bank slices of its pair and in the pair's tag slice, because the way that it writes, and whether it dirties the tag word, are known only at TG. At TG the reservation becomes a buffer entry in the slice that is written and is released in the others. A line install reserves the same way, and a drop pass reserves one entry in every tag slice. Because every buffer entry that TG can need is accounted for at RQ, nothing stalls after RQ. A buffer drains in every cycle in which its macro is not read, and holding L2 requests to a full pair gives it those cycles. How a slice counts its room is described under cta_bank.
 
 Other rules of the arbiter:
 
@@ -296,20 +296,24 @@ Unmap entries keep their group, so that zero answers can find a line fill of the
 cta_bank
 --------
 
-cta_bank is one data-bank slice. There are eight, bank {way, set[1:0]}, each with a 256x128 macro at row set[9:2]. A slice holds a two-entry write buffer of full lines with their rows, loaded through one clock gate per entry.
+cta_bank is one data-bank slice. There are eight, bank {way, set[1:0]}, each with a 256x128 macro at row set[9:2]. A slice holds a three-entry write buffer of full lines with their rows, loaded through one clock gate per entry.
 
 At TG the slice takes the youngest buffered line of its row in place of the macro data. This bypass covers an entry pushed by the operation one cycle ahead. The entry is chosen while LA reads the slice and is registered, so that TG selects the line with a registered select. The choice counts the line that the TG operation of the same cycle pushes, and no entry drains in a cycle in which LA reads the slice.
 
-A reservation is held in a one-bit register for one cycle before it enters the count of used entries, and room counts both, so the grant reaches only that register. The slice selects the quad of the access and merges an update under its mask. When the slice belongs to the hit way, the merged line is pushed into the buffer. A line install pushes its fill data instead. The response uses the merged quad, so an update returns the states after the merge.
+The slice selects the quad of the access and merges an update under its mask. When the slice belongs to the hit way, the merged line is pushed into the buffer. A line install pushes its fill data instead. The response uses the merged quad, so an update returns the states after the merge.
 
 The oldest buffered line is written to the macro in any cycle in which LA does not read the slice. A reading operation therefore always finds an entry either in the macro or in the buffer.
+
+Room is counted by cta_buffer_room, which cta_linetag shares. It counts the buffered entries and the reservations of the operations in LA and TG as used. An operation granted in RQ pushes at the end of its TG cycle, three cycles later. Before then the oldest entry drains in the grant cycle unless LA reads the slice, and in the next cycle unless the operation in IX reads it. It never drains in the granted operation's own LA cycle. Room is given when the used count, with the reservation in IX and less those certain drains, stays below the depth. The grant reaches only two one-bit registers per slice, which hold whether the granted request reserves an entry and whether it reads the slice in LA. A request counts as reading when it is an operation or a line install of the pair, whatever its outcome, or a drop pass for a tag slice, so the drains counted on always happen. Three registered flags give the answer for each kind of request that can be in IX (reserving, reading without reserving, neither), so room is a choice among registers. The flags for the next cycle are worked out without the TG push and with it, and the push, which comes late from the tag compare, selects one result.
+
+Updates that stall here are mostly runs of updates to one pair. Their way is not known at RQ, so each of them is counted against both bank slices of the pair.
 
 cta_linetag
 -----------
 
 cta_linetag is one line-tag slice. There are four, one for each set[1:0], each with a 256x32 macro at row set[9:2]. A word holds way 0 in bits 7:0 and way 1 in bits 15:8, each as {valid, dirty, tag[5:0]}, and the LRU way in bit 16.
 
-The slice compares both ways at TG, with the same two-entry write buffer and bypass as the bank slices. It writes a new word for these cases only:
+The slice compares both ways at TG, with the same three-entry write buffer, bypass and room count as the bank slices. It writes a new word for these cases only:
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,8 @@ module cta_bank (
     input rst_n,
     input test_mode,
     input reserve,
-    input release_entry,
+    input read,
+    input tg_reserved,
     output room,
     output full,
     input la_read,
@@ -21,23 +22,26 @@ module cta_bank (
     output [15:0] tg_quad_data
 );
 
-    localparam DEPTH = 2;
+    localparam DEPTH = 3;
 
     // Write buffer
-    reg [1:0] entry_valid;
-    wire [7:0] entry_row [0:1];
-    wire [127:0] entry_data [0:1];
-    reg head;
-    reg tail;
-    reg [1:0] used;
-    reg reserved_last;
+    reg [DEPTH-1:0] entry_valid;
+    wire [7:0] entry_row [0:DEPTH-1];
+    wire [127:0] entry_data [0:DEPTH-1];
+    reg [1:0] head;
+    reg [1:0] tail;
     reg [7:0] tg_row;
     reg tg_take;
-    reg tg_take_index;
+    reg [1:0] tg_take_index;
 
-    // Count a reservation from the next cycle on
-    // The grant reaches only a one-bit register, and room counts it at once.
-    assign room = ({1'b0, used} + {2'b00, reserved_last}) < DEPTH;
+    // Step a buffer pointer
+    function [1:0] next_slot;
+        input [1:0] slot;
+        begin
+            next_slot = (slot == DEPTH - 1) ? 2'd0 : slot + 2'd1;
+        end
+    endfunction
+
     assign full = &entry_valid;
 
     // Drain the oldest entry while the bank is not read
@@ -60,10 +64,26 @@ module cta_bank (
     // Choose the buffered line for TG one cycle ahead, youngest first
     // The line pushed by the TG operation of this cycle becomes the newest
     // entry. No entry drains in a cycle in which LA reads the bank.
-    wire [1:0] la_match = entry_valid & {entry_row[1] == la_row, entry_row[0] == la_row};
-    wire push_match = tg_row == la_row;
-    wire next_take = tg_push ? (push_match | la_match[~tail]) : (la_match[0] | la_match[1]);
-    wire next_take_index = tg_push ? (push_match ? tail : ~tail) : (la_match[~tail] ? ~tail : tail);
+    reg buffer_take;
+    reg [1:0] buffer_take_index;
+    reg [1:0] slot;
+    integer k;
+    always @* begin
+        buffer_take = 1'b0;
+        buffer_take_index = 2'd0;
+        slot = head;
+        for (k = 0; k < DEPTH; k = k + 1) begin
+            if (entry_valid[slot] & (entry_row[slot] == la_row)) begin
+                buffer_take = 1'b1;
+                buffer_take_index = slot;
+            end
+            slot = next_slot(slot);
+        end
+    end
+
+    wire push_match = tg_push & (tg_row == la_row);
+    wire next_take = push_match | buffer_take;
+    wire [1:0] next_take_index = push_match ? tail : buffer_take_index;
 
     always @(posedge clk) begin
         if (la_read) begin
@@ -121,29 +141,46 @@ module cta_bank (
         end
     endgenerate
 
-    // Track entries and reservations
-    // The late release only selects between two counts.
-    wire [1:0] used_kept = used + {1'b0, reserved_last} - {1'b0, drain};
-
+    // Track entries
     always @(posedge clk) begin
         if (!rst_n) begin
-            entry_valid <= 2'b00;
-            head <= 1'b0;
-            tail <= 1'b0;
-            used <= 2'd0;
-            reserved_last <= 1'b0;
+            entry_valid <= {DEPTH{1'b0}};
+            head <= 2'd0;
+            tail <= 2'd0;
         end else begin
             if (tg_push) begin
                 entry_valid[tail] <= 1'b1;
-                tail <= ~tail;
+                tail <= next_slot(tail);
             end
             if (drain) begin
                 entry_valid[head] <= 1'b0;
-                head <= ~head;
+                head <= next_slot(head);
             end
-            reserved_last <= reserve;
-            used <= release_entry ? used_kept - 2'd1 : used_kept;
         end
     end
+
+    // Admit updates against the room at their TG
+    reg [1:0] entries;
+    integer e;
+    always @* begin
+        entries = 2'd0;
+        for (e = 0; e < DEPTH; e = e + 1) begin
+            entries = entries + {1'b0, entry_valid[e]};
+        end
+    end
+
+    cta_buffer_room #(
+        .DEPTH(DEPTH)
+    ) u_room (
+        .clk(clk),
+        .rst_n(rst_n),
+        .reserve(reserve),
+        .read(read),
+        .tg_reserved(tg_reserved),
+        .tg_push(tg_push),
+        .drain(drain),
+        .entries(entries),
+        .room(room)
+    );
 
 endmodule

@@ -5,6 +5,7 @@ module cta_linetag (
     input rst_n,
     input test_mode,
     input reserve,
+    input read,
     output room,
     input init_write,
     input [7:0] init_row,
@@ -20,27 +21,29 @@ module cta_linetag (
     output [5:0] tg_victim_tag
 );
 
-    localparam DEPTH = 2;
+    localparam DEPTH = 3;
     localparam MODE_DIRTY = 2'd1;
     localparam MODE_INSTALL = 2'd2;
     localparam MODE_DROP = 2'd3;
 
     // Write buffer
-    reg [1:0] entry_valid;
-    wire [7:0] entry_row [0:1];
-    wire [16:0] entry_word [0:1];
-    reg head;
-    reg tail;
-    reg [1:0] used;
-    reg reserved_last;
+    reg [DEPTH-1:0] entry_valid;
+    wire [7:0] entry_row [0:DEPTH-1];
+    wire [16:0] entry_word [0:DEPTH-1];
+    reg [1:0] head;
+    reg [1:0] tail;
     reg [7:0] tg_row;
     reg tg_take;
-    reg tg_take_index;
+    reg [1:0] tg_take_index;
     wire tg_push;
 
-    // Count a reservation from the next cycle on
-    // The grant reaches only a one-bit register, and room counts it at once.
-    assign room = ({1'b0, used} + {2'b00, reserved_last}) < DEPTH;
+    // Step a buffer pointer
+    function [1:0] next_slot;
+        input [1:0] slot;
+        begin
+            next_slot = (slot == DEPTH - 1) ? 2'd0 : slot + 2'd1;
+        end
+    endfunction
 
     // Drain the oldest entry while the macro is not read
     wire drain = entry_valid[head] & ~la_read & ~init_write;
@@ -66,10 +69,26 @@ module cta_linetag (
     // Choose the buffered word for TG one cycle ahead, youngest first
     // The word pushed by the TG operation of this cycle becomes the newest
     // entry. No entry drains in a cycle in which LA reads the macro.
-    wire [1:0] la_match = entry_valid & {entry_row[1] == la_row, entry_row[0] == la_row};
-    wire push_match = tg_row == la_row;
-    wire next_take = tg_push ? (push_match | la_match[~tail]) : (la_match[0] | la_match[1]);
-    wire next_take_index = tg_push ? (push_match ? tail : ~tail) : (la_match[~tail] ? ~tail : tail);
+    reg buffer_take;
+    reg [1:0] buffer_take_index;
+    reg [1:0] slot;
+    integer k;
+    always @* begin
+        buffer_take = 1'b0;
+        buffer_take_index = 2'd0;
+        slot = head;
+        for (k = 0; k < DEPTH; k = k + 1) begin
+            if (entry_valid[slot] & (entry_row[slot] == la_row)) begin
+                buffer_take = 1'b1;
+                buffer_take_index = slot;
+            end
+            slot = next_slot(slot);
+        end
+    end
+
+    wire push_match = tg_push & (tg_row == la_row);
+    wire next_take = push_match | buffer_take;
+    wire [1:0] next_take_index = push_match ? tail : buffer_take_index;
 
     always @(posedge clk) begin
         if (la_read) begin
@@ -135,7 +154,6 @@ module cta_linetag (
     end
 
     assign tg_push = tg_reserved & push;
-    wire tg_release = tg_reserved & ~push;
 
     // Load entries through their clock gates
     genvar g;
@@ -163,29 +181,48 @@ module cta_linetag (
         end
     endgenerate
 
-    // Track entries and reservations
-    // The late release only selects between two counts.
-    wire [1:0] used_kept = used + {1'b0, reserved_last} - {1'b0, drain};
-
+    // Track entries
     always @(posedge clk) begin
         if (!rst_n) begin
-            entry_valid <= 2'b00;
-            head <= 1'b0;
-            tail <= 1'b0;
-            used <= 2'd0;
-            reserved_last <= 1'b0;
+            entry_valid <= {DEPTH{1'b0}};
+            head <= 2'd0;
+            tail <= 2'd0;
         end else begin
             if (tg_push) begin
                 entry_valid[tail] <= 1'b1;
-                tail <= ~tail;
+                tail <= next_slot(tail);
             end
             if (drain) begin
                 entry_valid[head] <= 1'b0;
-                head <= ~head;
+                head <= next_slot(head);
             end
-            reserved_last <= reserve;
-            used <= tg_release ? used_kept - 2'd1 : used_kept;
         end
     end
+
+    // Admit writers against the room at their TG
+    // The tag clearing also holds drains back but is not counted, because it
+    // runs only before the block is ready, with nothing in flight.
+    reg [1:0] entries;
+    integer e;
+    always @* begin
+        entries = 2'd0;
+        for (e = 0; e < DEPTH; e = e + 1) begin
+            entries = entries + {1'b0, entry_valid[e]};
+        end
+    end
+
+    cta_buffer_room #(
+        .DEPTH(DEPTH)
+    ) u_room (
+        .clk(clk),
+        .rst_n(rst_n),
+        .reserve(reserve),
+        .read(read),
+        .tg_reserved(tg_reserved),
+        .tg_push(tg_push),
+        .drain(drain),
+        .entries(entries),
+        .room(room)
+    );
 
 endmodule

@@ -300,6 +300,7 @@ module cta_lookup (
     wire rq_is_op = rq_valid & (rq_kind == KIND_OP);
     wire rq_reads_index = rq_is_op | (rq_valid & ((rq_kind == KIND_INDEX_INSTALL) | (rq_kind == KIND_UNMAP)));
     wire rq_takes_banks = (rq_is_op & rq_op[31]) | (rq_valid & (rq_kind == KIND_LINE_INSTALL));
+    wire rq_reads_banks = rq_is_op | (rq_valid & (rq_kind == KIND_LINE_INSTALL));
     wire [1:0] rq_pair = (rq_kind == KIND_LINE_INSTALL) ? rq_aux[1:0] : rq_op[28:27];
 
     // Choose the page of the next map or fill request
@@ -609,6 +610,7 @@ module cta_lookup (
                 .rst_n(rst_n),
                 .test_mode(test_mode),
                 .reserve((rq_takes_banks & (rq_pair == PAIR)) | (rq_valid & (rq_kind == KIND_DROP))),
+                .read((rq_reads_banks & (rq_pair == PAIR)) | (rq_valid & (rq_kind == KIND_DROP))),
                 .room(tag_room[s]),
                 .init_write(init_busy),
                 .init_row(init_row),
@@ -641,7 +643,6 @@ module cta_lookup (
             wire update_push = line_go & tg_update & selected & (hit_way == this_way);
             wire install_push = install_write & selected & (victim_way == this_way);
             wire push = update_push | install_push;
-            wire release_entry = tg_reserved & selected & ~push;
 
             // Each bank reads the TG operation's quad, states and mask from a
             // copy of its own, loaded with tg_op, so that no one register
@@ -658,7 +659,8 @@ module cta_lookup (
                 .rst_n(rst_n),
                 .test_mode(test_mode),
                 .reserve(rq_takes_banks & (rq_pair == PAIR)),
-                .release_entry(release_entry),
+                .read(rq_reads_banks & (rq_pair == PAIR)),
+                .tg_reserved(tg_reserved & selected),
                 .room(bank_room[b]),
                 .full(bank_full[b]),
                 .la_read(la_reads_pair & (la_pair == PAIR)),
