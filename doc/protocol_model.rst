@@ -115,6 +115,14 @@ It leaves out unmaps, index fills and index replacement (the carve-out model
 covers them), carve-out reordering, more than one bank, and the crossbar
 timing. Every operation in the model is answered, updates included.
 
+An update is admitted when the write-buffer entry and the updates in IX, LA
+and TG, less the drain that is certain before it reaches TG, leave the buffer
+room. That drain happens in the admission cycle unless LA is busy, and
+otherwise in the next one unless IX is busy. With two pool slots and two
+response slots, at most two operations are between IX and TG. A rule that
+also counted a drain blocked by LA and IX would therefore pass as well. A run
+with four of each was cut off at five minutes without a result.
+
 Register bridge model
 ---------------------
 

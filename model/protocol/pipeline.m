@@ -138,6 +138,16 @@ begin
   return n;
 end;
 
+-- An entry drains before an update admitted now reaches TG, in this cycle
+-- unless LA reads the bank, else in the next unless IX does.
+function drain_credit() : 0..1;
+begin
+  if write_buffer_valid & (!la.valid | !ix.valid) then
+    return 1;
+  endif;
+  return 0;
+end;
+
 function pool_free() : 0..POOL_SLOTS;
 var n : 0..POOL_SLOTS;
 begin
@@ -168,7 +178,7 @@ begin
   if response_count() >= RESPONSE_DEPTH then
     return false;
   endif;
-  return kind != Update | update_count() < 1;
+  return kind != Update | update_count() - drain_credit() < 1;
 end;
 
 function first_replay() : 0..POOL_SLOTS;
