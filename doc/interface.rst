@@ -128,7 +128,7 @@ Every accepted operation gets exactly one response. A lookup returns the access'
 
 The block does not interpret the id. Responses to operations on the same line, that is the same page and access[6:3], return in the order in which the operations were accepted, and each reflects every earlier accepted operation on that line. Responses to operations on different lines may return in any order. The order holds among the operations accepted between two successive unmap responses of the page, whether the page is mapped or not and whichever mapping they take effect in. An operation accepted before an unmap's response is not ordered against one accepted after it.
 
-A hit on an uncontended block returns its response five edges after the request's transfer. In other words, if the request transfers at edge n, l2_rsp_valid is first sampled high at edge n+5. The block accepts one operation per cycle when the operations hit, the response port is not stalled and no MMU work or fill is in progress. l2_req_ready can fall at any time, for example when the waiting pool, the response queue or a bank's write buffer is full, or while the block is not ready (STATUS.READY is 0).
+A hit on an uncontended block returns its response five edges after the request's transfer. In other words, if the request transfers at edge n, l2_rsp_valid is first sampled high at edge n+5. The block accepts one operation per cycle when the operations hit, the response port is not stalled, no MMU work or fill is in progress and the updates among them are spread over the line cache's four bank pairs, chosen by access[4:3]. An update reads its line's bank and later writes it, so updates that all fall in one bank are accepted at one every two cycles. l2_req_ready can fall at any time, for example when the waiting pool, the response queue or a bank's write buffer is full, or while the block is not ready (STATUS.READY is 0).
 
 MMU port
 --------
@@ -491,7 +491,7 @@ Performance
      - uncontended lookup that hits both caches
    * - hit throughput
      - at least 0.9 operations a cycle
-     - hits over a working set that fits both caches, with one map every 16 cycles
+     - hits over a working set that fits both caches, in any mix of lookups and updates spread over access[4:3], with one map every 16 cycles
    * - map throughput
      - at least one map every 16 cycles
      - the same traffic
