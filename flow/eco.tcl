@@ -144,8 +144,8 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 global_connect
 check_placement -verbose
 
-# Take the wires off the changed nets and off every net with a pin on a cell in the same row as a changed cell and
-# within ECO_REACH um (4) of it, keeping their guides
+# Take the wires off the changed nets and off every data net with a pin on a cell in the same row as a changed cell
+# and within ECO_REACH um (4) of it, keeping their guides
 # The router computes the access points of the pins around a new or moved cell afresh, and on route-a-6's repaired
 # database it stopped with DRT-1231 on pins of untouched nets 1.4 to 3.8 um from the nearest changed cell
 # (runs/eco_a_1.rst). The router chooses the access patterns of the cells along a row together. Those nets are
@@ -160,6 +160,41 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend bins "[expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]" $inst
 }
+# Find the clock nets, from the clock pins back through the tree's buffers and gates to the port
+# A neighbour's clock net keeps its wires: a rerouted tree net shifts the arrival at every register below it.
+set clock_nets {}
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isClocked]} {
+      dict set clock_nets [$net getName] 1
+      break
+    }
+  }
+}
+set frontier [dict keys $clock_nets]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach name $frontier {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isBlock]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    # Follow buffers and inverters alone; a clock gate's clock input is a clock pin already
+    if {[llength $inputs] == 1 && ![dict exists $clock_nets [[lindex $inputs 0] getName]]} {
+      dict set clock_nets [[lindex $inputs 0] getName] 1
+      lappend next [[lindex $inputs 0] getName]
+    }
+  }
+  set frontier $next
+}
+puts "eco: [dict size $clock_nets] clock nets"
+
 set reroute {}
 foreach {name pins} [net_pins $block] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -188,7 +223,7 @@ foreach name [dict keys $moved] {
         }
         foreach iterm [$near getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $clock_nets [$net getName]]} {
             dict set reroute [$net getName] 1
           }
         }
