@@ -93,22 +93,35 @@ if {$scaled != 6} {
 }
 puts "global_route: layer capacitance scaled by $cap_scale for the repair on global-route parasitics"
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+
+# Print the worst slack after each step, to show where the saved route's slack is lost
+proc step_slack {step} {
+  puts [format "global_route: after %s: setup %.1f ps, hold %.1f ps" $step \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+step_slack "the global route"
 repair_design -slew_margin 10 -cap_margin 10
+step_slack "repair_design"
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 40 -skip_last_gasp
+step_slack "setup repair"
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+step_slack "functional hold repair"
 read_sdc constraints/shift.sdc
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+step_slack "shift hold repair (shift mode)"
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {rst_n presetn}]
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+estimate_parasitics -global_routing
+step_slack "shift hold repair"
 file delete -force $congestion_report
 global_route -start_incremental -allow_congestion -congestion_iterations 5
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+step_slack "the incremental route"
 
 # Count the congested gcells that the route left, for the detailed-routing stage to check
 # The router writes the report only when congestion remains (a stock run without overflow left none), and the old
