@@ -12,7 +12,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_case_analysis 1 [get_ports test_mode]
 
 # Hold both resets released, because the tester keeps them inactive while it shifts. The bypassed synchronizers would
-# otherwise time each reset port as data into the synchronous resets and apb_pready. The scan shift simulation holds both at 1.
+# otherwise time each reset port as data into the synchronous resets, apb_pready and the ready and valid outputs
+# that the core reset gates. The scan shift simulation holds both at 1.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
 
