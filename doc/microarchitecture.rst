@@ -135,6 +135,8 @@ fillet_cta
 
 fillet_cta is the top level. It holds the reset synchronizers, the enable sequence and one instance of every unit. The core reset passes through u_core_reset on clk and the APB reset through u_apb_reset on pclk. cta_regs takes the pclk view of the core reset from its own synchronizer. scan_out is tied to 0 because the chains are stitched after synthesis. The define CTA_QUOTA selects revision B and sets the REVISION parameter of cta_regs to 2.
 
+Every ready and valid output of the L2, MMU and frame-buffer ports (l2_req_ready, l2_rsp_valid, mmu_req_ready, mmu_rsp_valid, fb_rd_req_valid, fb_rd_rsp_ready, fb_wr_req_valid and fb_wr_rsp_ready) is gated at the top with the synchronized core reset. The registers behind them clear only at a clk edge, so the gate is what takes them low as soon as rst_n falls, and at power-up before the first edge. It adds one AND gate after each output register in both revisions. The units see their own ungated signals, which is harmless because every control register is cleared at the first edge in reset. With test_mode at 1 the gate follows rst_n, which the tester controls.
+
 The enable sequence runs in the core clock domain:
 
 #. The first cycle in which ctrl_enable reads 1 gives the one-cycle pulse init_start, and STATUS.INIT_BUSY is set.

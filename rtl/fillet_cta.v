@@ -79,6 +79,27 @@ module fillet_cta #(
         .rst_out_n(apb_rst_n)
     );
 
+    // Gate every ready and valid output with the core reset
+    // The registers behind them clear only at a clk edge. The gate takes them
+    // low as soon as rst_n falls, and at power-up before the first edge.
+    wire l2_req_ready_ungated;
+    wire l2_rsp_valid_ungated;
+    wire mmu_req_ready_ungated;
+    wire mmu_rsp_valid_ungated;
+    wire fb_rd_req_valid_ungated;
+    wire fb_rd_rsp_ready_ungated;
+    wire fb_wr_req_valid_ungated;
+    wire fb_wr_rsp_ready_ungated;
+
+    assign l2_req_ready = l2_req_ready_ungated & core_rst_n;
+    assign l2_rsp_valid = l2_rsp_valid_ungated & core_rst_n;
+    assign mmu_req_ready = mmu_req_ready_ungated & core_rst_n;
+    assign mmu_rsp_valid = mmu_rsp_valid_ungated & core_rst_n;
+    assign fb_rd_req_valid = fb_rd_req_valid_ungated & core_rst_n;
+    assign fb_rd_rsp_ready = fb_rd_rsp_ready_ungated & core_rst_n;
+    assign fb_wr_req_valid = fb_wr_req_valid_ungated & core_rst_n;
+    assign fb_wr_rsp_ready = fb_wr_rsp_ready_ungated & core_rst_n;
+
     // Registers
     wire ctrl_enable;
     wire ctrl_zero;
@@ -207,9 +228,9 @@ module fillet_cta #(
         .init_start(init_start),
         .alloc_init_done(alloc_init_done),
         .mmu_req_valid(mmu_req_valid),
-        .mmu_req_ready(mmu_req_ready),
+        .mmu_req_ready(mmu_req_ready_ungated),
         .mmu_req_data(mmu_req_data),
-        .mmu_rsp_valid(mmu_rsp_valid),
+        .mmu_rsp_valid(mmu_rsp_valid_ungated),
         .mmu_rsp_ready(mmu_rsp_ready),
         .mmu_rsp_data(mmu_rsp_data),
         .map_valid(map_valid),
@@ -344,9 +365,9 @@ module fillet_cta #(
         .init_start(init_start),
         .lookup_init_done(lookup_init_done),
         .l2_req_valid(l2_req_valid),
-        .l2_req_ready(l2_req_ready),
+        .l2_req_ready(l2_req_ready_ungated),
         .l2_req_data(l2_req_data),
-        .l2_rsp_valid(l2_rsp_valid),
+        .l2_rsp_valid(l2_rsp_valid_ungated),
         .l2_rsp_ready(l2_rsp_ready),
         .l2_rsp_data(l2_rsp_data),
         .fq_valid(fq_valid),
@@ -465,22 +486,22 @@ module fillet_cta #(
         .push_valid(push_valid),
         .push_ready(push_ready),
         .push_group(push_group),
-        .fb_rd_req_valid(fb_rd_req_valid),
+        .fb_rd_req_valid(fb_rd_req_valid_ungated),
         .fb_rd_req_ready(fb_rd_req_ready),
         .fb_rd_req_addr(fb_rd_req_addr),
         .fb_rd_req_id(fb_rd_req_id),
         .fb_rd_rsp_valid(fb_rd_rsp_valid),
-        .fb_rd_rsp_ready(fb_rd_rsp_ready),
+        .fb_rd_rsp_ready(fb_rd_rsp_ready_ungated),
         .fb_rd_rsp_data(fb_rd_rsp_data),
         .fb_rd_rsp_id(fb_rd_rsp_id),
-        .fb_wr_req_valid(fb_wr_req_valid),
+        .fb_wr_req_valid(fb_wr_req_valid_ungated),
         .fb_wr_req_ready(fb_wr_req_ready),
         .fb_wr_req_addr(fb_wr_req_addr),
         .fb_wr_req_data(fb_wr_req_data),
         .fb_wr_req_strb(fb_wr_req_strb),
         .fb_wr_req_id(fb_wr_req_id),
         .fb_wr_rsp_valid(fb_wr_rsp_valid),
-        .fb_wr_rsp_ready(fb_wr_rsp_ready),
+        .fb_wr_rsp_ready(fb_wr_rsp_ready_ungated),
         .fb_wr_rsp_id(fb_wr_rsp_id),
         .ev_index_miss(ev_index_miss),
         .ev_line_miss(ev_line_miss),
