@@ -78,7 +78,7 @@ Register file
    * - USAGE[16]
      - read from usage_flat (revision B)
 
-Each event input is a one-cycle pulse and counts one event. ctrl_enable and ctrl_zero change at the same clk edge, so the sequencing logic at the top can take ZERO when it sees ENABLE rise.
+Each event input is a one-cycle pulse and counts one event, apart from ev_stray, which carries a count of 0 to 2 in each cycle. ctrl_enable and ctrl_zero change at the same clk edge, so the sequencing logic at the top can take ZERO when it sees ENABLE rise.
 
 cta_sync
 --------
@@ -445,7 +445,7 @@ zero_start makes cta_fb_write write zero with a full strobe to BASE + 0 to BASE 
 Stray responses
 ~~~~~~~~~~~~~~~
 
-A read response whose entry is not in READ, and a write response whose id is not outstanding, is dropped. Each one pulses ev_stray, through a small backlog when a read and a write stray meet in one cycle. fb_rd_rsp_ready and fb_wr_rsp_ready are high from the first cycle after core reset.
+A read response whose entry is not in READ, and a write response whose id is not outstanding, is dropped. The strays of both channels in one cycle are added and registered as ev_stray, a count of 0 to 2, so ERR_STRAY counts every one of them. fb_rd_rsp_ready and fb_wr_rsp_ready are high from the first cycle after core reset.
 
 cta_alloc
 ---------

@@ -59,7 +59,7 @@ module cta_fill #(
     output zero_done,
     output reg ev_index_miss,
     output reg ev_line_miss,
-    output reg ev_stray,
+    output reg [1:0] ev_stray,
     output reg fb_rd_req_valid,
     input fb_rd_req_ready,
     output reg [27:0] fb_rd_req_addr,
@@ -829,22 +829,13 @@ module cta_fill #(
     wire [N-1:0] response_onehot = response_hit ? ({{(N-1){1'b0}}, 1'b1} << fb_rd_rsp_id) : {N{1'b0}};
 
     // Count the stray responses
-    // A read and a write stray can meet in one cycle, so one waits in a backlog.
-    reg [2:0] stray_backlog;
-    wire stray_emit = stray_backlog != 3'd0;
-    wire [2:0] stray_next = stray_backlog + {2'd0, read_stray} + {2'd0, write_stray} - {2'd0, stray_emit};
-
+    // A read and a write stray can meet in one cycle, so ev_stray carries a
+    // count of zero to two.
     always @(posedge clk) begin
         if (!rst_n) begin
-            stray_backlog <= 3'd0;
-            ev_stray <= 1'b0;
+            ev_stray <= 2'd0;
         end else begin
-            if (stray_backlog == 3'd7) begin
-                stray_backlog <= (read_stray | write_stray) ? 3'd7 : 3'd6;
-            end else begin
-                stray_backlog <= stray_next;
-            end
-            ev_stray <= stray_emit;
+            ev_stray <= {read_stray & write_stray, read_stray ^ write_stray};
         end
     end
 

@@ -27,7 +27,7 @@ module cta_regs #(
     input status_init_busy,
     input status_zero_busy,
     input [12:0] free_count,
-    input ev_stray,
+    input [1:0] ev_stray,
     input ev_unmap_error,
     input ev_op,
     input ev_index_miss,
@@ -148,11 +148,13 @@ module cta_regs #(
     end
 
     // Count errors, saturating
+    wire [16:0] err_stray_sum = {1'b0, err_stray_q} + {15'd0, ev_stray};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             err_stray_q <= 16'd0;
-        end else if (ev_stray & (err_stray_q != 16'hffff)) begin
-            err_stray_q <= err_stray_q + 16'd1;
+        end else if (ev_stray != 2'd0) begin
+            err_stray_q <= err_stray_sum[16] ? 16'hffff : err_stray_sum[15:0];
         end
     end
 

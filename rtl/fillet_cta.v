@@ -105,7 +105,7 @@ module fillet_cta #(
     wire ctrl_zero;
     wire [27:0] base;
     wire [12:0] free_count;
-    wire ev_stray;
+    wire [1:0] ev_stray;
     wire ev_unmap_error;
     wire ev_op;
     wire ev_index_miss;
