@@ -359,9 +359,11 @@ An entry fetches one index word or one tag line. It holds its kind (INDEX or LIN
    * - DRAIN
      - four cycles without waiters, then FREE
 
+Besides the carve-out round trip, a fill holds its entry for about 26 cycles when nothing contends: 2 in FREE before the pool takes it, 3 in ISSUE, 1 more in READ, 2 in READY, 5 in INSTALL, 9 in REPLAY for one waiter and 4 in DRAIN. With a 400-cycle round trip, 16 entries therefore complete about 225 fills in 6,000 cycles and 24 entries about 338.
+
 A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. A line fill that is allocated while its group is being unmapped is marked unread, because it never reads and its buffer still holds an earlier fill's data. An unread entry is never installed, even when the group has been pushed back to the pool before the entry reaches READY. Its entry goes from READY straight to REPLAY, so that its waiters still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
 
-The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Installs go first, then drop passes, then replays. Read requests are loaded the same way, the lowest ISSUE entry first. The read address is formed with a carry-select adder, like the write addresses.
+The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Replays take turns with the other requests. After an install or a drop pass, a waiting replay is loaded next, and after a replay, a waiting drop pass or install. An entry is freed only after its waiters have replayed, so replays must not wait behind a burst of installs. Drop passes go ahead of installs, because installs and replays alone can keep the port busy for as long as misses continue, and the unmaps behind the drop passes would then stall. Read requests are loaded only while the read port is empty, the lowest ISSUE entry first, so one leaves every third cycle at most. The read address is formed with a carry-select adder, like the write addresses.
 
 Waiting pool and replay order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

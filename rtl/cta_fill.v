@@ -634,11 +634,29 @@ module cta_fill #(
     // The port is loaded only while empty, so that fq_ready reaches nothing
     // but the valid flag.
     wire fq_load = ~fq_valid;
-    wire load_install = fq_load & install_valid;
+
+    // Alternate replays with drop passes and installs
+    // An entry frees only after its waiters have replayed, so a replay waits
+    // behind one install or drop pass at most. Entries whose reads return in
+    // a burst then free one by one, not together at the end of the burst.
+    // Drop passes go ahead of installs, since installs and replays alone can
+    // fill the port for as long as misses continue.
+    reg replay_turn;
+    wire replay_first = replay_turn & pool_replay_valid;
+    wire load_install = fq_load & ~replay_first & ~drop_valid & install_valid;
     wire install_unread = |(install_select & unread);
     wire skip_install = load_install & (install_kind == KIND_LINE) & (install_discard | install_unread);
-    wire load_drop = fq_load & ~install_valid & drop_valid;
-    wire load_replay = fq_load & ~install_valid & ~drop_valid & pool_replay_valid;
+    wire load_drop = fq_load & ~replay_first & drop_valid;
+    wire load_replay = fq_load & (replay_first | (~install_valid & ~drop_valid)) & pool_replay_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            replay_turn <= 1'b1;
+        end else if (load_install | load_drop | load_replay) begin
+            replay_turn <= ~load_replay;
+        end
+    end
+
     wire [N-1:0] install_onehot = load_install ? install_select : {N{1'b0}};
 
     // Move the line waiters of the page behind an index install
@@ -710,7 +728,7 @@ module cta_fill #(
     // Take the index entry from the word unless a pending entry overrode it
     assign fq_value = fq_override ? fq_override_value : fq_data_mux[fq_page[2:0]*16 +: 16];
 
-    // Issue the fill reads, one request every other cycle
+    // Issue the fill reads, one request every third cycle
     reg [N-1:0] read_select;
     wire [N-1:0] read_candidate = is_issue;
     wire [N-1:0] read_first = read_candidate & (~read_candidate + {{(N-1){1'b0}}, 1'b1});
