@@ -78,7 +78,7 @@ Register file
    * - USAGE[16]
      - read from usage_flat (revision B)
 
-Each event input is a one-cycle pulse and counts one event. ctrl_enable and ctrl_zero change at the same clk edge, so the sequencing logic at the top can take ZERO when it sees ENABLE rise.
+Each event input is a one-cycle pulse and counts one event, apart from ev_stray, which carries a count of 0 to 2 in each cycle. ctrl_enable and ctrl_zero change at the same clk edge, so the sequencing logic at the top can take ZERO when it sees ENABLE rise.
 
 cta_sync
 --------
@@ -134,6 +134,8 @@ fillet_cta
 ----------
 
 fillet_cta is the top level. It holds the reset synchronizers, the enable sequence and one instance of every unit. The core reset passes through u_core_reset on clk and the APB reset through u_apb_reset on pclk. cta_regs takes the pclk view of the core reset from its own synchronizer. scan_out is tied to 0 because the chains are stitched after synthesis. The define CTA_QUOTA selects revision B and sets the REVISION parameter of cta_regs to 2.
+
+Every ready and valid output of the L2, MMU and frame-buffer ports (l2_req_ready, l2_rsp_valid, mmu_req_ready, mmu_rsp_valid, fb_rd_req_valid, fb_rd_rsp_ready, fb_wr_req_valid and fb_wr_rsp_ready) is gated at the top with the synchronized core reset. The registers behind them clear only at a clk edge, so the gate is what takes them low as soon as rst_n falls, and at power-up before the first edge. It adds one AND gate after each output register in both revisions. The units see their own ungated signals, which is harmless because every control register is cleared at the first edge in reset. With test_mode at 1 the gate follows rst_n, which the tester controls.
 
 The enable sequence runs in the core clock domain:
 
@@ -361,9 +363,11 @@ An entry fetches one index word or one tag line. It holds its kind (INDEX or LIN
    * - DRAIN
      - four cycles without waiters, then FREE
 
+Besides the carve-out round trip, a fill holds its entry for about 26 cycles when nothing contends: 2 in FREE before the pool takes it, 3 in ISSUE, 1 more in READ, 2 in READY, 5 in INSTALL, 9 in REPLAY for one waiter and 4 in DRAIN. With a 400-cycle round trip, 16 entries therefore complete about 225 fills in 6,000 cycles and 24 entries about 338.
+
 A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. A line fill that is allocated while its group is being unmapped is marked unread, because it never reads and its buffer still holds an earlier fill's data. An unread entry is never installed, even when the group has been pushed back to the pool before the entry reaches READY. Its entry goes from READY straight to REPLAY, so that its waiters still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
 
-The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Installs go first, then drop passes, then replays. Read requests are loaded the same way, the lowest ISSUE entry first. The read address is formed with a carry-select adder, like the write addresses.
+The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Replays take turns with the other requests. After an install or a drop pass, a waiting replay is loaded next, and after a replay, a waiting drop pass or install. An entry is freed only after its waiters have replayed, so replays must not wait behind a burst of installs. Drop passes go ahead of installs, because installs and replays alone can keep the port busy for as long as misses continue, and the unmaps behind the drop passes would then stall. Read requests are loaded only while the read port is empty, the lowest ISSUE entry first, so one leaves every third cycle at most. The read address is formed with a carry-select adder, like the write addresses.
 
 Waiting pool and replay order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +451,7 @@ zero_start makes cta_fb_write write zero with a full strobe to BASE + 0 to BASE 
 Stray responses
 ~~~~~~~~~~~~~~~
 
-A read response whose entry is not in READ, and a write response whose id is not outstanding, is dropped. Each one pulses ev_stray, through a small backlog when a read and a write stray meet in one cycle. fb_rd_rsp_ready and fb_wr_rsp_ready are high from the first cycle after core reset.
+A read response whose entry is not in READ, and a write response whose id is not outstanding, is dropped. The strays of both channels in one cycle are added and registered as ev_stray, a count of 0 to 2, so ERR_STRAY counts every one of them. fb_rd_rsp_ready and fb_wr_rsp_ready are high from the first cycle after core reset.
 
 cta_alloc
 ---------
