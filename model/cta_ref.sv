@@ -118,8 +118,6 @@ package cta_ref_pkg;
     longint responded;
     longint first_valid;
     int first_event;
-    int event_limit;
-    page_event remap;
     bit [15:0] result;
 
     function new(int page, int access, bit update, bit [15:0] states, bit [3:0] mask);
@@ -132,8 +130,6 @@ package cta_ref_pkg;
       this.accepted = -1;
       this.responded = -1;
       this.first_valid = -1;
-      this.event_limit = -1;
-      this.remap = null;
     endfunction
 
     function int line();
@@ -334,7 +330,7 @@ package cta_ref_pkg;
     int stray_responses;
     longint checked_ops;
     longint uncertain_ops;
-    longint remap_passes;
+    longint unmap_passes;
 
     function new(bit quota);
       this.quota = quota;
@@ -513,21 +509,22 @@ package cta_ref_pkg;
         return;
       end
 
-      // Let an operation pass an earlier one on its line only across an unmap and a new map of the page
+      // Let an operation pass an earlier one on its line only across an unmap response of the page
       for (int i = 0; i < position; i++) begin
         l2_op earlier;
-        int remap;
+        int unmap;
         earlier = awaiting[key].ops[i];
-        remap = remap_between(earlier, op);
-        if (remap < 0) begin
-          bench_fail($sformatf("L2 response %04h for %s overtakes %s accepted earlier on the same line, with no unmap and new map of the page between them; maps and unmaps of the page:%s",
+        unmap = unmap_between(earlier, op);
+        if (unmap < 0) begin
+          bench_fail($sformatf("L2 response %04h for %s overtakes %s accepted earlier on the same line, with no unmap of the page answered between their transfers; maps and unmaps of the page:%s",
                                states, op.describe(), earlier.describe(), history(op.page)));
           return;
         end
-        bind_remap(earlier, op, remap);
+        $display("[%0d] model: L2 %s passes %s across the unmap of page 0x%04h answered at %0d",
+                 cycle, op.describe(), earlier.describe(), op.page, pages[op.page].events[unmap].responded);
       end
       if (position > 0) begin
-        remap_passes++;
+        unmap_passes++;
       end
       awaiting[key].ops.delete(position);
       op.result = states;
@@ -544,12 +541,10 @@ package cta_ref_pkg;
       check_line(key);
     endfunction
 
-    // Find the map after which a later operation may pass an earlier one on their line.
-    // The earlier one must be accepted no later than the response to an unmap of the page,
-    // and the later one after that response and after the transfer of a map that follows.
-    // A map that is still open counts, and the later operation's check then waits for it
-    // and fails if the map is refused.
-    function int remap_between(l2_op earlier, l2_op later);
+    // Find an unmap of the page answered at or after the earlier operation's transfer and
+    // before the later one's. Operations on either side of such a response are not ordered,
+    // and each is judged by the mappings it may have seen, mapped or not.
+    function int unmap_between(l2_op earlier, l2_op later);
       page_record record;
       if (!pages.exists(later.page)) begin
         return -1;
@@ -562,31 +557,11 @@ package cta_ref_pkg;
             record.events[u-1].state_after == UNMAPPED) begin
           continue;
         end
-        if (earlier.accepted > unmap.responded || later.accepted <= unmap.responded) begin
-          continue;
-        end
-        for (int m = u + 1; m < record.events.size(); m++) begin
-          page_event map;
-          map = record.events[m];
-          if (map.is_map && map.accepted < later.accepted && (!map.resolved || map.state_after != UNMAPPED)) begin
-            return m;
-          end
+        if (earlier.accepted <= unmap.responded && later.accepted > unmap.responded) begin
+          return u;
         end
       end
       return -1;
-    endfunction
-
-    // Hold each of the pair to its own side of the remap
-    function void bind_remap(l2_op earlier, l2_op later, int remap);
-      $display("[%0d] model: L2 %s passes %s across the map of page 0x%04h accepted at %0d",
-               cycle, later.describe(), earlier.describe(), later.page, pages[later.page].events[remap].accepted);
-      if (earlier.event_limit < 0 || earlier.event_limit > remap) begin
-        earlier.event_limit = remap;
-      end
-      if (later.first_event < remap + 1) begin
-        later.first_event = remap + 1;
-        later.remap = pages[later.page].events[remap];
-      end
     endfunction
 
     function bit line_waiting(int page, int line);
@@ -676,9 +651,6 @@ package cta_ref_pkg;
       if (pages.exists(op.page)) begin
         record = pages[op.page];
         last = record.events.size();
-        if (op.event_limit >= 0 && last > op.event_limit) begin
-          last = op.event_limit;
-        end
         while (last > op.first_event && record.events[last-1].accepted > op.responded) begin
           last--;
         end
@@ -689,11 +661,6 @@ package cta_ref_pkg;
           if (!record.events[k].resolved) begin
             return 0;
           end
-        end
-        if (op.remap != null && op.remap.state_after == UNMAPPED) begin
-          bench_fail($sformatf("L2 %s answered at %0d passed an earlier operation on its line across a map of the page that was refused; maps and unmaps of the page:%s",
-                               op.describe(), op.responded, history(op.page)));
-          return 1;
         end
         hypotheses.delete();
         if (op.first_event == 0) begin

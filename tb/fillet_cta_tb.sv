@@ -602,8 +602,8 @@ module fillet_cta_tb;
     expect_register(REG_INDEX_MISSES, 32'(u_fb.index_reads), "INDEX_MISSES (index reads at the carve-out)");
     apb_read_ok(REG_LINE_MISSES, value);
     apb_read_ok(REG_INDEX_MISSES, misses);
-    note($sformatf("%0d L2 operations checked (%0d with more than one allowed answer, %0d passed an earlier one across a remap), %0d maps, %0d unmaps, %0d index fills, %0d line fills",
-                   model.checked_ops, model.uncertain_ops, model.remap_passes, model.maps_ok, model.unmaps_ok, misses, value));
+    note($sformatf("%0d L2 operations checked (%0d with more than one allowed answer, %0d passed an earlier one across an unmap), %0d maps, %0d unmaps, %0d index fills, %0d line fills",
+                   model.checked_ops, model.uncertain_ops, model.unmap_passes, model.maps_ok, model.unmaps_ok, misses, value));
     note($sformatf("carve-out: %0d reads, %0d writes, at most %0d writes and %0d write ids in flight",
                    u_fb.read_count, u_fb.write_count, u_fb.most_writes_in_flight, u_fb.most_write_ids));
   endtask
