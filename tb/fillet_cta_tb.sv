@@ -209,6 +209,7 @@ module fillet_cta_tb;
   // Port monitor state
   int reset_low_edges;
   int reset_high_edges;
+  int reset_high_edges_before;
   bit l2_rsp_waiting;
   logic [23:0] l2_rsp_last;
   bit mmu_rsp_waiting;
@@ -268,19 +269,51 @@ module fillet_cta_tb;
     end
   end
 
+  // List the ready and valid outputs that are not low
+  function automatic string outputs_not_low();
+    string high;
+    high = "";
+    if (l2_req_ready !== 1'b0) high = {high, $sformatf(" l2_req_ready %b", l2_req_ready)};
+    if (l2_rsp_valid !== 1'b0) high = {high, $sformatf(" l2_rsp_valid %b", l2_rsp_valid)};
+    if (mmu_req_ready !== 1'b0) high = {high, $sformatf(" mmu_req_ready %b", mmu_req_ready)};
+    if (mmu_rsp_valid !== 1'b0) high = {high, $sformatf(" mmu_rsp_valid %b", mmu_rsp_valid)};
+    if (fb_rd_req_valid !== 1'b0) high = {high, $sformatf(" fb_rd_req_valid %b", fb_rd_req_valid)};
+    if (fb_wr_req_valid !== 1'b0) high = {high, $sformatf(" fb_wr_req_valid %b", fb_wr_req_valid)};
+    if (fb_rd_rsp_ready !== 1'b0) high = {high, $sformatf(" fb_rd_rsp_ready %b", fb_rd_rsp_ready)};
+    if (fb_wr_rsp_ready !== 1'b0) high = {high, $sformatf(" fb_wr_rsp_ready %b", fb_wr_rsp_ready)};
+    return high.len() > 0 ? high.substr(1, high.len() - 1) : high;
+  endfunction
+
+  // Keep apb_pready low while the APB interface is in reset
+  always @(posedge pclk) begin
+    if (!presetn && apb_pready !== 1'b0) begin
+      bench_fail($sformatf("apb_pready is %b while presetn is low", apb_pready));
+    end
+  end
+
   // Check resets, readiness and held outputs
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (reset_low_edges == 0) begin
+        reset_high_edges_before = reset_high_edges;
+      end
       reset_high_edges = 0;
       reset_low_edges++;
     end else begin
       reset_low_edges = 0;
       reset_high_edges++;
     end
-    if (reset_low_edges >= 2) begin
-      if (l2_req_ready || l2_rsp_valid || mmu_req_ready || mmu_rsp_valid || fb_rd_req_valid ||
-          fb_wr_req_valid || fb_rd_rsp_ready || fb_wr_rsp_ready) begin
-        bench_fail("a ready or valid output is high during core reset");
+    if (reset_low_edges >= 1) begin
+      string high;
+      high = outputs_not_low();
+      if (high != "") begin
+        if (reset_low_edges > 1) begin
+          bench_fail($sformatf("%s not low during core reset", high));
+        end else if (reset_high_edges_before == 0) begin
+          bench_fail($sformatf("%s not low at the first clk edge after power-up, with rst_n low since before that edge", high));
+        end else begin
+          bench_fail($sformatf("%s not low at the first clk edge after rst_n fell", high));
+        end
       end
     end
     if (reset_high_edges >= 5 && (!fb_rd_rsp_ready || !fb_wr_rsp_ready)) begin
@@ -424,6 +457,10 @@ module fillet_cta_tb;
   // Core reset, asserted between edges
   task automatic assert_core_reset();
     #(period_ns * 0.37);
+    drop_core_reset();
+  endtask
+
+  task automatic drop_core_reset();
     rst_n = 0;
     model.reset();
     u_l2.core_reset();
@@ -1182,11 +1219,22 @@ module fillet_cta_tb;
     end
     wait_cycles(1000);
 
-    // Core reset in mid-traffic
-    note("core reset in mid-traffic");
-    assert_core_reset();
-    l2_traffic_on = 0;
+    // Core reset in mid-traffic, part way through a cycle in which a map and an L2 request are presented
+    note("core reset in mid-traffic while a map and an L2 request are presented");
     mmu_traffic_on = 0;
+    start = cycle;
+    forever begin
+      if (u_mmu.port_free()) void'(u_mmu.map(16'h4400 + int'(cycle - start), 2));
+      @(posedge clk);
+      #(period_ns * 0.37);
+      if (mmu_req_valid && mmu_req_ready && l2_req_valid && l2_req_ready) break;
+      if (cycle - start > 2000) begin
+        bench_fail("bench error: no cycle with a map and an L2 request presented and both ports ready");
+      end
+    end
+    note($sformatf("rst_n falls with the map of page 0x%04h and L2 request id %0d presented", mmu_req_data[15:0], l2_req_data[7:0]));
+    drop_core_reset();
+    l2_traffic_on = 0;
     u_l2.flush();
     u_mmu.flush();
     wait_core_reset_width();
@@ -2157,6 +2205,7 @@ module fillet_cta_tb;
     mmu_reserved_permille = 0;
     reset_low_edges = 0;
     reset_high_edges = 0;
+    reset_high_edges_before = 0;
     l2_rsp_waiting = 0;
     mmu_rsp_waiting = 0;
     fb_rd_waiting = 0;
@@ -2165,8 +2214,8 @@ module fillet_cta_tb;
     mmu_rsp_last = '0;
     fb_rd_last = '0;
     fb_wr_last = '0;
-    rst_n = 0;
-    presetn = 0;
+    rst_n = 1;
+    presetn = 1;
     model = new(QUOTA);
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2177,6 +2226,9 @@ module fillet_cta_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, revision %0d", test_name, seed, REVISION);
     cycle_limit = 200000;
+
+    // Lower both resets shortly after time 0, so that an asynchronous reset sees an edge
+    #(0.2);
     power_on();
     case (test_name)
       "workload": run_workload();

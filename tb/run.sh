@@ -34,6 +34,12 @@ failures=0
 total_start=$(date +%s.%N)
 for run in $runs; do
     plusargs=$(echo "$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' ')
+
+    # Start the resets run from random register and memory contents, as a random gate-level start does
+    case "$run" in
+        test=resets*) plusargs="$plusargs +verilator+rand+reset+2 +verilator+seed+5" ;;
+    esac
+
     log="$build/$(echo "$run" | tr '=,' '-_').log"
     start=$(date +%s.%N)
     "$build/obj/fillet_cta_tb" $plusargs +period_ns=1.25 > "$log" 2>&1 || true
