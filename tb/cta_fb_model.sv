@@ -65,6 +65,7 @@ module cta_fb_model (
   bit zeroing;
   bit write_id_held[128];
   bit read_id_held[32];
+  bit read_word_held[int];
   bit check_read_wanted;
 
   // Outstanding requests
@@ -87,6 +88,8 @@ module cta_fb_model (
   int stray_write_id;
   bit stray_read_sent;
   bit stray_write_sent;
+  int stray_read_left;
+  int stray_write_left;
 
   // Statistics
   longint read_count;
@@ -128,6 +131,8 @@ module cta_fb_model (
     stray_write_id = -1;
     stray_read_sent = 0;
     stray_write_sent = 0;
+    stray_read_left = 0;
+    stray_write_left = 0;
     read_count = 0;
     write_count = 0;
     zero_acks = 0;
@@ -382,7 +387,7 @@ module cta_fb_model (
     int chosen;
     chosen = -1;
     foreach (reads[i]) begin
-      if (reads[i].due <= cycle && !read_id_held[reads[i].id]) begin
+      if (reads[i].due <= cycle && !read_id_held[reads[i].id] && !read_word_held.exists(reads[i].offset)) begin
         if (chosen < 0) begin
           chosen = i;
         end else if (order == ORDER_YOUNGEST) begin
@@ -435,8 +440,11 @@ module cta_fb_model (
           read_open[read_current.id] = 0;
           read_current = null;
         end else begin
-          stray_read_sent = 1;
-          stray_read_id = -1;
+          stray_read_left--;
+          if (stray_read_left <= 0) begin
+            stray_read_sent = 1;
+            stray_read_id = -1;
+          end
         end
       end
       if (fb_wr_rsp_valid && fb_wr_rsp_ready) begin
@@ -444,8 +452,11 @@ module cta_fb_model (
           complete_write(write_current);
           write_current = null;
         end else begin
-          stray_write_sent = 1;
-          stray_write_id = -1;
+          stray_write_left--;
+          if (stray_write_left <= 0) begin
+            stray_write_sent = 1;
+            stray_write_id = -1;
+          end
         end
       end
 
@@ -497,6 +508,7 @@ module cta_fb_model (
   // Send a response for an id with nothing outstanding
   task automatic inject_stray_read(int id);
     stray_read_sent = 0;
+    stray_read_left = 1;
     stray_read_id = id;
     while (!stray_read_sent) begin
       @(posedge clk);
@@ -505,8 +517,22 @@ module cta_fb_model (
 
   task automatic inject_stray_write(int id);
     stray_write_sent = 0;
+    stray_write_left = 1;
     stray_write_id = id;
     while (!stray_write_sent) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Send a read and a write stray together in each of count cycles
+  task automatic inject_stray_pairs(int read_id, int write_id, int count);
+    stray_read_sent = 0;
+    stray_write_sent = 0;
+    stray_read_left = count;
+    stray_write_left = count;
+    stray_read_id = read_id;
+    stray_write_id = write_id;
+    while (!stray_read_sent || !stray_write_sent) begin
       @(posedge clk);
     end
   endtask
@@ -521,6 +547,25 @@ module cta_fb_model (
   // Hold or release the responses of one read id
   function void hold_read_id(int id, bit hold);
     read_id_held[id] = hold;
+  endfunction
+
+  // Hold or release the responses to reads of one carve-out word
+  function void hold_read_word(int offset, bit hold);
+    if (hold) begin
+      read_word_held[offset] = 1;
+    end else if (read_word_held.exists(offset)) begin
+      read_word_held.delete(offset);
+    end
+  endfunction
+
+  // Count the reads of one index word since the log was last cleared
+  function int index_word_reads(int word);
+    int count;
+    count = 0;
+    foreach (index_read_log[i]) begin
+      if (index_read_log[i] == word) count++;
+    end
+    return count;
   endfunction
 
   // Hold or release the responses of one write id

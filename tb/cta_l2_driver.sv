@@ -89,6 +89,10 @@ module cta_l2_driver (
     queue.push_back(op);
   endfunction
 
+  function void queue_op(l2_op op);
+    queue.push_back(op);
+  endfunction
+
   function void lookup(int page, int access);
     send(page, access, 0, 16'h0000, 4'b0000);
   endfunction

@@ -1844,6 +1844,245 @@ module fillet_cta_tb;
     end
   endtask
 
+  // Reset the core and enable again, so that maps start from group 0
+  task automatic restart_block(int base);
+    wait_quiet(10000);
+    note("core reset and enable again");
+    assert_core_reset();
+    u_l2.flush();
+    u_mmu.flush();
+    wait_core_reset_width();
+    clear_carve_out();
+    release_core_reset();
+    repeat (5) @(posedge pclk);
+    enable_block(0, base);
+  endtask
+
+  // Wait until every L2 operation is answered, failing fast on a hang or a repeated index read
+  task automatic drain_case(string name, int page, int limit, int index_limit);
+    longint start;
+    start = cycle;
+    while (!u_l2.idle() || model.unchecked_l2() > 0) begin
+      @(negedge clk);
+      if (u_fb.index_word_reads(page >> 3) > index_limit) begin
+        bench_fail($sformatf("%s: index word %0d of page 0x%04h read %0d times while %0d operations wait, expected at most %0d because lookups of one page share one index read",
+                             name, page >> 3, page, u_fb.index_word_reads(page >> 3), u_l2.in_flight(), index_limit));
+      end
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("%s: %0d accepted operations unanswered and %0d queued %0d cycles after the first was sent (last answer at %0d)",
+                             name, u_l2.in_flight(), u_l2.queue_size(), limit, u_l2.last_response));
+      end
+    end
+  endtask
+
+  // Sixty lookups of one line of a freshly mapped page, which was held in the index cache by its map
+  task automatic hang_case_lookups();
+    mmu_op map;
+    int page;
+    page = 16'h4242;
+    note("60 lookups of page 0x4242 access 17 from 104 cycles after its map, carve-out latency 10 cycles");
+    u_fb.set_delays(10, 10, 10, 10);
+    map = u_mmu.map(page, 0);
+    wait_mmu_idle(200);
+    if (model.page_group(page) != 0) begin
+      bench_fail($sformatf("first map after enable got group %0d, expected 0", model.page_group(page)));
+    end
+    while (cycle < map.accepted + 103) @(negedge clk);
+    u_fb.index_read_log.delete();
+    u_l2.set_rate(1, 1);
+    for (int i = 0; i < 60; i++) u_l2.lookup(page, 17);
+    drain_case("60 lookups of one line", page, 2000, 1);
+    note($sformatf("60 lookups answered, index word read %0d times", u_fb.index_word_reads(page >> 3)));
+  endtask
+
+  // Updates of a line, then an unmap met by 20 lookups and updates of that line, carve-out latency 1 cycle
+  task automatic hang_case_unmap();
+    mmu_op map;
+    int page;
+    page = 16'h06b6;
+    note("page 0x06b6: three updates of line 4, then an unmap met by 20 lookups and updates of the line, carve-out latency 1 cycle");
+    u_fb.set_delays(1, 1, 1, 1);
+    map = u_mmu.map(page, 0);
+    wait_mmu_idle(200);
+    if (model.page_group(page) != 0) begin
+      bench_fail($sformatf("first map after enable got group %0d, expected 0", model.page_group(page)));
+    end
+    for (int k = 0; k < 3; k++) begin
+      u_l2.update(page, 32 + 3 * k, 16'h3c5a ^ 16'(k * 16'h1111), 4'hf);
+      wait_cycles(10);
+    end
+    wait_l2_idle(200);
+    while (cycle < map.accepted + 38) @(negedge clk);
+    u_fb.index_read_log.delete();
+    void'(u_mmu.unmap(page, 0, 0));
+    u_l2.set_rate(2, 5);
+    for (int i = 0; i < 20; i++) begin
+      if (i % 2 == 0) begin
+        u_l2.lookup(page, 32 + i % 8);
+      end else begin
+        u_l2.update(page, 32 + i % 8, 16'(16'h9e71 * (i + 1)), 4'(i));
+      end
+    end
+    drain_case("20 operations of one line around its page's unmap", page, 2000, 1);
+    u_l2.set_rate(1, 1);
+    note($sformatf("20 operations answered, index word read %0d times", u_fb.index_word_reads(page >> 3)));
+  endtask
+
+  function automatic l2_op new_update(int page, int access, bit [15:0] states, bit [3:0] mask);
+    l2_op op;
+    op = new(page, access, 1, states, mask);
+    return op;
+  endfunction
+
+  function automatic l2_op new_lookup(int page, int access);
+    l2_op op;
+    op = new(page, access, 0, 16'h0000, 4'b0000);
+    return op;
+  endfunction
+
+  function automatic int line_word(int group, int line);
+    return 8192 + 16 * group + line;
+  endfunction
+
+  // Push a page's entry out of the index cache with four lookups of unmapped pages in its set
+  task automatic evict_index_entry(int page, int first);
+    for (int k = 0; k < 4; k++) begin
+      longint answered;
+      longint start;
+      answered = u_l2.response_count;
+      start = cycle;
+      u_l2.lookup(((first + k) << 8) | (page & 255), 0);
+      while (u_l2.response_count == answered) begin
+        @(negedge clk);
+        if (cycle - start > 400) begin
+          bench_fail($sformatf("lookup of unmapped page 0x%04h not answered within 400 cycles", ((first + k) << 8) | (page & 255)));
+        end
+      end
+    end
+  endtask
+
+  // Release a held carve-out word lead cycles before an operation is queued, or after it when lead is negative
+  task automatic release_around(int word, int lead, l2_op op);
+    if (lead > 0) begin
+      u_fb.hold_read_word(word, 0);
+      wait_cycles(lead);
+      u_l2.queue_op(op);
+    end else begin
+      u_l2.queue_op(op);
+      wait_cycles(-lead);
+      u_fb.hold_read_word(word, 0);
+    end
+  endtask
+
+  // Lookup L waits for the old group's line while update U waits for the page's index across an unmap and a remap
+  task automatic order_case_index_waiter(int lead);
+    int page;
+    int first;
+    int second;
+    page = 16'hcea6;
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    first = model.page_group(page);
+    evict_index_entry(page, 16'h10);
+    u_fb.hold_read_word(line_word(first, 15), 1);
+    u_l2.lookup(page, 123);
+    wait_cycles(60);
+    evict_index_entry(page, 16'h14);
+    u_fb.hold_read_word(page >> 3, 1);
+    u_l2.update(page, 123, 16'hb6f9, 4'b0001);
+    wait_cycles(73);
+    void'(u_mmu.unmap(page, first, 1));
+    wait_mmu_idle(200);
+    wait_cycles(7);
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    second = model.page_group(page);
+    wait_cycles(lead);
+    u_fb.hold_read_word(page >> 3, 0);
+    wait_cycles(100);
+    u_fb.hold_read_word(line_word(first, 15), 0);
+    wait_l2_idle(2000);
+    void'(u_mmu.unmap(page, second, 1));
+    wait_quiet(4000);
+  endtask
+
+  // Lookup X of an unmapped page waits for the old group's fill while update Y arrives after the remap
+  task automatic order_case_unmapped_lookup(int lead);
+    int page;
+    int first;
+    int second;
+    page = 16'ha631;
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    first = model.page_group(page);
+    u_fb.hold_read_word(line_word(first, 7), 1);
+    u_l2.update(page, 62, 16'h2d4b, 4'hf);
+    wait_cycles(11);
+    u_l2.lookup(page, 62);
+    void'(u_mmu.unmap(page, first, 1));
+    wait_mmu_idle(200);
+    wait_cycles(30);
+    u_l2.lookup(page, 62);
+    wait_cycles(12);
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    second = model.page_group(page);
+    wait_cycles(20);
+    release_around(line_word(first, 7), lead, new_update(page, 62, 16'h0778, 4'hf));
+    wait_l2_idle(2000);
+    void'(u_mmu.unmap(page, second, 1));
+    wait_quiet(4000);
+  endtask
+
+  // Update X of an unmapped page waits for the page's index, and lookup Y arrives after the remap
+  task automatic order_case_unmapped_update(int lead);
+    int page;
+    int first;
+    int second;
+    page = 16'h01ae;
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    first = model.page_group(page);
+    u_l2.update(page, 96, 16'h468e, 4'hf);
+    wait_l2_idle(400);
+    evict_index_entry(page, 16'h20);
+    void'(u_mmu.unmap(page, first, 1));
+    wait_mmu_idle(200);
+    wait_quiet(400);
+    u_fb.hold_read_word(page >> 3, 1);
+    u_l2.update(page, 96, 16'h6630, 4'b0101);
+    wait_cycles(15);
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    second = model.page_group(page);
+    wait_cycles(40);
+    release_around(page >> 3, lead, new_lookup(page, 96));
+    wait_l2_idle(2000);
+    void'(u_mmu.unmap(page, second, 1));
+    wait_quiet(4000);
+  endtask
+
+  // Sweep each release across the younger operation's arrival, one cycle at a time
+  task automatic run_order_cases();
+    u_fb.set_delays(10, 10, 10, 10);
+    note("update U waits for the index across an unmap and a remap while lookup L waits for the old group's line");
+    for (int lead = 0; lead <= 100; lead += 20) order_case_index_waiter(lead);
+    note("lookup X of the unmapped page waits for the old group's line while update Y arrives after the remap");
+    for (int lead = 28; lead <= 46; lead++) order_case_unmapped_lookup(lead);
+    note("update X of the unmapped page waits for the index while lookup Y arrives after the remap");
+    for (int lead = 38; lead <= 52; lead++) order_case_unmapped_update(lead);
+  endtask
+
+  // Paired read and write strays in consecutive cycles
+  task automatic run_stray_pairs();
+    note("64 cycles each with a stray read response and a stray write response");
+    wait_quiet(4000);
+    u_fb.inject_stray_pairs(fill_entries < 32 ? 31 : u_fb.free_read_id(), u_fb.free_write_id(), 64);
+    model.stray_responses += 128;
+    wait_cycles(30);
+    expect_register(REG_ERR_STRAY, model.stray_responses, "ERR_STRAY after 64 cycles of paired strays");
+  endtask
+
   // review: remaps with held writes, stray responses, evictions and bank pressure
   task automatic run_review();
     int pages[$];
@@ -1851,10 +2090,19 @@ module fillet_cta_tb;
     int group;
     int owner;
     longint start;
-    cycle_limit = 160000;
-    u_fb.set_delays(30, 60, 30, 60);
-    enable_block(0, 28'h0200000);
+    cycle_limit = 200000;
     u_mmu.check_bound = 1;
+
+    // Hang and order cases, each from a fresh enable
+    enable_block(0, 28'h0200000);
+    hang_case_lookups();
+    restart_block(28'h0200000);
+    hang_case_unmap();
+    restart_block(28'h0200000);
+    run_order_cases();
+    restart_block(28'h0200000);
+
+    u_fb.set_delays(30, 60, 30, 60);
     for (int i = 0; i < 140; i++) pages.push_back(i);
     map_pages(pages, 6000);
 
@@ -1866,6 +2114,7 @@ module fillet_cta_tb;
     model.stray_responses += 2;
     wait_cycles(50);
     expect_register(REG_ERR_STRAY, 2, "ERR_STRAY");
+    run_stray_pairs();
 
     // Map, unmap and map one page with writes held and reordered
     note("map, unmap and map again with write responses held");
