@@ -32,6 +32,8 @@ module fillet_cta_tb;
 
   localparam int CARVE_OUT_WORDS = 73728;
   localparam int WORKLOAD_WINDOW = 48000;
+  localparam int MIX_WINDOW = 4000;
+  localparam int FILL_WINDOW = 4000;
 
   // Clocks and resets
   real period_ns;
@@ -660,6 +662,54 @@ module fillet_cta_tb;
     end
   endfunction
 
+  // Count hits offered back to back over MIX_WINDOW cycles, with no fill allowed
+  int mix_rates[$];
+
+  task automatic measure_mix(string name, int pages[$], int update_permille, inout int next_page, output int rate);
+    logic [31:0] index_before;
+    logic [31:0] line_before;
+    logic [31:0] index_after;
+    logic [31:0] line_after;
+    longint ops_start;
+    longint maps_start;
+    longint ops;
+    longint maps;
+    apb_read_ok(REG_INDEX_MISSES, index_before);
+    apb_read_ok(REG_LINE_MISSES, line_before);
+    note($sformatf("hits with %s, back to back, a map every 16 cycles", name));
+    u_l2.set_rate(1, 1);
+    u_mmu.set_rate(1, 16);
+    for (int i = 0; i < (MIX_WINDOW + 400) / 16; i++) begin
+      void'(u_mmu.map(next_page, next_page % 16));
+      next_page++;
+    end
+    l2_queue_depth = 8;
+    traffic(pages, 0, 16, update_permille);
+    wait_cycles(200);
+
+    // Measure
+    ops_start = u_l2.response_count;
+    maps_start = model.maps_ok;
+    wait_cycles(MIX_WINDOW);
+    ops = u_l2.response_count - ops_start;
+    maps = model.maps_ok - maps_start;
+    rate = int'((ops * 1000 + MIX_WINDOW / 2) / MIX_WINDOW);
+    mix_rates.push_back(rate);
+    note($sformatf("%s: %0d operations and %0d maps in %0d cycles", name, ops, maps, MIX_WINDOW));
+
+    // Stop and check that the window had no fill
+    l2_traffic_on = 0;
+    u_mmu.flush();
+    wait_l2_idle(4000);
+    wait_mmu_idle(4000);
+    apb_read_ok(REG_INDEX_MISSES, index_after);
+    apb_read_ok(REG_LINE_MISSES, line_after);
+    if (index_after != index_before || line_after != line_before) begin
+      bench_fail($sformatf("the working set missed with %s: %0d index fills, %0d line fills",
+                           name, index_after - index_before, line_after - line_before));
+    end
+  endtask
+
   // workload: hits at 0.9 a cycle and a map every 16 cycles
   task automatic run_workload();
     int pages[$];
@@ -674,7 +724,12 @@ module fillet_cta_tb;
     logic [31:0] line_after;
     int hit_rate;
     int map_rate;
-    cycle_limit = 90000;
+    int next_page;
+    int lowest;
+    string mix_names[3];
+    string mix_figures[3];
+    int mix_permille[3];
+    cycle_limit = 110000;
     u_fb.set_delays(30, 50, 30, 50);
     enable_block(0, 28'h0100000);
 
@@ -696,14 +751,36 @@ module fillet_cta_tb;
     end
     wait_l2_idle(40000);
 
-    // Run hits and maps with a 400-cycle carve-out
-    note("hits at 0.9 a cycle, a map every 16 cycles, carve-out round trip 400 cycles");
+    // Measure back-to-back hits in three mixes, with a map of a new page every 16 cycles
     u_fb.set_delays(390, 410, 390, 410);
+    u_mmu.check_bound = 1;
+    next_page = 128;
+    mix_names = '{"lookups only", "half updates", "updates only"};
+    mix_figures = '{"lookups", "half_updates", "updates"};
+    mix_permille = '{0, 500, 1000};
+    lowest = 1 << 30;
+    foreach (mix_names[m]) begin
+      int rate;
+      measure_mix(mix_names[m], pages, mix_permille[m], next_page, rate);
+      $display("FIGURE hit_ops_per_kcycle_%s %0d", mix_figures[m], rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE hit_ops_per_kcycle %0d", lowest);
+    if (lowest < 900) begin
+      string slow;
+      slow = "";
+      foreach (mix_names[m]) begin
+        if (mix_rates[m] < 900) slow = {slow, slow == "" ? "" : ", ", $sformatf("%0d with %s", mix_rates[m], mix_names[m])};
+      end
+      bench_fail($sformatf("hit throughput below 900 operations per 1,000 cycles: %s", slow));
+    end
+
+    // Run hits and maps with a 400-cycle carve-out, the power workload
+    note("hits at 0.9 a cycle, a map every 16 cycles, carve-out round trip 400 cycles");
     u_l2.set_rate(9, 10);
     u_mmu.set_rate(1, 16);
-    u_mmu.check_bound = 1;
     for (int i = 0; i < 3200; i++) begin
-      void'(u_mmu.map(128 + (i % 128) + 256 * (1 + i / 128), i % 16));
+      void'(u_mmu.map(128 + (i % 128) + 256 * (4 + i / 128), i % 16));
     end
     l2_queue_depth = 8;
     traffic(pages, 0, 16, 250);
@@ -728,7 +805,7 @@ module fillet_cta_tb;
     apb_read_ok(REG_LINE_MISSES, line_after);
     hit_rate = int'((ops_window * 1000 + WORKLOAD_WINDOW / 2) / WORKLOAD_WINDOW);
     map_rate = int'((maps_window * 1000 + WORKLOAD_WINDOW / 2) / WORKLOAD_WINDOW);
-    $display("FIGURE hit_ops_per_kcycle %0d", hit_rate);
+    note($sformatf("%0d operations per 1,000 cycles offered at 0.9 a cycle", hit_rate));
     $display("FIGURE map_ops_per_kcycle %0d", map_rate);
     note($sformatf("%0d operations and %0d maps in %0d cycles", ops_window, maps_window, WORKLOAD_WINDOW));
     if (index_after != index_before || line_after != line_before) begin
