@@ -2426,6 +2426,41 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
+  // Lookups of untouched lines as fast as the block takes them, with a fixed 400-cycle read latency
+  task automatic measure_fill_rate();
+    int pages[$];
+    longint reads_start;
+    longint reads;
+    int per_kcycle_tenths;
+    note("fill rate: 512 pages mapped, lookups of untouched lines, read latency 400 cycles");
+    for (int i = 0; i < 512; i++) pages.push_back(16'h2000 + i);
+    map_pages(pages, 8000);
+    wait_quiet(4000);
+    u_fb.set_delays(400, 400, 20, 40);
+    u_l2.ready_permille = 1000;
+    u_l2.set_rate(1, 1);
+    for (int i = 0; i < 96; i++) begin
+      for (int line = 0; line < 16; line++) u_l2.lookup(pages[i], line * 8);
+    end
+    wait_cycles(800);
+
+    // Count the reads over the window
+    reads_start = u_fb.read_count;
+    wait_cycles(FILL_WINDOW);
+    reads = u_fb.read_count - reads_start;
+    per_kcycle_tenths = int'(reads * 10000 / FILL_WINDOW);
+    note($sformatf("%0d fills in %0d cycles, %0d.%0d per 1,000 cycles with %0d fill entries",
+                   reads, FILL_WINDOW, per_kcycle_tenths / 10, per_kcycle_tenths % 10, fill_entries));
+    $display("FIGURE fills_per_kcycle %0d", (per_kcycle_tenths + 5) / 10);
+    u_l2.flush();
+    if (reads * 400 * 100 < longint'(fill_entries) * FILL_WINDOW * 95) begin
+      bench_fail($sformatf("%0d fills in %0d cycles with a 400-cycle read latency, where %0d fill entries give about %0d; below 95%% of that",
+                           reads, FILL_WINDOW, fill_entries, fill_entries * FILL_WINDOW / 400));
+    end
+    wait_l2_idle(8000);
+    u_fb.set_delays(20, 40, 20, 40);
+  endtask
+
   // stream: eight accesses to each of more lines than the fill table holds
   task automatic run_stream();
     int pages[$];
@@ -2462,7 +2497,48 @@ module fillet_cta_tb;
     note($sformatf("%0d lines streamed past %0d fill entries", lines, fill_entries));
     u_fb.set_delays(20, 40, 20, 40);
     u_fb.set_ready(1000, 1000);
+    measure_fill_rate();
     finish_checks();
+  endtask
+
+  // Unmap a page while l2_rsp_ready is held low with accepted misses outstanding
+  task automatic unmap_under_stall();
+    int pages[$];
+    mmu_op op;
+    longint start;
+    note("unmap while l2_rsp_ready is held low with lookups and updates outstanding");
+    u_fb.set_delays(20, 40, 20, 40);
+    for (int i = 0; i < 8; i++) pages.push_back(16'h0100 + i);
+    map_pages(pages, 2000);
+    u_l2.hold_ready_low = 1;
+    u_l2.set_rate(1, 1);
+    for (int i = 0; i < 60; i++) begin
+      if (i % 2 == 0) begin
+        u_l2.lookup(pages[i % 8], (i * 37) % 128);
+      end else begin
+        u_l2.update(pages[i % 8], (i * 37) % 128, 16'(16'h5a17 * i), 4'hf);
+      end
+    end
+    wait_cycles(300);
+    note($sformatf("%0d of 60 operations accepted and unanswered", u_l2.in_flight()));
+    op = u_mmu.unmap(16'h0100, model.page_group(16'h0100), model.page_context(16'h0100));
+    start = cycle;
+    while (op.accepted < 0) begin
+      @(negedge clk);
+      if (cycle - start > 1000) begin
+        bench_fail("unmap of page 0x0100 not accepted within 1000 cycles while l2_rsp_ready is low");
+      end
+    end
+    while (op.responded < 0) begin
+      @(negedge clk);
+      if (cycle - op.accepted > 64) begin
+        bench_fail($sformatf("unmap of page 0x0100 accepted at %0d not answered within 64 cycles with mmu_rsp_ready high, while l2_rsp_ready is low with %0d operations outstanding",
+                             op.accepted, u_l2.in_flight()));
+      end
+    end
+    note($sformatf("unmap answered %0d cycles after its transfer", op.responded - op.accepted));
+    u_l2.hold_ready_low = 0;
+    wait_quiet(4000);
   endtask
 
   // rates: maps and unmaps as fast as the block takes them, writes answered after 400 cycles
@@ -2471,9 +2547,10 @@ module fillet_cta_tb;
     int next_page;
     int issued;
     cycle_limit = 60000;
-    u_fb.set_delays(20, 40, 395, 405);
     enable_block(0, 28'h0400000);
     u_mmu.check_bound = 1;
+    unmap_under_stall();
+    u_fb.set_delays(20, 40, 395, 405);
     note("maps and unmaps back to back, write round trip 400 cycles");
     next_page = 16'h5000;
     issued = 0;
