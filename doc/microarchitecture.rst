@@ -185,7 +185,7 @@ One request enters IX per cycle. The arbiter grants in this order:
 #. an unmap from cta_alloc,
 #. the head of the L2 request buffer.
 
-Map cache writes come first because their way choice sits on the RQ path to the index macros, and a short grant keeps that path inside the cycle. They arrive at most once per map, and a fill request waits behind one only until its grant and for the following cycle, in which the set state of the fill request is read. While a fill request is valid, no unmap or L2 request is granted, so fill returns win over new work.
+Map cache writes come first because their way choice sits on the RQ path to the index macros, and a short grant keeps that path inside the cycle. They arrive at most once per map, and a fill request waits behind one only until its grant and for the following cycle, in which the set state of the fill request is read. While a fill request is valid, no L2 request is granted, so fill returns win over new work. An unmap is granted behind a valid fill request only in its turn. The turn is the cycle after one in which both were valid and the fill request was not granted, and it is never given in two cycles in a row. A replay can wait in the fill request port for a response slot for as long as the L2 holds l2_rsp_ready low, and the turn keeps the unmap's response within its bound meanwhile.
 
 A map cache write, an index install and a replay are granted only from their second cycle on their port, because cta_index reads their set state in the cycle before the grant. Line installs, drop passes, unmaps and L2 requests need no such cycle.
 
@@ -254,7 +254,7 @@ cta_index holds the four index way macros and the per-set state in flip-flops. A
    * - pointer
      - the way from which the search for a clean way starts. It moves past the way written by each map or install.
 
-The set state has two read ports. Each is a 256:1 selection addressed from registers, so that no grant decision reaches it. The direct port reads, in RQ, the set of the head of the L2 request buffer, or of the unmap while cta_alloc presents one. The early port reads the set of the map on the pending port, else of the fill request, one cycle ahead of the grant into a copy. The fill queue registers its request's set (fq_set) as it loads the request, so the early set select passes one 2:1 choice before the 256 sets. At the end of RQ the state of the granted request is registered into IX from the direct read or from the copy. The choice follows from registers, because an L2 request or an unmap is granted only while no fill request is valid, and a map or a fill request only with its copy.
+The set state has two read ports. Each is a 256:1 selection addressed from registers, so that no grant decision reaches it. The direct port reads, in RQ, the set of the head of the L2 request buffer, or of the unmap while cta_alloc presents one. The early port reads the set of the map on the pending port, else of the fill request, one cycle ahead of the grant into a copy. The fill queue registers its request's set (fq_set) as it loads the request, so the early set select passes one 2:1 choice before the 256 sets. At the end of RQ the state of the granted request is registered into IX from the direct read or from the copy. The choice follows from registers, because an L2 request or an unmap is granted only while no fill request is valid or in the unmap's turn, and a map or a fill request only with its copy.
 
 Each read takes the writes that land at the end of its cycle, which are the registered map write, the held update of the LA cycle and the dirty clear. The update that the operation ahead makes in IX is not forwarded in RQ, because it depends on the way compares. Instead, when that operation has read the same set, IX uses the held update, which holds it by then, in place of the registered read. The copy is brought up to date in the same way in its grant cycle, from the held update and from a map write registered in its load cycle. The way search picks the lowest invalid way, else the first clean way from the pointer on.
 

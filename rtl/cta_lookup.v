@@ -193,6 +193,7 @@ module cta_lookup (
     reg index_gap;
     reg early_for_map;
     reg early_for_fill;
+    reg unmap_turn;
     reg install_busy;
     reg [127:0] install_data;
     reg pi_valid_last;
@@ -255,8 +256,8 @@ module cta_lookup (
         endcase
     end
 
-    wire fq_grant = fq_valid & fq_admit & ~idle_pipeline & ~pp_grant;
-    wire ur_grant = ur_valid & ~idle_pipeline & ~index_gap & ~pp_grant & ~fq_valid;
+    wire fq_grant = fq_valid & fq_admit & ~idle_pipeline & ~pp_grant & ~unmap_turn;
+    wire ur_grant = ur_valid & ~idle_pipeline & ~index_gap & ~pp_grant & (~fq_valid | unmap_turn);
     assign l2_grant = l2_valid & ~idle_pipeline & ~index_gap & ~pp_grant & ~fq_valid & ~ur_valid & pool_ok & response_ok & pair_ready(l2_op[28:27], l2_op[31], bank_room, bank_full, tag_room);
 
     assign fq_ready = fq_grant;
@@ -318,11 +319,24 @@ module cta_lookup (
         end
     end
 
+    // Give a waiting unmap every other cycle ahead of a waiting fill request
+    // A replay can wait in the fill request port for a response slot for as
+    // long as the L2 holds l2_rsp_ready low, and the unmap must not wait
+    // with it.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            unmap_turn <= 1'b0;
+        end else begin
+            unmap_turn <= ur_valid & fq_valid & ~fq_grant & ~unmap_turn;
+        end
+    end
+
     // Take the RQ page from registers
     // A granted map or fill request always has its early copy. An unmap is
-    // read directly, because no L2 request is granted while it is valid. So
-    // the page and the set state need no grant decision.
-    wire rq_early = pp_grant | fq_valid;
+    // read directly, because no L2 request is granted while it is valid and
+    // no fill request in its turn. So the page and the set state need no
+    // grant decision.
+    wire rq_early = pp_grant | (fq_valid & ~unmap_turn);
     wire [15:0] direct_page = ur_valid ? ur_page : l2_op[23:8];
     wire [15:0] rq_page;
 
