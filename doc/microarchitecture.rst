@@ -163,7 +163,7 @@ cta_lookup is the lookup pipeline. It contains the request arbiter, the stage re
      - four way compares, pending override, unmap decision, index install write, line address {group, line} registered
    * - LA
      - 2
-     - tag slice and both data banks of the pair read, busy_line query, unmap results reported, index set state of the IX update written
+     - tag slice and both data banks of the pair read, busy_line and bq_access queries, unmap results reported, index set state of the IX update written
    * - TG
      - 3
      - tag compare, write-buffer bypass, quad select and merge, gather of the hit way's quad, pool insert, install and drop writes
@@ -218,7 +218,7 @@ An unmap clears its way at the end of IX, while its pending entry exists only fr
 
 An operation answered with zero states because of a pending unmap also checks busy_line with the unmapped group, and waits behind that fill when one is outstanding. Operations of the same line accepted before the unmap can still be waiting for a line fill of the old group, and they must be answered first.
 
-An older operation of the same page and line can still be on its way to the pool, in the three cycles between its TG stage and the pool's view of it, or can wait on the line of the page's earlier group, which a line query of the new group does not find. Three flags in cta_lookup carry "an older operation of this page and line has just waited" from the pool insert and from TG, and bq_access asks the pool for a valid, older slot of the same page and line in any group. An operation that either finds is not answered. It waits as an index waiter of its page, so that its replay finds the older waiter through the page query and stays behind it.
+An older operation of the same page and line can still be on its way to the pool, or can wait on the line of the page's earlier group, which a line query of the new group does not find. bq_access asks the pool in LA for a valid, older slot of the same page and line in any group, and for the pool insert of the current cycle under the line query's age rule. The operation one stage ahead reaches the pool two cycles later, so cta_lookup compares its access in LA and notes at TG whether it went to the pool. Ahead of a replay, only another replay can be older, because every new operation in the pipeline was accepted after the replay's slot was taken. An operation that finds an older waiter is not answered. It waits as an index waiter of its page, so that its replay finds the older waiter through the page query and stays behind it.
 
 Responses
 ~~~~~~~~~
@@ -379,7 +379,7 @@ bq_page_busy and bq_line_busy tell the pipeline that an operation must wait behi
 
 The age comparisons of the line query are registered one cycle ahead. cta_lookup gives the replay flag and slot of the operation in IX on bq_line_skip and bq_line_skip_entry, one cycle before its line address arrives on bq_line from LA. The pool registers which slots are older than that replay and which replays are ahead of it in flight. A slot inserted in the same cycle is left out of the older set, because a new slot is younger than every replay, and a replay that completes in the same cycle is left out of the replays ahead. In the query cycle only the address compares and the link matches remain before bq_line_busy.
 
-The answers cover what has reached cta_fill. An operation that the pipeline will insert in a later cycle (from IX, LA or TG) is forwarded by cta_lookup itself.
+The answers cover what has reached cta_fill. An operation that the pipeline will insert in a later cycle, from TG, is noted by cta_lookup itself.
 
 Index fills and pending entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

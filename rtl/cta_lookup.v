@@ -174,7 +174,6 @@ module cta_lookup (
     reg [15:0] la_line;
     reg la_reserved;
     reg la_unmapped_pending;
-    reg la_behind_waiter;
 
     reg tg_valid;
     reg [2:0] tg_kind;
@@ -186,7 +185,6 @@ module cta_lookup (
     reg tg_line_busy;
     reg tg_reserved;
     reg tg_unmapped_pending;
-    reg tg_behind_waiter;
     reg tg_behind_next;
     reg tg_access_busy;
 
@@ -499,22 +497,9 @@ module cta_lookup (
         la_unmapped_pending <= pending_hit & ~pending_mapped;
     end
 
-    // Note a waiter of the same line that passed TG after this RQ cycle
-    // The pool sees a waiting operation only from the cycle after its TG, so
-    // the busy queries of RQ and LA miss the operations that reach TG in the
-    // three cycles ahead. An answer looks them up in the pool input here.
-    wire [19:0] ix_key = {ix_op[30:27], ix_op[23:8]};
+    // Key the accesses of LA and TG
     wire [19:0] la_key = {la_op[30:27], la_op[23:8]};
     wire [19:0] tg_key = {tg_op[30:27], tg_op[23:8]};
-    wire [19:0] pi_key = {pi_op[30:27], pi_op[23:8]};
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            la_behind_waiter <= 1'b0;
-        end else begin
-            la_behind_waiter <= pi_valid & (ix_key == pi_key);
-        end
-    end
 
     // Address the line in LA
     wire la_is_op = la_valid & (la_kind == KIND_OP);
@@ -562,15 +547,17 @@ module cta_lookup (
     wire tg_is_drop = tg_valid & (tg_kind == KIND_DROP);
     wire tg_update = tg_op[31];
 
-    // Carry the waiters of the same line from LA
+    // Note an older operation of the same access one stage ahead
+    // The access query of LA sees the pool and its insert, so only the TG
+    // operation is missed, in case it waits. An operation ahead of a replay
+    // is older only when it is a replay too, since every new operation in the
+    // pipeline was accepted after the replay's slot was taken.
     always @(posedge clk) begin
         if (!rst_n) begin
-            tg_behind_waiter <= 1'b0;
             tg_behind_next <= 1'b0;
             tg_access_busy <= 1'b0;
         end else begin
-            tg_behind_waiter <= la_behind_waiter | (pi_valid & (la_key == pi_key));
-            tg_behind_next <= tg_is_op & (la_key == tg_key);
+            tg_behind_next <= tg_is_op & (~la_replay | tg_replay) & (la_key == tg_key);
             tg_access_busy <= bq_access_busy;
         end
     end
@@ -585,7 +572,7 @@ module cta_lookup (
     wire line_hit = slice_hit[tg_pair];
     wire hit_way = slice_hit_way[tg_pair];
     wire victim_way = slice_victim_way[tg_pair];
-    wire behind = tg_access_busy | tg_behind_waiter | (tg_behind_next & pi_valid);
+    wire behind = tg_access_busy | (tg_behind_next & pi_valid);
     wire line_go = tg_is_op & (tg_state == STATE_GO) & ~tg_line_busy & ~behind & line_hit;
     wire zero_wait = tg_is_op & (tg_state == STATE_ZERO) & tg_unmapped_pending & tg_line_busy;
     wire line_wait = (tg_is_op & (tg_state == STATE_GO) & (tg_line_busy | ~line_hit)) | zero_wait;

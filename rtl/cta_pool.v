@@ -569,7 +569,11 @@ module cta_pool #(
         end
     endgenerate
 
-    assign busy_access_hit = |(access_hits & older_than_line);
+    // Count the insert of this cycle when it is older than the asking operation
+    wire insert_older = ~query_line_replay | (replay_done & line_reuse_older);
+    wire insert_access_hit = insert_valid & insert_older & ({insert_op[30:27], insert_op[23:8]} == busy_access);
+
+    assign busy_access_hit = (|(access_hits & older_than_line)) | insert_access_hit;
 
     // Find the line waiters of a page whose index is being installed
     generate
