@@ -218,7 +218,9 @@ An unmap clears its way at the end of IX, while its pending entry exists only fr
 
 An operation answered with zero states because of a pending unmap also checks busy_line with the unmapped group, and waits behind that fill when one is outstanding. Operations of the same line accepted before the unmap can still be waiting for a line fill of the old group, and they must be answered first.
 
-An older operation of the same page and line can still be on its way to the pool, or can wait on the line of the page's earlier group, which a line query of the new group does not find. bq_access asks the pool in LA for a valid, older slot of the same page and line in any group, and for the pool insert of the current cycle under the line query's age rule. The operation one stage ahead reaches the pool two cycles later, so cta_lookup compares its access in LA and notes at TG whether it went to the pool. Ahead of a replay, only another replay can be older, because every new operation in the pipeline was accepted after the replay's slot was taken. An operation that finds an older waiter is not answered. It waits as an index waiter of its page, so that its replay finds the older waiter through the page query and stays behind it.
+The line query finds only the older waiters of the operation's own line address. An older operation of the same page and line can also wait on the line of the page's earlier group, wait as an index waiter of the page, or be a replay that has left the pool and not yet reached RQ. bq_access asks the pool for such a waiter (Busy answers). The one operation that the query cannot see is the operation one stage ahead, which reaches the pool two cycles later. cta_lookup compares its access in LA and notes at TG whether it went to the pool and whether it waits on the same line address. Ahead of a replay, only another replay can be older, because every new operation in the pipeline was accepted after the replay's slot was taken.
+
+At TG an operation that has an older waiter of its access is never answered. When every such waiter is on its own line address, it waits for that line like any miss, and the line's fill replays them in age order. Otherwise it waits as an index waiter of its page, also when it misses its line, so that its replay finds the older waiter through the page query, or replays behind it after the index install moves the line waiters of the page. An operation that an unmapped index entry answers with zero states takes its line address from that entry, so a busy answer of its line query also holds it.
 
 Responses
 ~~~~~~~~~
@@ -368,7 +370,7 @@ The pool holds 32 waiting operations. A slot holds the operation, its kind and l
 
 An insert from the pipeline links to a matching entry that has not yet installed. Without one, a new operation links to a matching entry that is replaying, and otherwise the insert stays unlinked. A returning replay links to a replaying entry only when that entry has a waiter older than itself. A replay without one has missed, and linking it could pass operations back and forth between two replaying entries of one address without a new fill. A round-robin pointer visits the unlinked slots one a cycle. The visited slot's kind and address are registered, and the slot is served in a later cycle without an insert, provided it is still unlinked. The served slot links to a matching entry that has not yet installed, or takes a free entry. All unlinked slots with the same kind and address link to the new entry in the same cycle. The insert and the served slot are compared with the entries by separate comparators, so neither comparison waits for the other's choice. A second fill of a line or page that is already cached is harmless, because the pipeline writes nothing for such an install.
 
-When an index install of page p is sent, every waiting line-kind operation of page p that is not in the pipeline is linked to that index entry and keeps its age. Such an operation was sent to a line fill under the page's earlier entry. Replayed behind the install, it stays ahead of the younger operations of its line even when the page was unmapped meanwhile.
+When an index install of page p is sent, every waiting line-kind operation of page p that is not in the pipeline is linked to that index entry, becomes an index waiter of the page and keeps its age. Such an operation was sent to a line fill under the page's earlier entry. Replayed behind the install, it stays ahead of the younger operations of its line even when the page was unmapped meanwhile.
 
 Each cycle the pool selects, among the slots whose entry is in REPLAY, the oldest one, the candidate whose row holds no other candidate, and registers the choice. A choice made in the cycle of a replay's take can name the slot just taken, so it is marked invalid. The fill request port is full in the next cycle anyway, so this costs no replay. The selected operation is sent as a REPLAY whose fq_entry is its slot number. The slot stays allocated while the replay is in the pipeline. When the pipeline reports the replay's completion (done_kind 2), the slot is freed, or, if the replay is inserted again in the same cycle, it takes the new link in the same slot and keeps its age. An operation that misses again therefore stays ahead of the younger operations of its line. A queue of four slot numbers follows the replays in pipeline order. Each queue entry also keeps the replay's link and the set of slots older than it, taken when the replay leaves, because a slot in flight cannot be relinked. The queue shifts toward its head, and the head's slot and entry are held one-hot, so a completion uses them without decoding a pointer. A slot inserted later is younger than every replay and is removed from the older sets as it is inserted. The lowest free slot is registered one cycle ahead from the slot valid bits as they will be written. pool_free counts free slots after the inserts and completions of the current cycle.
 
@@ -378,6 +380,8 @@ Busy answers
 bq_page_busy and bq_line_busy tell the pipeline that an operation must wait behind earlier operations of its page or line. An entry of the matching kind and address answers busy while it has not installed. A replaying entry answers busy only for a waiter that is older than the asking operation. A new L2 operation is younger than every waiter. A replay names its slot in the skip-entry field, and the pool compares ages with that slot, leaving out the replays that entered the pipeline ahead of it. Unlinked slots of the same address answer the same way. The insert of the current cycle counts for a new operation, and for a replay when it is a returning replay older than the asking one. An index entry that is replaying does not hold back a replay, because the replay passed the index before that entry's waiters.
 
 The age comparisons of the line query are registered one cycle ahead. cta_lookup gives the replay flag and slot of the operation in IX on bq_line_skip and bq_line_skip_entry, one cycle before its line address arrives on bq_line from LA. The pool registers which slots are older than that replay and which replays are ahead of it in flight. A slot inserted in the same cycle is left out of the older set, because a new slot is younger than every replay, and a replay that completes in the same cycle is left out of the replays ahead. In the query cycle only the address compares and the link matches remain before bq_line_busy.
+
+The access query (bq_access and bq_access_busy) is made in LA with the line query's age masks. It finds a valid slot of the same page and line that the line query does not cover: an index waiter, or a line waiter of another line address. Slots in flight count, apart from those ahead of a querying replay and the replay that completes in the cycle, which counts through the insert if it waits again. The insert of the current cycle counts under the same age rule as in the line query.
 
 The answers cover what has reached cta_fill. An operation that the pipeline will insert in a later cycle, from TG, is noted by cta_lookup itself.
 

@@ -186,6 +186,7 @@ module cta_lookup (
     reg tg_reserved;
     reg tg_unmapped_pending;
     reg tg_behind_next;
+    reg tg_next_same_line;
     reg tg_access_busy;
 
     reg index_gap;
@@ -562,6 +563,10 @@ module cta_lookup (
         end
     end
 
+    always @(posedge clk) begin
+        tg_next_same_line <= la_line == tg_line;
+    end
+
     // Line tag slices
     wire [3:0] slice_hit;
     wire [3:0] slice_hit_way;
@@ -572,18 +577,30 @@ module cta_lookup (
     wire line_hit = slice_hit[tg_pair];
     wire hit_way = slice_hit_way[tg_pair];
     wire victim_way = slice_victim_way[tg_pair];
-    wire behind = tg_access_busy | (tg_behind_next & pi_valid);
-    wire line_go = tg_is_op & (tg_state == STATE_GO) & ~tg_line_busy & ~behind & line_hit;
-    wire zero_wait = tg_is_op & (tg_state == STATE_ZERO) & tg_unmapped_pending & tg_line_busy;
-    wire line_wait = (tg_is_op & (tg_state == STATE_GO) & (tg_line_busy | ~line_hit)) | zero_wait;
+
+    // Sort the older waiters of the same access
+    // A waiter of this line address is also found by the line query and
+    // joining its line keeps the order. Any other waiter, on a line of another
+    // group or of the page's index, can only be followed through the page.
+    wire next_waiting = tg_behind_next & pi_valid;
+    wire behind = tg_access_busy | next_waiting;
+    wire behind_other = tg_access_busy | (next_waiting & ~(pi_kind & tg_next_same_line));
+    wire tg_go = tg_is_op & (tg_state == STATE_GO);
+    wire tg_zero = tg_is_op & (tg_state == STATE_ZERO);
+    wire line_go = tg_go & ~tg_line_busy & ~behind & line_hit;
+    wire zero_wait = tg_zero & tg_unmapped_pending & tg_line_busy & ~behind_other;
+    wire line_wait = (tg_go & ~behind_other & (tg_line_busy | ~line_hit)) | zero_wait;
 
     // Hold an answer behind an older waiter of its page and line
     // The held operation waits as an index waiter of its page. A line wait
-    // would start a fill of a line that may be cached and dirty.
-    wire go_hold = tg_is_op & (tg_state == STATE_GO) & ~tg_line_busy & line_hit & behind;
-    wire zero_hold = tg_is_op & (tg_state == STATE_ZERO) & ~zero_wait & behind;
+    // would start a fill of a line that may be cached and dirty. A zero answer
+    // from an unmapped index entry also holds on a busy line, because its
+    // line address comes from that entry and the access query leaves out an
+    // older waiter on it.
+    wire go_hold = tg_go & (behind_other | (~tg_line_busy & line_hit & behind));
+    wire zero_hold = tg_zero & ~zero_wait & (behind | (tg_line_busy & ~tg_unmapped_pending));
     wire index_wait = (tg_is_op & (tg_state == STATE_WAIT_INDEX)) | go_hold | zero_hold;
-    wire answer_zero = tg_is_op & (tg_state == STATE_ZERO) & ~zero_wait & ~behind;
+    wire answer_zero = tg_zero & ~zero_wait & ~zero_hold;
     wire install_write = tg_is_line_install & ~line_hit;
 
     genvar s;

@@ -48,16 +48,17 @@ module cta_pool #(
 );
 
     localparam SLOTS = 32;
+    localparam KIND_INDEX = 1'b0;
     localparam KIND_LINE = 1'b1;
 
     // Slot control
     reg [SLOTS-1:0] slot_valid;
     reg [SLOTS-1:0] slot_flight;
+    reg [SLOTS-1:0] slot_kind;
     reg [SLOTS-1:0] slot_linked;
     reg [4:0] slot_link [0:SLOTS-1];
 
     // Slot payload, loaded once at insert
-    wire [SLOTS-1:0] slot_kind;
     wire [51:0] slot_op [0:SLOTS-1];
     wire [11:0] slot_group [0:SLOTS-1];
 
@@ -121,7 +122,6 @@ module cta_pool #(
     generate
         for (s = 0; s < SLOTS; s = s + 1) begin : gen_payload
             wire slot_clock;
-            reg kind_q;
             reg [51:0] op_q;
             reg [11:0] group_q;
 
@@ -133,12 +133,10 @@ module cta_pool #(
             );
 
             always @(posedge slot_clock) begin
-                kind_q <= insert_kind;
                 op_q <= insert_op;
                 group_q <= insert_group;
             end
 
-            assign slot_kind[s] = kind_q;
             assign slot_op[s] = op_q;
             assign slot_group[s] = group_q;
         end
@@ -169,11 +167,15 @@ module cta_pool #(
                 end
             end
 
+            // Turn a relinked line waiter into an index waiter of its page
+            // The line query no longer finds it, so the access query must.
             always @(posedge clk) begin
                 if (insert_onehot[s]) begin
+                    slot_kind[s] <= insert_kind;
                     slot_linked[s] <= insert_linked;
                     slot_link[s] <= insert_link;
                 end else if (relink_group[s]) begin
+                    slot_kind[s] <= KIND_INDEX;
                     slot_linked[s] <= 1'b1;
                     slot_link[s] <= relink_entry;
                 end else if (alloc_act & alloc_group[s]) begin
@@ -558,22 +560,27 @@ module cta_pool #(
     assign busy_page_hit = |(page_hits & older_than_page);
     assign busy_line_hit = |(line_hits & older_than_line);
 
-    // Find older waiters of the same page and line in any group
-    // An operation that waits for a line of the page's earlier group is not
-    // found by the line query once the page reads unmapped or mapped again.
+    // Find older waiters of the same page and line that the line query misses
+    // These wait on a line of another group or as index waiters. Replays in
+    // flight count as in the line query, since a replay taken from the pool
+    // can reach RQ after younger operations. The replay that completes in this
+    // cycle is left out, and counts through the insert if it waits again.
     wire [SLOTS-1:0] access_hits;
 
     generate
         for (s = 0; s < SLOTS; s = s + 1) begin : gen_access
-            assign access_hits[s] = slot_valid[s] & ~slot_flight[s] & ({slot_op[s][30:27], slot_op[s][23:8]} == busy_access);
+            wire same_line = (slot_kind[s] == KIND_LINE) & (slot_address[s] == busy_line);
+
+            assign access_hits[s] = slot_valid[s] & ~done_onehot[s] & ~same_line & ({slot_op[s][30:27], slot_op[s][23:8]} == busy_access);
         end
     endgenerate
 
     // Count the insert of this cycle when it is older than the asking operation
+    wire insert_same_line = (insert_kind == KIND_LINE) & (insert_group == busy_line[15:4]);
     wire insert_older = ~query_line_replay | (replay_done & line_reuse_older);
-    wire insert_access_hit = insert_valid & insert_older & ({insert_op[30:27], insert_op[23:8]} == busy_access);
+    wire insert_access_hit = insert_valid & insert_older & ~insert_same_line & ({insert_op[30:27], insert_op[23:8]} == busy_access);
 
-    assign busy_access_hit = (|(access_hits & older_than_line)) | insert_access_hit;
+    assign busy_access_hit = (|(access_hits & older_than_line & ~ahead_of_line)) | insert_access_hit;
 
     // Find the line waiters of a page whose index is being installed
     generate
