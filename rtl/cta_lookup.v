@@ -174,7 +174,6 @@ module cta_lookup (
     reg [15:0] la_line;
     reg la_reserved;
     reg la_unmapped_pending;
-    reg la_behind_waiter;
 
     reg tg_valid;
     reg [2:0] tg_kind;
@@ -186,13 +185,14 @@ module cta_lookup (
     reg tg_line_busy;
     reg tg_reserved;
     reg tg_unmapped_pending;
-    reg tg_behind_waiter;
     reg tg_behind_next;
+    reg tg_next_same_line;
     reg tg_access_busy;
 
     reg index_gap;
     reg early_for_map;
     reg early_for_fill;
+    reg unmap_turn;
     reg install_busy;
     reg [127:0] install_data;
     reg pi_valid_last;
@@ -255,8 +255,8 @@ module cta_lookup (
         endcase
     end
 
-    wire fq_grant = fq_valid & fq_admit & ~idle_pipeline & ~pp_grant;
-    wire ur_grant = ur_valid & ~idle_pipeline & ~index_gap & ~pp_grant & ~fq_valid;
+    wire fq_grant = fq_valid & fq_admit & ~idle_pipeline & ~pp_grant & ~unmap_turn;
+    wire ur_grant = ur_valid & ~idle_pipeline & ~index_gap & ~pp_grant & (~fq_valid | unmap_turn);
     assign l2_grant = l2_valid & ~idle_pipeline & ~index_gap & ~pp_grant & ~fq_valid & ~ur_valid & pool_ok & response_ok & pair_ready(l2_op[28:27], l2_op[31], bank_room, bank_full, tag_room);
 
     assign fq_ready = fq_grant;
@@ -319,11 +319,24 @@ module cta_lookup (
         end
     end
 
+    // Give a waiting unmap every other cycle ahead of a waiting fill request
+    // A replay can wait in the fill request port for a response slot for as
+    // long as the L2 holds l2_rsp_ready low, and the unmap must not wait
+    // with it.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            unmap_turn <= 1'b0;
+        end else begin
+            unmap_turn <= ur_valid & fq_valid & ~fq_grant & ~unmap_turn;
+        end
+    end
+
     // Take the RQ page from registers
     // A granted map or fill request always has its early copy. An unmap is
-    // read directly, because no L2 request is granted while it is valid. So
-    // the page and the set state need no grant decision.
-    wire rq_early = pp_grant | fq_valid;
+    // read directly, because no L2 request is granted while it is valid and
+    // no fill request in its turn. So the page and the set state need no
+    // grant decision.
+    wire rq_early = pp_grant | (fq_valid & ~unmap_turn);
     wire [15:0] direct_page = ur_valid ? ur_page : l2_op[23:8];
     wire [15:0] rq_page;
 
@@ -486,22 +499,9 @@ module cta_lookup (
         la_unmapped_pending <= pending_hit & ~pending_mapped;
     end
 
-    // Note a waiter of the same line that passed TG after this RQ cycle
-    // The pool sees a waiting operation only from the cycle after its TG, so
-    // the busy queries of RQ and LA miss the operations that reach TG in the
-    // three cycles ahead. An answer looks them up in the pool input here.
-    wire [19:0] ix_key = {ix_op[30:27], ix_op[23:8]};
+    // Key the accesses of LA and TG
     wire [19:0] la_key = {la_op[30:27], la_op[23:8]};
     wire [19:0] tg_key = {tg_op[30:27], tg_op[23:8]};
-    wire [19:0] pi_key = {pi_op[30:27], pi_op[23:8]};
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            la_behind_waiter <= 1'b0;
-        end else begin
-            la_behind_waiter <= pi_valid & (ix_key == pi_key);
-        end
-    end
 
     // Address the line in LA
     wire la_is_op = la_valid & (la_kind == KIND_OP);
@@ -549,17 +549,23 @@ module cta_lookup (
     wire tg_is_drop = tg_valid & (tg_kind == KIND_DROP);
     wire tg_update = tg_op[31];
 
-    // Carry the waiters of the same line from LA
+    // Note an older operation of the same access one stage ahead
+    // The access query of LA sees the pool and its insert, so only the TG
+    // operation is missed, in case it waits. An operation ahead of a replay
+    // is older only when it is a replay too, since every new operation in the
+    // pipeline was accepted after the replay's slot was taken.
     always @(posedge clk) begin
         if (!rst_n) begin
-            tg_behind_waiter <= 1'b0;
             tg_behind_next <= 1'b0;
             tg_access_busy <= 1'b0;
         end else begin
-            tg_behind_waiter <= la_behind_waiter | (pi_valid & (la_key == pi_key));
-            tg_behind_next <= tg_is_op & (la_key == tg_key);
+            tg_behind_next <= tg_is_op & (~la_replay | tg_replay) & (la_key == tg_key);
             tg_access_busy <= bq_access_busy;
         end
+    end
+
+    always @(posedge clk) begin
+        tg_next_same_line <= la_line == tg_line;
     end
 
     // Line tag slices
@@ -572,18 +578,30 @@ module cta_lookup (
     wire line_hit = slice_hit[tg_pair];
     wire hit_way = slice_hit_way[tg_pair];
     wire victim_way = slice_victim_way[tg_pair];
-    wire behind = tg_access_busy | tg_behind_waiter | (tg_behind_next & pi_valid);
-    wire line_go = tg_is_op & (tg_state == STATE_GO) & ~tg_line_busy & ~behind & line_hit;
-    wire zero_wait = tg_is_op & (tg_state == STATE_ZERO) & tg_unmapped_pending & tg_line_busy;
-    wire line_wait = (tg_is_op & (tg_state == STATE_GO) & (tg_line_busy | ~line_hit)) | zero_wait;
+
+    // Sort the older waiters of the same access
+    // A waiter of this line address is also found by the line query and
+    // joining its line keeps the order. Any other waiter, on a line of another
+    // group or of the page's index, can only be followed through the page.
+    wire next_waiting = tg_behind_next & pi_valid;
+    wire behind = tg_access_busy | next_waiting;
+    wire behind_other = tg_access_busy | (next_waiting & ~(pi_kind & tg_next_same_line));
+    wire tg_go = tg_is_op & (tg_state == STATE_GO);
+    wire tg_zero = tg_is_op & (tg_state == STATE_ZERO);
+    wire line_go = tg_go & ~tg_line_busy & ~behind & line_hit;
+    wire zero_wait = tg_zero & tg_unmapped_pending & tg_line_busy & ~behind_other;
+    wire line_wait = (tg_go & ~behind_other & (tg_line_busy | ~line_hit)) | zero_wait;
 
     // Hold an answer behind an older waiter of its page and line
     // The held operation waits as an index waiter of its page. A line wait
-    // would start a fill of a line that may be cached and dirty.
-    wire go_hold = tg_is_op & (tg_state == STATE_GO) & ~tg_line_busy & line_hit & behind;
-    wire zero_hold = tg_is_op & (tg_state == STATE_ZERO) & ~zero_wait & behind;
+    // would start a fill of a line that may be cached and dirty. A zero answer
+    // from an unmapped index entry also holds on a busy line, because its
+    // line address comes from that entry and the access query leaves out an
+    // older waiter on it.
+    wire go_hold = tg_go & (behind_other | (~tg_line_busy & line_hit & behind));
+    wire zero_hold = tg_zero & ~zero_wait & (behind | (tg_line_busy & ~tg_unmapped_pending));
     wire index_wait = (tg_is_op & (tg_state == STATE_WAIT_INDEX)) | go_hold | zero_hold;
-    wire answer_zero = tg_is_op & (tg_state == STATE_ZERO) & ~zero_wait & ~behind;
+    wire answer_zero = tg_zero & ~zero_wait & ~zero_hold;
     wire install_write = tg_is_line_install & ~line_hit;
 
     genvar s;

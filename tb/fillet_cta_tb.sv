@@ -32,6 +32,8 @@ module fillet_cta_tb;
 
   localparam int CARVE_OUT_WORDS = 73728;
   localparam int WORKLOAD_WINDOW = 48000;
+  localparam int MIX_WINDOW = 4000;
+  localparam int FILL_WINDOW = 4000;
 
   // Clocks and resets
   real period_ns;
@@ -209,6 +211,7 @@ module fillet_cta_tb;
   // Port monitor state
   int reset_low_edges;
   int reset_high_edges;
+  int reset_high_edges_before;
   bit l2_rsp_waiting;
   logic [23:0] l2_rsp_last;
   bit mmu_rsp_waiting;
@@ -268,19 +271,51 @@ module fillet_cta_tb;
     end
   end
 
+  // List the ready and valid outputs that are not low
+  function automatic string outputs_not_low();
+    string high;
+    high = "";
+    if (l2_req_ready !== 1'b0) high = {high, $sformatf(" l2_req_ready %b", l2_req_ready)};
+    if (l2_rsp_valid !== 1'b0) high = {high, $sformatf(" l2_rsp_valid %b", l2_rsp_valid)};
+    if (mmu_req_ready !== 1'b0) high = {high, $sformatf(" mmu_req_ready %b", mmu_req_ready)};
+    if (mmu_rsp_valid !== 1'b0) high = {high, $sformatf(" mmu_rsp_valid %b", mmu_rsp_valid)};
+    if (fb_rd_req_valid !== 1'b0) high = {high, $sformatf(" fb_rd_req_valid %b", fb_rd_req_valid)};
+    if (fb_wr_req_valid !== 1'b0) high = {high, $sformatf(" fb_wr_req_valid %b", fb_wr_req_valid)};
+    if (fb_rd_rsp_ready !== 1'b0) high = {high, $sformatf(" fb_rd_rsp_ready %b", fb_rd_rsp_ready)};
+    if (fb_wr_rsp_ready !== 1'b0) high = {high, $sformatf(" fb_wr_rsp_ready %b", fb_wr_rsp_ready)};
+    return high.len() > 0 ? high.substr(1, high.len() - 1) : high;
+  endfunction
+
+  // Keep apb_pready low while the APB interface is in reset
+  always @(posedge pclk) begin
+    if (!presetn && apb_pready !== 1'b0) begin
+      bench_fail($sformatf("apb_pready is %b while presetn is low", apb_pready));
+    end
+  end
+
   // Check resets, readiness and held outputs
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (reset_low_edges == 0) begin
+        reset_high_edges_before = reset_high_edges;
+      end
       reset_high_edges = 0;
       reset_low_edges++;
     end else begin
       reset_low_edges = 0;
       reset_high_edges++;
     end
-    if (reset_low_edges >= 2) begin
-      if (l2_req_ready || l2_rsp_valid || mmu_req_ready || mmu_rsp_valid || fb_rd_req_valid ||
-          fb_wr_req_valid || fb_rd_rsp_ready || fb_wr_rsp_ready) begin
-        bench_fail("a ready or valid output is high during core reset");
+    if (reset_low_edges >= 1) begin
+      string high;
+      high = outputs_not_low();
+      if (high != "") begin
+        if (reset_low_edges > 1) begin
+          bench_fail($sformatf("%s not low during core reset", high));
+        end else if (reset_high_edges_before == 0) begin
+          bench_fail($sformatf("%s not low at the first clk edge after power-up, with rst_n low since before that edge", high));
+        end else begin
+          bench_fail($sformatf("%s not low at the first clk edge after rst_n fell", high));
+        end
       end
     end
     if (reset_high_edges >= 5 && (!fb_rd_rsp_ready || !fb_wr_rsp_ready)) begin
@@ -424,6 +459,10 @@ module fillet_cta_tb;
   // Core reset, asserted between edges
   task automatic assert_core_reset();
     #(period_ns * 0.37);
+    drop_core_reset();
+  endtask
+
+  task automatic drop_core_reset();
     rst_n = 0;
     model.reset();
     u_l2.core_reset();
@@ -602,8 +641,8 @@ module fillet_cta_tb;
     expect_register(REG_INDEX_MISSES, 32'(u_fb.index_reads), "INDEX_MISSES (index reads at the carve-out)");
     apb_read_ok(REG_LINE_MISSES, value);
     apb_read_ok(REG_INDEX_MISSES, misses);
-    note($sformatf("%0d L2 operations checked (%0d with more than one allowed answer, %0d passed an earlier one across a remap), %0d maps, %0d unmaps, %0d index fills, %0d line fills",
-                   model.checked_ops, model.uncertain_ops, model.remap_passes, model.maps_ok, model.unmaps_ok, misses, value));
+    note($sformatf("%0d L2 operations checked (%0d with more than one allowed answer, %0d passed an earlier one across an unmap), %0d maps, %0d unmaps, %0d index fills, %0d line fills",
+                   model.checked_ops, model.uncertain_ops, model.unmap_passes, model.maps_ok, model.unmaps_ok, misses, value));
     note($sformatf("carve-out: %0d reads, %0d writes, at most %0d writes and %0d write ids in flight",
                    u_fb.read_count, u_fb.write_count, u_fb.most_writes_in_flight, u_fb.most_write_ids));
   endtask
@@ -623,6 +662,54 @@ module fillet_cta_tb;
     end
   endfunction
 
+  // Count hits offered back to back over MIX_WINDOW cycles, with no fill allowed
+  int mix_rates[$];
+
+  task automatic measure_mix(string name, int pages[$], int update_permille, inout int next_page, output int rate);
+    logic [31:0] index_before;
+    logic [31:0] line_before;
+    logic [31:0] index_after;
+    logic [31:0] line_after;
+    longint ops_start;
+    longint maps_start;
+    longint ops;
+    longint maps;
+    apb_read_ok(REG_INDEX_MISSES, index_before);
+    apb_read_ok(REG_LINE_MISSES, line_before);
+    note($sformatf("hits with %s, back to back, a map every 16 cycles", name));
+    u_l2.set_rate(1, 1);
+    u_mmu.set_rate(1, 16);
+    for (int i = 0; i < (MIX_WINDOW + 400) / 16; i++) begin
+      void'(u_mmu.map(next_page, next_page % 16));
+      next_page++;
+    end
+    l2_queue_depth = 8;
+    traffic(pages, 0, 16, update_permille);
+    wait_cycles(200);
+
+    // Measure
+    ops_start = u_l2.response_count;
+    maps_start = model.maps_ok;
+    wait_cycles(MIX_WINDOW);
+    ops = u_l2.response_count - ops_start;
+    maps = model.maps_ok - maps_start;
+    rate = int'((ops * 1000 + MIX_WINDOW / 2) / MIX_WINDOW);
+    mix_rates.push_back(rate);
+    note($sformatf("%s: %0d operations and %0d maps in %0d cycles", name, ops, maps, MIX_WINDOW));
+
+    // Stop and check that the window had no fill
+    l2_traffic_on = 0;
+    u_mmu.flush();
+    wait_l2_idle(4000);
+    wait_mmu_idle(4000);
+    apb_read_ok(REG_INDEX_MISSES, index_after);
+    apb_read_ok(REG_LINE_MISSES, line_after);
+    if (index_after != index_before || line_after != line_before) begin
+      bench_fail($sformatf("the working set missed with %s: %0d index fills, %0d line fills",
+                           name, index_after - index_before, line_after - line_before));
+    end
+  endtask
+
   // workload: hits at 0.9 a cycle and a map every 16 cycles
   task automatic run_workload();
     int pages[$];
@@ -637,7 +724,12 @@ module fillet_cta_tb;
     logic [31:0] line_after;
     int hit_rate;
     int map_rate;
-    cycle_limit = 90000;
+    int next_page;
+    int lowest;
+    string mix_names[3];
+    string mix_figures[3];
+    int mix_permille[3];
+    cycle_limit = 110000;
     u_fb.set_delays(30, 50, 30, 50);
     enable_block(0, 28'h0100000);
 
@@ -659,14 +751,36 @@ module fillet_cta_tb;
     end
     wait_l2_idle(40000);
 
-    // Run hits and maps with a 400-cycle carve-out
-    note("hits at 0.9 a cycle, a map every 16 cycles, carve-out round trip 400 cycles");
+    // Measure back-to-back hits in three mixes, with a map of a new page every 16 cycles
     u_fb.set_delays(390, 410, 390, 410);
+    u_mmu.check_bound = 1;
+    next_page = 128;
+    mix_names = '{"lookups only", "half updates", "updates only"};
+    mix_figures = '{"lookups", "half_updates", "updates"};
+    mix_permille = '{0, 500, 1000};
+    lowest = 1 << 30;
+    foreach (mix_names[m]) begin
+      int rate;
+      measure_mix(mix_names[m], pages, mix_permille[m], next_page, rate);
+      $display("FIGURE hit_ops_per_kcycle_%s %0d", mix_figures[m], rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE hit_ops_per_kcycle %0d", lowest);
+    if (lowest < 900) begin
+      string slow;
+      slow = "";
+      foreach (mix_names[m]) begin
+        if (mix_rates[m] < 900) slow = {slow, slow == "" ? "" : ", ", $sformatf("%0d with %s", mix_rates[m], mix_names[m])};
+      end
+      bench_fail($sformatf("hit throughput below 900 operations per 1,000 cycles: %s", slow));
+    end
+
+    // Run hits and maps with a 400-cycle carve-out, the power workload
+    note("hits at 0.9 a cycle, a map every 16 cycles, carve-out round trip 400 cycles");
     u_l2.set_rate(9, 10);
     u_mmu.set_rate(1, 16);
-    u_mmu.check_bound = 1;
     for (int i = 0; i < 3200; i++) begin
-      void'(u_mmu.map(128 + (i % 128) + 256 * (1 + i / 128), i % 16));
+      void'(u_mmu.map(128 + (i % 128) + 256 * (4 + i / 128), i % 16));
     end
     l2_queue_depth = 8;
     traffic(pages, 0, 16, 250);
@@ -691,7 +805,7 @@ module fillet_cta_tb;
     apb_read_ok(REG_LINE_MISSES, line_after);
     hit_rate = int'((ops_window * 1000 + WORKLOAD_WINDOW / 2) / WORKLOAD_WINDOW);
     map_rate = int'((maps_window * 1000 + WORKLOAD_WINDOW / 2) / WORKLOAD_WINDOW);
-    $display("FIGURE hit_ops_per_kcycle %0d", hit_rate);
+    note($sformatf("%0d operations per 1,000 cycles offered at 0.9 a cycle", hit_rate));
     $display("FIGURE map_ops_per_kcycle %0d", map_rate);
     note($sformatf("%0d operations and %0d maps in %0d cycles", ops_window, maps_window, WORKLOAD_WINDOW));
     if (index_after != index_before || line_after != line_before) begin
@@ -1182,11 +1296,22 @@ module fillet_cta_tb;
     end
     wait_cycles(1000);
 
-    // Core reset in mid-traffic
-    note("core reset in mid-traffic");
-    assert_core_reset();
-    l2_traffic_on = 0;
+    // Core reset in mid-traffic, part way through a cycle in which a map and an L2 request are presented
+    note("core reset in mid-traffic while a map and an L2 request are presented");
     mmu_traffic_on = 0;
+    start = cycle;
+    forever begin
+      if (u_mmu.port_free()) void'(u_mmu.map(16'h4400 + int'(cycle - start), 2));
+      @(posedge clk);
+      #(period_ns * 0.37);
+      if (mmu_req_valid && mmu_req_ready && l2_req_valid && l2_req_ready) break;
+      if (cycle - start > 2000) begin
+        bench_fail("bench error: no cycle with a map and an L2 request presented and both ports ready");
+      end
+    end
+    note($sformatf("rst_n falls with the map of page 0x%04h and L2 request id %0d presented", mmu_req_data[15:0], l2_req_data[7:0]));
+    drop_core_reset();
+    l2_traffic_on = 0;
     u_l2.flush();
     u_mmu.flush();
     wait_core_reset_width();
@@ -1796,6 +1921,245 @@ module fillet_cta_tb;
     end
   endtask
 
+  // Reset the core and enable again, so that maps start from group 0
+  task automatic restart_block(int base);
+    wait_quiet(10000);
+    note("core reset and enable again");
+    assert_core_reset();
+    u_l2.flush();
+    u_mmu.flush();
+    wait_core_reset_width();
+    clear_carve_out();
+    release_core_reset();
+    repeat (5) @(posedge pclk);
+    enable_block(0, base);
+  endtask
+
+  // Wait until every L2 operation is answered, failing fast on a hang or a repeated index read
+  task automatic drain_case(string name, int page, int limit, int index_limit);
+    longint start;
+    start = cycle;
+    while (!u_l2.idle() || model.unchecked_l2() > 0) begin
+      @(negedge clk);
+      if (u_fb.index_word_reads(page >> 3) > index_limit) begin
+        bench_fail($sformatf("%s: index word %0d of page 0x%04h read %0d times while %0d operations wait, expected at most %0d because lookups of one page share one index read",
+                             name, page >> 3, page, u_fb.index_word_reads(page >> 3), u_l2.in_flight(), index_limit));
+      end
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("%s: %0d accepted operations unanswered and %0d queued %0d cycles after the first was sent (last answer at %0d)",
+                             name, u_l2.in_flight(), u_l2.queue_size(), limit, u_l2.last_response));
+      end
+    end
+  endtask
+
+  // Sixty lookups of one line of a freshly mapped page, which was held in the index cache by its map
+  task automatic hang_case_lookups();
+    mmu_op map;
+    int page;
+    page = 16'h4242;
+    note("60 lookups of page 0x4242 access 17 from 104 cycles after its map, carve-out latency 10 cycles");
+    u_fb.set_delays(10, 10, 10, 10);
+    map = u_mmu.map(page, 0);
+    wait_mmu_idle(200);
+    if (model.page_group(page) != 0) begin
+      bench_fail($sformatf("first map after enable got group %0d, expected 0", model.page_group(page)));
+    end
+    while (cycle < map.accepted + 103) @(negedge clk);
+    u_fb.index_read_log.delete();
+    u_l2.set_rate(1, 1);
+    for (int i = 0; i < 60; i++) u_l2.lookup(page, 17);
+    drain_case("60 lookups of one line", page, 2000, 1);
+    note($sformatf("60 lookups answered, index word read %0d times", u_fb.index_word_reads(page >> 3)));
+  endtask
+
+  // Updates of a line, then an unmap met by 20 lookups and updates of that line, carve-out latency 1 cycle
+  task automatic hang_case_unmap();
+    mmu_op map;
+    int page;
+    page = 16'h06b6;
+    note("page 0x06b6: three updates of line 4, then an unmap met by 20 lookups and updates of the line, carve-out latency 1 cycle");
+    u_fb.set_delays(1, 1, 1, 1);
+    map = u_mmu.map(page, 0);
+    wait_mmu_idle(200);
+    if (model.page_group(page) != 0) begin
+      bench_fail($sformatf("first map after enable got group %0d, expected 0", model.page_group(page)));
+    end
+    for (int k = 0; k < 3; k++) begin
+      u_l2.update(page, 32 + 3 * k, 16'h3c5a ^ 16'(k * 16'h1111), 4'hf);
+      wait_cycles(10);
+    end
+    wait_l2_idle(200);
+    while (cycle < map.accepted + 38) @(negedge clk);
+    u_fb.index_read_log.delete();
+    void'(u_mmu.unmap(page, 0, 0));
+    u_l2.set_rate(2, 5);
+    for (int i = 0; i < 20; i++) begin
+      if (i % 2 == 0) begin
+        u_l2.lookup(page, 32 + i % 8);
+      end else begin
+        u_l2.update(page, 32 + i % 8, 16'(16'h9e71 * (i + 1)), 4'(i));
+      end
+    end
+    drain_case("20 operations of one line around its page's unmap", page, 2000, 1);
+    u_l2.set_rate(1, 1);
+    note($sformatf("20 operations answered, index word read %0d times", u_fb.index_word_reads(page >> 3)));
+  endtask
+
+  function automatic l2_op new_update(int page, int access, bit [15:0] states, bit [3:0] mask);
+    l2_op op;
+    op = new(page, access, 1, states, mask);
+    return op;
+  endfunction
+
+  function automatic l2_op new_lookup(int page, int access);
+    l2_op op;
+    op = new(page, access, 0, 16'h0000, 4'b0000);
+    return op;
+  endfunction
+
+  function automatic int line_word(int group, int line);
+    return 8192 + 16 * group + line;
+  endfunction
+
+  // Push a page's entry out of the index cache with four lookups of unmapped pages in its set
+  task automatic evict_index_entry(int page, int first);
+    for (int k = 0; k < 4; k++) begin
+      longint answered;
+      longint start;
+      answered = u_l2.response_count;
+      start = cycle;
+      u_l2.lookup(((first + k) << 8) | (page & 255), 0);
+      while (u_l2.response_count == answered) begin
+        @(negedge clk);
+        if (cycle - start > 400) begin
+          bench_fail($sformatf("lookup of unmapped page 0x%04h not answered within 400 cycles", ((first + k) << 8) | (page & 255)));
+        end
+      end
+    end
+  endtask
+
+  // Release a held carve-out word lead cycles before an operation is queued, or after it when lead is negative
+  task automatic release_around(int word, int lead, l2_op op);
+    if (lead > 0) begin
+      u_fb.hold_read_word(word, 0);
+      wait_cycles(lead);
+      u_l2.queue_op(op);
+    end else begin
+      u_l2.queue_op(op);
+      wait_cycles(-lead);
+      u_fb.hold_read_word(word, 0);
+    end
+  endtask
+
+  // Lookup L waits for the old group's line while update U waits for the page's index across an unmap and a remap
+  task automatic order_case_index_waiter(int lead);
+    int page;
+    int first;
+    int second;
+    page = 16'hcea6;
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    first = model.page_group(page);
+    evict_index_entry(page, 16'h10);
+    u_fb.hold_read_word(line_word(first, 15), 1);
+    u_l2.lookup(page, 123);
+    wait_cycles(60);
+    evict_index_entry(page, 16'h14);
+    u_fb.hold_read_word(page >> 3, 1);
+    u_l2.update(page, 123, 16'hb6f9, 4'b0001);
+    wait_cycles(73);
+    void'(u_mmu.unmap(page, first, 1));
+    wait_mmu_idle(200);
+    wait_cycles(7);
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    second = model.page_group(page);
+    wait_cycles(lead);
+    u_fb.hold_read_word(page >> 3, 0);
+    wait_cycles(100);
+    u_fb.hold_read_word(line_word(first, 15), 0);
+    wait_l2_idle(2000);
+    void'(u_mmu.unmap(page, second, 1));
+    wait_quiet(4000);
+  endtask
+
+  // Lookup X of an unmapped page waits for the old group's fill while update Y arrives after the remap
+  task automatic order_case_unmapped_lookup(int lead);
+    int page;
+    int first;
+    int second;
+    page = 16'ha631;
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    first = model.page_group(page);
+    u_fb.hold_read_word(line_word(first, 7), 1);
+    u_l2.update(page, 62, 16'h2d4b, 4'hf);
+    wait_cycles(11);
+    u_l2.lookup(page, 62);
+    void'(u_mmu.unmap(page, first, 1));
+    wait_mmu_idle(200);
+    wait_cycles(30);
+    u_l2.lookup(page, 62);
+    wait_cycles(12);
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    second = model.page_group(page);
+    wait_cycles(20);
+    release_around(line_word(first, 7), lead, new_update(page, 62, 16'h0778, 4'hf));
+    wait_l2_idle(2000);
+    void'(u_mmu.unmap(page, second, 1));
+    wait_quiet(4000);
+  endtask
+
+  // Update X of an unmapped page waits for the page's index, and lookup Y arrives after the remap
+  task automatic order_case_unmapped_update(int lead);
+    int page;
+    int first;
+    int second;
+    page = 16'h01ae;
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    first = model.page_group(page);
+    u_l2.update(page, 96, 16'h468e, 4'hf);
+    wait_l2_idle(400);
+    evict_index_entry(page, 16'h20);
+    void'(u_mmu.unmap(page, first, 1));
+    wait_mmu_idle(200);
+    wait_quiet(400);
+    u_fb.hold_read_word(page >> 3, 1);
+    u_l2.update(page, 96, 16'h6630, 4'b0101);
+    wait_cycles(15);
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    second = model.page_group(page);
+    wait_cycles(40);
+    release_around(page >> 3, lead, new_lookup(page, 96));
+    wait_l2_idle(2000);
+    void'(u_mmu.unmap(page, second, 1));
+    wait_quiet(4000);
+  endtask
+
+  // Sweep each release across the younger operation's arrival, one cycle at a time
+  task automatic run_order_cases();
+    u_fb.set_delays(10, 10, 10, 10);
+    note("update U waits for the index across an unmap and a remap while lookup L waits for the old group's line");
+    for (int lead = 0; lead <= 100; lead += 20) order_case_index_waiter(lead);
+    note("lookup X of the unmapped page waits for the old group's line while update Y arrives after the remap");
+    for (int lead = 28; lead <= 46; lead++) order_case_unmapped_lookup(lead);
+    note("update X of the unmapped page waits for the index while lookup Y arrives after the remap");
+    for (int lead = 38; lead <= 52; lead++) order_case_unmapped_update(lead);
+  endtask
+
+  // Paired read and write strays in consecutive cycles
+  task automatic run_stray_pairs();
+    note("64 cycles each with a stray read response and a stray write response");
+    wait_quiet(4000);
+    u_fb.inject_stray_pairs(fill_entries < 32 ? 31 : u_fb.free_read_id(), u_fb.free_write_id(), 64);
+    model.stray_responses += 128;
+    wait_cycles(30);
+    expect_register(REG_ERR_STRAY, model.stray_responses, "ERR_STRAY after 64 cycles of paired strays");
+  endtask
+
   // review: remaps with held writes, stray responses, evictions and bank pressure
   task automatic run_review();
     int pages[$];
@@ -1803,10 +2167,19 @@ module fillet_cta_tb;
     int group;
     int owner;
     longint start;
-    cycle_limit = 160000;
-    u_fb.set_delays(30, 60, 30, 60);
-    enable_block(0, 28'h0200000);
+    cycle_limit = 200000;
     u_mmu.check_bound = 1;
+
+    // Hang and order cases, each from a fresh enable
+    enable_block(0, 28'h0200000);
+    hang_case_lookups();
+    restart_block(28'h0200000);
+    hang_case_unmap();
+    restart_block(28'h0200000);
+    run_order_cases();
+    restart_block(28'h0200000);
+
+    u_fb.set_delays(30, 60, 30, 60);
     for (int i = 0; i < 140; i++) pages.push_back(i);
     map_pages(pages, 6000);
 
@@ -1818,6 +2191,7 @@ module fillet_cta_tb;
     model.stray_responses += 2;
     wait_cycles(50);
     expect_register(REG_ERR_STRAY, 2, "ERR_STRAY");
+    run_stray_pairs();
 
     // Map, unmap and map one page with writes held and reordered
     note("map, unmap and map again with write responses held");
@@ -2052,6 +2426,41 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
+  // Lookups of untouched lines as fast as the block takes them, with a fixed 400-cycle read latency
+  task automatic measure_fill_rate();
+    int pages[$];
+    longint reads_start;
+    longint reads;
+    int per_kcycle_tenths;
+    note("fill rate: 512 pages mapped, lookups of untouched lines, read latency 400 cycles");
+    for (int i = 0; i < 512; i++) pages.push_back(16'h2000 + i);
+    map_pages(pages, 8000);
+    wait_quiet(4000);
+    u_fb.set_delays(400, 400, 20, 40);
+    u_l2.ready_permille = 1000;
+    u_l2.set_rate(1, 1);
+    for (int i = 0; i < 96; i++) begin
+      for (int line = 0; line < 16; line++) u_l2.lookup(pages[i], line * 8);
+    end
+    wait_cycles(800);
+
+    // Count the reads over the window
+    reads_start = u_fb.read_count;
+    wait_cycles(FILL_WINDOW);
+    reads = u_fb.read_count - reads_start;
+    per_kcycle_tenths = int'(reads * 10000 / FILL_WINDOW);
+    note($sformatf("%0d fills in %0d cycles, %0d.%0d per 1,000 cycles with %0d fill entries",
+                   reads, FILL_WINDOW, per_kcycle_tenths / 10, per_kcycle_tenths % 10, fill_entries));
+    $display("FIGURE fills_per_kcycle %0d", (per_kcycle_tenths + 5) / 10);
+    u_l2.flush();
+    if (reads * 400 * 100 < longint'(fill_entries) * FILL_WINDOW * 95) begin
+      bench_fail($sformatf("%0d fills in %0d cycles with a 400-cycle read latency, where %0d fill entries give about %0d; below 95%% of that",
+                           reads, FILL_WINDOW, fill_entries, fill_entries * FILL_WINDOW / 400));
+    end
+    wait_l2_idle(8000);
+    u_fb.set_delays(20, 40, 20, 40);
+  endtask
+
   // stream: eight accesses to each of more lines than the fill table holds
   task automatic run_stream();
     int pages[$];
@@ -2088,7 +2497,48 @@ module fillet_cta_tb;
     note($sformatf("%0d lines streamed past %0d fill entries", lines, fill_entries));
     u_fb.set_delays(20, 40, 20, 40);
     u_fb.set_ready(1000, 1000);
+    measure_fill_rate();
     finish_checks();
+  endtask
+
+  // Unmap a page while l2_rsp_ready is held low with accepted misses outstanding
+  task automatic unmap_under_stall();
+    int pages[$];
+    mmu_op op;
+    longint start;
+    note("unmap while l2_rsp_ready is held low with lookups and updates outstanding");
+    u_fb.set_delays(20, 40, 20, 40);
+    for (int i = 0; i < 8; i++) pages.push_back(16'h0100 + i);
+    map_pages(pages, 2000);
+    u_l2.hold_ready_low = 1;
+    u_l2.set_rate(1, 1);
+    for (int i = 0; i < 60; i++) begin
+      if (i % 2 == 0) begin
+        u_l2.lookup(pages[i % 8], (i * 37) % 128);
+      end else begin
+        u_l2.update(pages[i % 8], (i * 37) % 128, 16'(16'h5a17 * i), 4'hf);
+      end
+    end
+    wait_cycles(300);
+    note($sformatf("%0d of 60 operations accepted and unanswered", u_l2.in_flight()));
+    op = u_mmu.unmap(16'h0100, model.page_group(16'h0100), model.page_context(16'h0100));
+    start = cycle;
+    while (op.accepted < 0) begin
+      @(negedge clk);
+      if (cycle - start > 1000) begin
+        bench_fail("unmap of page 0x0100 not accepted within 1000 cycles while l2_rsp_ready is low");
+      end
+    end
+    while (op.responded < 0) begin
+      @(negedge clk);
+      if (cycle - op.accepted > 64) begin
+        bench_fail($sformatf("unmap of page 0x0100 accepted at %0d not answered within 64 cycles with mmu_rsp_ready high, while l2_rsp_ready is low with %0d operations outstanding",
+                             op.accepted, u_l2.in_flight()));
+      end
+    end
+    note($sformatf("unmap answered %0d cycles after its transfer", op.responded - op.accepted));
+    u_l2.hold_ready_low = 0;
+    wait_quiet(4000);
   endtask
 
   // rates: maps and unmaps as fast as the block takes them, writes answered after 400 cycles
@@ -2097,9 +2547,10 @@ module fillet_cta_tb;
     int next_page;
     int issued;
     cycle_limit = 60000;
-    u_fb.set_delays(20, 40, 395, 405);
     enable_block(0, 28'h0400000);
     u_mmu.check_bound = 1;
+    unmap_under_stall();
+    u_fb.set_delays(20, 40, 395, 405);
     note("maps and unmaps back to back, write round trip 400 cycles");
     next_page = 16'h5000;
     issued = 0;
@@ -2157,6 +2608,7 @@ module fillet_cta_tb;
     mmu_reserved_permille = 0;
     reset_low_edges = 0;
     reset_high_edges = 0;
+    reset_high_edges_before = 0;
     l2_rsp_waiting = 0;
     mmu_rsp_waiting = 0;
     fb_rd_waiting = 0;
@@ -2165,8 +2617,8 @@ module fillet_cta_tb;
     mmu_rsp_last = '0;
     fb_rd_last = '0;
     fb_wr_last = '0;
-    rst_n = 0;
-    presetn = 0;
+    rst_n = 1;
+    presetn = 1;
     model = new(QUOTA);
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2177,6 +2629,9 @@ module fillet_cta_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, revision %0d", test_name, seed, REVISION);
     cycle_limit = 200000;
+
+    // Lower both resets shortly after time 0, so that an asynchronous reset sees an edge
+    #(0.2);
     power_on();
     case (test_name)
       "workload": run_workload();
