@@ -125,9 +125,9 @@ step_slack "the incremental route"
 
 # Repair setup again by threshold-voltage swaps alone, on the routes as saved
 # The repairs above judge each changed net by its own estimate, and the legalization and incremental route after them
-# cost grt-a-19 111 ps of setup (-137.6 ps after the setup repair, -249.0 ps after the incremental route), and the
-# swaps took that route to -135.5 ps (TNS -22.0 to -6.7 ns). A swap keeps
-# the cell's outline and pins, so it needs no legalization and leaves every route valid.
+# cost grt-a-19 111 ps of setup (-137.6 ps after the setup repair, -249.0 ps after the incremental route). The swaps
+# took that route to -135.5 ps (TNS -22.0 to -6.7 ns). A swap keeps the cell's outline and pins, so it needs no
+# legalization and leaves every route valid.
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -sequence vt_swap -skip_last_gasp
 step_slack "threshold-voltage swaps"
 
