@@ -1086,3 +1086,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 0
      - 37,434 with the macros (55.3%)
      - route_a_9
+   * - grt-a-19
+     - fillet_cta
+     - e5cd28d, with the step report of f2a2fad; 7 threads
+     - global route; a probe added threshold-voltage swaps on the saved route (-135.5 ps, TNS -6.7 ns)
+     - 130,014 after placement
+     - -0.249 (capacitance x1.2)
+     - -22.0
+     - -0.007
+     - 16
+     -
+     - 37,301 with the macros (55%)
+     - grt_a_19
