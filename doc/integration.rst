@@ -79,7 +79,7 @@ Scan and test modes
 
 The block has full scan. Chain 0 holds the pclk flip-flops, and chains 1 to 15 share the clk flip-flops in balanced lengths, so no chain mixes domains. Shift both clocks at 10 ns. The shift constraints time scan_en and the scan ports against clk with 250 ps of input and output delay (chain 0's ports against pclk), so drive scan_en within 250 ps of the clk edge. The chains are stitched in the netlist after synthesis, so scan_out is 0 in the RTL and you must use the netlist for any test pattern work.
 
-test_mode bypasses both reset synchronizers, so that rst_n and presetn reach the logic directly, and opens every clock gate. Hold rst_n and presetn high while you shift. The shift-mode timing assumes both are held released. The four flip-flops of the two reset synchronizers have an asynchronous reset and no scan equivalent in the kit, so they are not on any chain.
+test_mode bypasses both reset synchronizers, so that rst_n and presetn reach the logic directly, and opens every clock gate. Hold rst_n and presetn high while you shift. The shift-mode timing assumes both are held released. The four flip-flops of the two reset synchronizers, and the copy of the core reset that gates the ready and valid outputs, have an asynchronous reset and no scan equivalent in the kit, so they are not on any chain.
 
 Clock gating
 ------------

@@ -59,7 +59,7 @@ Every port except the APB port is synchronous to clk. Each reset is released ins
 Handshakes
 ----------
 
-Every port but APB uses valid and ready. A transfer takes place at a rising edge of clk at which both are high. The sender must hold valid and the data stable until the transfer. The block holds its own valid outputs and data the same way, and its outputs never depend combinationally on an input of the same port. While the block is in core reset, every ready output and every valid output is low.
+Every port but APB uses valid and ready. A transfer takes place at a rising edge of clk at which both are high. The sender must hold valid and the data stable until the transfer. The block holds its own valid outputs and data the same way, and its outputs never depend combinationally on an input of the same port. While the block is in core reset, and for one clk edge after the logic leaves it, every ready output and every valid output is low.
 
 L2 port
 -------

@@ -90,7 +90,7 @@ cta_reset_sync
 
 cta_reset_sync releases a reset in its own domain. Its two flip-flops are cleared asynchronously by the reset pin and release the output two clock edges after the pin rises. With test_mode at 1 the output follows the pin, so that the tester controls every reset directly. The top holds two instances, u_core_reset on clk and u_apb_reset on pclk.
 
-Synthesis maps both flip-flops to DFFASRHQNx1_ASAP7_75t_L with SETN tied high. The kit has no scan flip-flop with an asynchronous reset, so these four flip-flops stay off the scan chains. They are the only flip-flops in the design with an asynchronous reset.
+Synthesis maps both flip-flops to DFFASRHQNx1_ASAP7_75t_L with SETN tied high. The kit has no scan flip-flop with an asynchronous reset, so these four flip-flops and port_stage, the top's copy of the core reset that gates the ready and valid outputs, stay off the scan chains. They are the only flip-flops in the design with an asynchronous reset.
 
 cta_clock_gate
 --------------
@@ -135,7 +135,7 @@ fillet_cta
 
 fillet_cta is the top level. It holds the reset synchronizers, the enable sequence and one instance of every unit. The core reset passes through u_core_reset on clk and the APB reset through u_apb_reset on pclk. cta_regs takes the pclk view of the core reset from its own synchronizer. scan_out is tied to 0 because the chains are stitched after synthesis. The define CTA_QUOTA selects revision B and sets the REVISION parameter of cta_regs to 2.
 
-Every ready and valid output of the L2, MMU and frame-buffer ports (l2_req_ready, l2_rsp_valid, mmu_req_ready, mmu_rsp_valid, fb_rd_req_valid, fb_rd_rsp_ready, fb_wr_req_valid and fb_wr_rsp_ready) is gated at the top with the synchronized core reset. The registers behind them clear only at a clk edge, so the gate is what takes them low as soon as rst_n falls, and at power-up before the first edge. It adds one AND gate after each output register in both revisions. The units see their own ungated signals, which is harmless because every control register is cleared at the first edge in reset. With test_mode at 1 the gate follows rst_n, which the tester controls.
+Every ready and valid output of the L2, MMU and frame-buffer ports (l2_req_ready, l2_rsp_valid, mmu_req_ready, mmu_rsp_valid, fb_rd_req_valid, fb_rd_rsp_ready, fb_wr_req_valid and fb_wr_rsp_ready) is gated at the top with port_stage, a copy of the core reset that rst_n clears asynchronously and that loads the synchronizer's output at every clk edge. The registers behind them clear only at a clk edge, so the gate is what takes them low as soon as rst_n falls, and at power-up before the first edge. The copy keeps the core reset's fan-out of 18,000 loads off the output paths (gated with the synchronizer itself, mmu_rsp_valid missed its output budget by 294 ps at placement), and releases the outputs one clk edge after the core leaves reset. It adds one AND gate after each output register in both revisions. The units see their own ungated signals, which is harmless because every control register is cleared at the first edge in reset. With test_mode at 1 the gate follows rst_n, which the tester controls.
 
 The enable sequence runs in the core clock domain:
 

@@ -79,9 +79,24 @@ module fillet_cta #(
         .rst_out_n(apb_rst_n)
     );
 
-    // Gate every ready and valid output with the core reset
+    // Gate every ready and valid output with a copy of the core reset
     // The registers behind them clear only at a clk edge. The gate takes them
-    // low as soon as rst_n falls, and at power-up before the first edge.
+    // low as soon as rst_n falls, and at power-up before the first edge. The
+    // copy is a register of its own, loaded from the core reset, so that the
+    // core reset's fan-out stays off the output paths. It releases the
+    // outputs one edge after the core leaves reset.
+    reg port_stage;
+    wire port_rst_n;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            port_stage <= 1'b0;
+        else
+            port_stage <= core_rst_n;
+    end
+
+    assign port_rst_n = test_mode ? rst_n : port_stage;
+
     wire l2_req_ready_ungated;
     wire l2_rsp_valid_ungated;
     wire mmu_req_ready_ungated;
@@ -91,14 +106,14 @@ module fillet_cta #(
     wire fb_wr_req_valid_ungated;
     wire fb_wr_rsp_ready_ungated;
 
-    assign l2_req_ready = l2_req_ready_ungated & core_rst_n;
-    assign l2_rsp_valid = l2_rsp_valid_ungated & core_rst_n;
-    assign mmu_req_ready = mmu_req_ready_ungated & core_rst_n;
-    assign mmu_rsp_valid = mmu_rsp_valid_ungated & core_rst_n;
-    assign fb_rd_req_valid = fb_rd_req_valid_ungated & core_rst_n;
-    assign fb_rd_rsp_ready = fb_rd_rsp_ready_ungated & core_rst_n;
-    assign fb_wr_req_valid = fb_wr_req_valid_ungated & core_rst_n;
-    assign fb_wr_rsp_ready = fb_wr_rsp_ready_ungated & core_rst_n;
+    assign l2_req_ready = l2_req_ready_ungated & port_rst_n;
+    assign l2_rsp_valid = l2_rsp_valid_ungated & port_rst_n;
+    assign mmu_req_ready = mmu_req_ready_ungated & port_rst_n;
+    assign mmu_rsp_valid = mmu_rsp_valid_ungated & port_rst_n;
+    assign fb_rd_req_valid = fb_rd_req_valid_ungated & port_rst_n;
+    assign fb_rd_rsp_ready = fb_rd_rsp_ready_ungated & port_rst_n;
+    assign fb_wr_req_valid = fb_wr_req_valid_ungated & port_rst_n;
+    assign fb_wr_rsp_ready = fb_wr_rsp_ready_ungated & port_rst_n;
 
     // Registers
     wire ctrl_enable;

@@ -105,8 +105,8 @@ reason = "held on clk while the acknowledge is high; the APB side loads them on 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the core reset, asserted asynchronously and released through its two-stage synchronizer"
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "port_stage"]
+reason = "the core reset, asserted asynchronously and released through its two-stage synchronizer, and the copy that gates the ready and valid outputs, asserted by rst_n and loaded from the synchronizer"
 
 [[crossing]]
 scheme = "reset"
