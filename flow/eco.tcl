@@ -73,9 +73,11 @@ repair_design -slew_margin 10 -cap_margin 10
 # 977 endpoints failing.
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_last_gasp
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+# Repair hold with 15 ps of margin for the route: eco-a-5 met hold with 5 ps on the route's wires and read -56.3 ps
+# after its own route, which had also rerouted the clock nets of the changed cells' neighbours.
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 read_sdc constraints/shift.sdc
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 read_sdc constraints/func.sdc
 # The functional constraints set no case analysis on the resets: take off the one that the shift constraints left.
 unset_case_analysis [get_ports {rst_n presetn}]
