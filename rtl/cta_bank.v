@@ -34,13 +34,9 @@ module cta_bank (
     reg tg_take;
     reg [1:0] tg_take_index;
 
-    // Step a buffer pointer
-    function [1:0] next_slot;
-        input [1:0] slot;
-        begin
-            next_slot = (slot == DEPTH - 1) ? 2'd0 : slot + 2'd1;
-        end
-    endfunction
+    // Step the buffer pointers
+    wire [1:0] head_next = (head == DEPTH - 1) ? 2'd0 : head + 2'd1;
+    wire [1:0] tail_next = (tail == DEPTH - 1) ? 2'd0 : tail + 2'd1;
 
     assign full = &entry_valid;
 
@@ -77,7 +73,7 @@ module cta_bank (
                 buffer_take = 1'b1;
                 buffer_take_index = slot;
             end
-            slot = next_slot(slot);
+            slot = (slot == DEPTH - 1) ? 2'd0 : slot + 2'd1;
         end
     end
 
@@ -150,11 +146,11 @@ module cta_bank (
         end else begin
             if (tg_push) begin
                 entry_valid[tail] <= 1'b1;
-                tail <= next_slot(tail);
+                tail <= tail_next;
             end
             if (drain) begin
                 entry_valid[head] <= 1'b0;
-                head <= next_slot(head);
+                head <= head_next;
             end
         end
     end

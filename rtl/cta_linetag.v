@@ -37,13 +37,9 @@ module cta_linetag (
     reg [1:0] tg_take_index;
     wire tg_push;
 
-    // Step a buffer pointer
-    function [1:0] next_slot;
-        input [1:0] slot;
-        begin
-            next_slot = (slot == DEPTH - 1) ? 2'd0 : slot + 2'd1;
-        end
-    endfunction
+    // Step the buffer pointers
+    wire [1:0] head_next = (head == DEPTH - 1) ? 2'd0 : head + 2'd1;
+    wire [1:0] tail_next = (tail == DEPTH - 1) ? 2'd0 : tail + 2'd1;
 
     // Drain the oldest entry while the macro is not read
     wire drain = entry_valid[head] & ~la_read & ~init_write;
@@ -82,7 +78,7 @@ module cta_linetag (
                 buffer_take = 1'b1;
                 buffer_take_index = slot;
             end
-            slot = next_slot(slot);
+            slot = (slot == DEPTH - 1) ? 2'd0 : slot + 2'd1;
         end
     end
 
@@ -190,11 +186,11 @@ module cta_linetag (
         end else begin
             if (tg_push) begin
                 entry_valid[tail] <= 1'b1;
-                tail <= next_slot(tail);
+                tail <= tail_next;
             end
             if (drain) begin
                 entry_valid[head] <= 1'b0;
-                head <= next_slot(head);
+                head <= head_next;
             end
         end
     end
