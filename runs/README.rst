@@ -1098,3 +1098,27 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      - 37,301 with the macros (55%)
      - grt_a_19
+   * - grt-a-20
+     - fillet_cta
+     - 7c78a07, flow 24de414; 4 threads to the tree, 7 at the global route
+     - global route, swaps on the saved route
+     - 141,578 after placement
+     - -0.140 (capacitance x1.2)
+     - -21.1
+     - -0.011
+     - 4
+     -
+     - 39,109 with the macros (58%)
+     - grt_a_20
+   * - grt-b-14
+     - fillet_cta_quota
+     - 7c78a07, flow 24de414; 4 threads to the tree, 7 at the global route
+     - global route, swaps on the saved route
+     - 145,042 after placement
+     - -0.145 (capacitance x1.2)
+     - -43.3
+     - 0.002
+     - 43
+     -
+     - 39,256 with the macros (58%)
+     - grt_a_20
