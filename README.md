@@ -4,23 +4,29 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 **The design is not signed off.** Neither revision has reached SIGNOFF PASS. The open items are listed below and, with their figures, in signoff/pending.
 
-![Revision A after route-a-9 and its ECO (eco-a-5): cells by kind](runs/fillet_cta_route.png)
+![Revision A after route-a-9 and its ECO (eco-a-5), on the RTL before this commit's mends: cells by kind](runs/fillet_cta_route.png)
 
 ## Targets and results
 
-| target | specification | revision A | revision B |
-|---|---|---|---|
-| core clock | 1.25 ns at SS | -0.077 ns, 107 endpoints (signoff-a-6, route-a-9 after the ECO); -0.147 ns in signoff-a-5 (route-a-8) | -0.299 ns (signoff-b-5, route-b-5, RTL 6c2640e); -0.283 ns on global-route parasitics with this commit's flow (grt-b-13, capacitance x1.2) |
-| hold | met at FF, 10 ps uncertainty | -0.056 ns at FF on 1,743 endpoints (signoff-a-6), lost in the ECO's route; -0.016 ns on 2 in signoff-a-5 | -0.036 ns at FF (signoff-b-5) |
-| routing | M1 to M7, no overflow, clean | clean in sign-off (signoff-a-6); 24 global-route overflow routed over (grt-a-16); 16 on this commit's flow (grt-a-18) | 87 overflow, one M3 spacing marker (signoff-b-5); 166 overflow on this commit's flow (grt-b-13) |
-| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | met: no output fails (signoff-a-5), since the frame-buffer write data leaves from a register; -0.067 ns in signoff-a-4 | -0.089 ns output setup (signoff-b-5) |
-| clock slew | 60 ps at TT | met (signoff-a-6); port-register clock spread 84.3 ps at SS against 62.5 ps | 134 ps (signoff-b-5) |
-| electrical | slew and capacitance limits | met (signoff-a-6), against 1,328 pins over slew in signoff-a-5 | 4,473 pins (signoff-b-5) |
-| outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 54.6% at the global route (grt-a-15) | 54.3% at the end (route-b-5) |
-| static IR drop | 3% per rail | 1.36% VDD, 1.07% VSS (signoff-a-4) | 1.37%, 1.24% (signoff-b-5) |
-| hit latency, throughput | at most 6 cycles, 900 ops and 62 maps per 1,000 cycles | 5 cycles, 900, 63 (bench on the RTL of this commit) | 5 cycles, 900, 63 (bench on the RTL of this commit) |
-| mutants | 85% caught, 70% in control logic | 48 of 50 caught; the two survivors are equivalent (fill entry 15's address OR, the initialization-done flag) | 48 of 50, the same two |
-| cells | planned 92,000 (A) and 100,000 (B) | 130,014 after placement (grt-a-15) | 133,855 after placement (grt-b-11) |
+This commit's RTL mends the lookup ordering, a hang on one line, the outputs in reset, the unmap response under stalled L2 responses, hit throughput with updates, the fill rate and the stray count. Both revisions have reached the global route with it (grt-a-20, grt-b-14, RTL 7c78a07, which commit 98604a0 rewrites with the same logic) and revision A's detailed route (route-a-10) was running when these figures were written. The sign-off figures in the last two columns come from the RTL before those mends (e5cd28d and 6c2640e), so they no longer describe this design. They show where the flow stood.
+
+| target | specification | A, this RTL (grt-a-20) | B, this RTL (grt-b-14) | A, signoff-a-6 (earlier RTL) | B, signoff-b-5 (earlier RTL) |
+|---|---|---|---|---|---|
+| core clock | 1.25 ns at SS | -0.140 ns on global-route parasitics, capacitance x1.2 (TNS -21.1 ns) | -0.145 ns (TNS -43.3 ns) | -0.077 ns, 107 endpoints | -0.299 ns |
+| hold | met at FF, 10 ps uncertainty | -0.011 ns | met (+0.002 ns) | -0.056 ns on 1,743 endpoints, lost in the ECO's route | -0.036 ns |
+| routing | M1 to M7, no overflow, clean | 4 global-route overflow | 43 global-route overflow | clean | 87 overflow, one M3 spacing marker |
+| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | not yet read on this RTL; met at placement | not yet read | met | -0.089 ns output setup |
+| clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | register arrivals 523.0 to 682.4 ps at SS at the global route | 538.5 to 663.0 ps | slew met; spread 84.3 ps at SS | slew 134 ps |
+| electrical | slew and capacitance limits | not yet read | not yet read | met | 4,473 pins |
+| outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 54% at placement, 58% at the global route | 55% at placement, 58% at the global route | 54.6% at the global route | 54.3% at the end |
+| SLVT | at most 32% of cells | 16.1% at the global route (25,157 of 156,641 cells) | 16.8% (26,646 of 158,938) | not measured on the final database | not measured |
+| static IR drop | 3% per rail | not yet read | not yet read | 1.36% VDD, 1.07% VSS (signoff-a-4) | 1.37%, 1.24% |
+| hit latency | at most 6 cycles | 5 cycles (bench on this RTL) | 5 cycles | | |
+| hit throughput | 900 operations per 1,000 cycles in any mix of lookups and updates | 938 lookups only, 937 half updates, 917 updates only (bench on this RTL) | the same | | |
+| map throughput | one map per 16 cycles | 63 per 1,000 cycles | 63 | | |
+| fill rate | one fill per 25 cycles at a 400-cycle round trip | 40 fills per 1,000 cycles (bench) | 40 | | |
+| mutants | 85% caught, 70% in control logic | 48 of 50 caught; the two survivors are equivalent (fill entry 15's address OR, the initialization-done flag) | 48 of 50, the same two | | |
+| cells | planned 92,000 (A) and 100,000 (B) | 141,578 after placement | 145,042 after placement | | |
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty, and hold at the fast corner with 10 ps uncertainty. runs/README.rst lists every run with its commit, and each record in runs/ gives the reports' lines.
 
@@ -53,21 +59,28 @@ These scripts cover targets that the sign-off command does not measure, or that 
 
 ## Status
 
-Figures name the run that made them. The last full sign-off runs are signoff-a-6 on route-a-9 after its ECO (RTL of this commit, flow of 20f8498; SIGNOFF FAIL on clocks and on a stale electrical row, with slack open, runs/signoff_a_6.rst) and signoff-b-5 on route-b-5 (RTL 6c2640e, flow 1edfbe1, SIGNOFF OPEN). signoff/pending gives revision A's rows from signoff-a-6 and revision B's from signoff-b-5. This commit's RTL is that of signoff-a-5; its flow adds the runs recorded in runs/grt_a_16.rst, runs/grt_a_17.rst and runs/route_a_9.rst.
+Figures name the run that made them. This commit's RTL is that of grt-a-20 and grt-b-14 (7c78a07), with one pointer step rewritten in the same logic (98604a0); its flow is that of those runs (24de414). The last full sign-off runs, signoff-a-6 (RTL e5cd28d, SIGNOFF FAIL on clocks and a stale electrical row, slack open) and signoff-b-5 (RTL 6c2640e, SIGNOFF OPEN), predate the RTL mends. signoff/pending still gives their rows, because no sign-off run has been made on this RTL.
 
 Closed:
-- Specification, plan, protocol models, full-size RTL of both revisions and the twelve bench runs, which pass on both revisions with this commit's RTL. Sign-off's design, bench, coverage and mutant checks pass on both revisions with it, and the lockstep simulation of revision B's synthesized netlist against the RTL finds 0 mismatches.
-- The frame-buffer write data leaves from a register, and the fill queue registers its page's index set.
-- The SRAMs are clocked one buffer stage before the registers beside them, and the clock leaf repair now reaches leaves that carry the tree builder's dummy loads: on route-a-9 the ECO found 7 clock leaves over 55 ps of clock slew at SS, against 42 before (runs/route_a_9.rst).
-- Clock gates over 32 registers are cloned at their registers: at the tree, revision A's setup went from -261.5 to -92.7 ps and revision B's from -249.0 to -129.8 ps, and the saved global route's overflow from 24 to 16 (A, grt-a-18) and from 246 to 166 (B, grt-b-13) (runs/grt_a_17.rst).
-- The timing ECO swaps threshold-voltage flavours in place without new wires, and routes only the nets that it changed and those of cells beside them in the same row: on route-a-9 it took the wires off 14,876 of 139,325 nets, against 114,604 with the earlier rule. It took setup from -210.6 to -77.2 ps on the flow's extraction (eco-a-5).
+- Specification, plan, protocol models, full-size RTL of both revisions and the twelve bench runs, which pass on both revisions with this commit's RTL. Sign-off's lock, design, bench, coverage and mutant checks pass on both revisions with it (`signoff run --only lock,design,bench,coverage,mutants`, SIGNOFF PARTIAL with 5 passed on each).
+- Operations waiting on one line are answered: a hold is forwarded to an operation only from an older waiter of its line, so a replay is no longer held behind a younger operation of its access and sent to read its page's index word again. The review run's two hang cases failed on the earlier RTL and pass.
+- The waiters of one access stay in order across an unmap and a remap. An operation that has an older waiter of its page and line on another group's line, or waiting for the index, waits behind it, also while that waiter is between its take from the waiting pool and RQ.
+- Every ready and valid output is low from the moment rst_n falls, and at power-up before the first clk edge (resets run). A register of its own, loaded from the core reset synchronizer, gates them, because the synchronizer's fan-out put mmu_rsp_valid 294 ps over its output budget at placement.
+- An unmap is answered within 64 cycles while the L2 holds l2_rsp_ready low (rates run).
+- Hits sustain 917 operations per 1,000 cycles with updates only, 937 with half updates and 938 with lookups alone (workload run). The write buffers hold three entries a slice and count the drains that are certain before TG.
+- The fill table completes 40 fills per 1,000 cycles at a 400-cycle round trip (stream run), since replays take turns with installs at the fill request port.
+- ERR_STRAY counts both strays of a cycle (review run, 64 pairs count 128).
+- The scan enable is timed in shift mode with its 250 ps input delay, and no longer held at 1 by case analysis.
+- The global-route stage loses no slack to its hold repairs on revision A: the loss came with the legalization and incremental route after the repairs (grt-a-19: -137.6 to -249.0 ps). Threshold-voltage swaps on the saved routes now end the stage, and took grt-a-19's route to -135.5 ps (runs/grt_a_19.rst).
+- Clock gates over 32 registers are cloned at their registers, the clock leaf repair reaches leaves with the tree builder's dummy loads, and the timing ECO swaps flavours in place and reroutes only changed nets and their same-row neighbours' data nets (runs/grt_a_17.rst, runs/route_a_9.rst).
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
-- Revision A's electrical check passes (signoff-a-6: no pin over its slew or capacitance limit, against 1,328 in signoff-a-5), and its clock slew meets 60 ps at TT.
 
 Open (nothing is signed off):
-- Revision A (signoff-a-6): setup -0.077 ns on 107 endpoints, and hold -0.056 ns at FF on 1,743 endpoints, which the ECO's route lost after its repair had met hold; the port registers' clock spread 84.3 ps at SS against 62.5 ps, at the fill entry registers, on a tree without the cloned gates. The run also fails electrical, only because that row was still pending when every item passed; the row is removed. route-a-9 (grt-a-16) reads -210.6 ps before the ECO, worse than route-a-8's -146.7 ps: one path carries three hold cells (runs/grt_a_16.rst).
-- The global-route stage: in grt-a-16 to grt-a-18 the saved route reads about 100 ps below the last figure of its repair, on nets rerouted after the repair saw them (runs/grt_a_17.rst). None of them met the route entry conditions (16 to 24 overflow, -198 to -249 ps on capacitance scaled by 1.2).
-- Revision B was not routed on this commit's RTL and flow: grt-b-13 keeps 166 overflow at x 340 to 360 um in the south strip and reads -283 ps.
+- Neither revision has been routed, repaired by the ECO or signed off on this RTL. route-a-10 (from grt-a-20) was running when this commit was made, and route-b-6 was stopped to give it the machine (runs/grt_a_20.rst).
+- At the global route, setup misses by 140.5 ps (A, TNS -21.1 ns) and 144.9 ps (B, TNS -43.3 ns) on capacitance scaled by 1.2, into the index read registers and the frame-buffer write tail, with 4 and 43 overflow. On B the functional hold repair cost 54 ps of setup.
+- Revision B's area is 58% of the core at the global route, over the 55% that the project's layout check allows at the end. The requirements give 55% as the starting utilization of the quota revision, and B read 55% at placement.
+- The three directed order cases in the review run did not fail on the earlier RTL: the reorder reported in random traffic was not reproduced at the ports, so the order mend rests on the RTL's trace and on stress runs that passed before and after it.
+- The ECO now keeps the wires of neighbouring cells' clock nets and repairs hold with 15 ps of margin, against eco-a-5, whose route lost its hold repair (-37.2 to -56.3 ps on scan inputs). Neither change has run yet.
 - Slack, clocks and electrical on both revisions, as listed in signoff/pending for the last sign-off runs.
 - The cost of the quota revision cannot yet be given from one flow commit, and `signoff run --release` has not run.
 - CI takes about 25 minutes against an aim of 20.
