@@ -2139,6 +2139,57 @@ module fillet_cta_tb;
     wait_quiet(4000);
   endtask
 
+  // Lookup X of the unmapped page waits on the old group's line behind older waiters of another page,
+  // and update Y arrives after the remap while X is still waiting
+  task automatic order_case_crowded_replay(int lead);
+    int page;
+    int other;
+    int first;
+    int second;
+    int other_group;
+    page = 16'h5a00 + lead;
+    other = 16'h0b17;
+    void'(u_mmu.map(page, 1));
+    void'(u_mmu.map(other, 2));
+    wait_mmu_idle(200);
+    wait_quiet(400);
+    first = model.page_group(page);
+    other_group = model.page_group(other);
+
+    // Hold the old group's line under update A, then under 12 lookups of another page
+    u_fb.hold_read_word(line_word(first, 7), 1);
+    u_fb.hold_read_word(line_word(other_group, 3), 1);
+    u_l2.update(page, 62, 16'h2d4b, 4'hf);
+    wait_cycles(10);
+    for (int k = 0; k < 12; k++) u_l2.lookup(other, 3 * 8 + k % 8);
+    wait_cycles(32);
+
+    // Keep the unmap's index write unacknowledged, so that X waits on the old group's line
+    u_fb.hold_writes = 1;
+    void'(u_mmu.unmap(page, first, 1));
+    wait_mmu_idle(200);
+    wait_cycles(5);
+    u_l2.lookup(page, 60);
+    wait_cycles(15);
+    u_fb.hold_writes = 0;
+    wait_cycles(30);
+    void'(u_mmu.map(page, 1));
+    wait_mmu_idle(200);
+    second = model.page_group(page);
+    wait_cycles(20);
+
+    // Release the other page's line first, so that its lookups replay between A and X
+    u_fb.hold_read_word(line_word(other_group, 3), 0);
+    wait_cycles(6);
+    u_fb.hold_read_word(line_word(first, 7), 0);
+    wait_cycles(lead);
+    u_l2.update(page, 62, 16'h0778, 4'hf);
+    wait_l2_idle(2000);
+    void'(u_mmu.unmap(page, second, 1));
+    void'(u_mmu.unmap(other, other_group, 2));
+    wait_quiet(4000);
+  endtask
+
   // Sweep each release across the younger operation's arrival, one cycle at a time
   task automatic run_order_cases();
     u_fb.set_delays(10, 10, 10, 10);
@@ -2148,6 +2199,8 @@ module fillet_cta_tb;
     for (int lead = 28; lead <= 46; lead++) order_case_unmapped_lookup(lead);
     note("update X of the unmapped page waits for the index while lookup Y arrives after the remap");
     for (int lead = 38; lead <= 52; lead++) order_case_unmapped_update(lead);
+    note("lookup X of the unmapped page waits for the old group's line behind 12 older waiters while update Y arrives after the remap");
+    for (int lead = 20; lead <= 56; lead++) order_case_crowded_replay(lead);
   endtask
 
   // Paired read and write strays in consecutive cycles
@@ -2170,13 +2223,13 @@ module fillet_cta_tb;
     cycle_limit = 200000;
     u_mmu.check_bound = 1;
 
-    // Hang and order cases, each from a fresh enable
+    // Order and hang cases, each from a fresh enable
     enable_block(0, 28'h0200000);
+    run_order_cases();
+    restart_block(28'h0200000);
     hang_case_lookups();
     restart_block(28'h0200000);
     hang_case_unmap();
-    restart_block(28'h0200000);
-    run_order_cases();
     restart_block(28'h0200000);
 
     u_fb.set_delays(30, 60, 30, 60);
