@@ -82,8 +82,18 @@ module cta_bank (
     wire [1:0] next_take_index = push_match ? tail : buffer_take_index;
 
     always @(posedge clk) begin
-        if (la_read) begin
+        if (la_read)
             tg_row <= la_row;
+    end
+
+    // Clear the bypass select in reset
+    // Until the slice's first LA read the select is not loaded, and an unknown
+    // select reached l2_rsp_valid in a four-state netlist simulation.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tg_take <= 1'b0;
+            tg_take_index <= 2'd0;
+        end else if (la_read) begin
             tg_take <= next_take;
             tg_take_index <= next_take_index;
         end
