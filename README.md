@@ -8,7 +8,7 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 ## Targets and results
 
-This commit's RTL mends the lookup ordering, a hang on one line, the outputs in reset, the unmap response under stalled L2 responses, hit throughput with updates, the fill rate and the stray count. Both revisions have reached the global route with it (grt-a-20, grt-b-14, RTL 7c78a07, which commit 98604a0 rewrites with the same logic) and revision A's detailed route (route-a-10) was running when these figures were written. The sign-off figures in the last two columns come from the RTL before those mends (e5cd28d and 6c2640e), so they no longer describe this design. They show where the flow stood.
+This commit's RTL mends the lookup ordering, a hang on one line, the outputs in reset, the unmap response under stalled L2 responses, hit throughput with updates, the fill rate and the stray count. Both revisions have reached the global route with it (grt-a-20, grt-b-14, RTL 7c78a07, before the last two RTL commits described under Status) and revision A's detailed route (route-a-10) was running when these figures were written. The sign-off figures in the last two columns come from the RTL before those mends (e5cd28d and 6c2640e), so they no longer describe this design. They show where the flow stood.
 
 | target | specification | A, this RTL (grt-a-20) | B, this RTL (grt-b-14) | A, signoff-a-6 (earlier RTL) | B, signoff-b-5 (earlier RTL) |
 |---|---|---|---|---|---|
@@ -59,12 +59,12 @@ These scripts cover targets that the sign-off command does not measure, or that 
 
 ## Status
 
-Figures name the run that made them. This commit's RTL is that of grt-a-20 and grt-b-14 (7c78a07), with one pointer step rewritten in the same logic (98604a0); its flow is that of those runs (24de414). The last full sign-off runs, signoff-a-6 (RTL e5cd28d, SIGNOFF FAIL on clocks and a stale electrical row, slack open) and signoff-b-5 (RTL 6c2640e, SIGNOFF OPEN), predate the RTL mends. signoff/pending still gives their rows, because no sign-off run has been made on this RTL.
+Figures name the run that made them. The layout runs grt-a-20, grt-b-14 and route-a-10 were made from the RTL of 7c78a07 and the flow of 24de414. This commit's RTL adds two changes that they do not carry: a pointer step of the write buffers rewritten in the same logic (98604a0), and the write buffers' TG bypass select cleared in reset (94c3c25), without which revision B's netlist went unknown at l2_rsp_valid in the four-state lockstep simulation. A sign-off of this RTL therefore needs a new layout run. The last full sign-off runs, signoff-a-6 (RTL e5cd28d, SIGNOFF FAIL on clocks and a stale electrical row, slack open) and signoff-b-5 (RTL 6c2640e, SIGNOFF OPEN), predate the RTL mends. signoff/pending still gives their rows, because no sign-off run has been made on this RTL.
 
 Closed:
 - Specification, plan, protocol models, full-size RTL of both revisions and the twelve bench runs, which pass on both revisions with this commit's RTL. Sign-off's lock, design, bench, coverage and mutant checks pass on both revisions with it (`signoff run --only lock,design,bench,coverage,mutants`, SIGNOFF PARTIAL with 5 passed on each).
 - Operations waiting on one line are answered: a hold is forwarded to an operation only from an older waiter of its line, so a replay is no longer held behind a younger operation of its access and sent to read its page's index word again. The review run's two hang cases failed on the earlier RTL and pass.
-- The waiters of one access stay in order across an unmap and a remap. An operation that has an older waiter of its page and line on another group's line, or waiting for the index, waits behind it, also while that waiter is between its take from the waiting pool and RQ.
+- The waiters of one access stay in order across an unmap and a remap. An operation that has an older waiter of its page and line on another group's line, or waiting for the index, waits behind it, also while that waiter is between its take from the waiting pool and RQ. A review-run case, where a lookup accepted while its page is unmapped waits on the old group's line and a younger update of the line accepted after the remap was answered first, fails on the earlier RTL and passes. Three cases written from the reported cycles pass on both RTLs, because those exact timings were not reproduced at the ports.
 - Every ready and valid output is low from the moment rst_n falls, and at power-up before the first clk edge (resets run). A register of its own, loaded from the core reset synchronizer, gates them, because the synchronizer's fan-out put mmu_rsp_valid 294 ps over its output budget at placement.
 - An unmap is answered within 64 cycles while the L2 holds l2_rsp_ready low (rates run).
 - Hits sustain 917 operations per 1,000 cycles with updates only, 937 with half updates and 938 with lookups alone (workload run). The write buffers hold three entries a slice and count the drains that are certain before TG.
@@ -79,7 +79,6 @@ Open (nothing is signed off):
 - Neither revision has been routed, repaired by the ECO or signed off on this RTL. route-a-10 (from grt-a-20) was running when this commit was made, and route-b-6 was stopped to give it the machine (runs/grt_a_20.rst).
 - At the global route, setup misses by 140.5 ps (A, TNS -21.1 ns) and 144.9 ps (B, TNS -43.3 ns) on capacitance scaled by 1.2, into the index read registers and the frame-buffer write tail, with 4 and 43 overflow. On B the functional hold repair cost 54 ps of setup.
 - Revision B's area is 58% of the core at the global route, over the 55% that the project's layout check allows at the end. The requirements give 55% as the starting utilization of the quota revision, and B read 55% at placement.
-- The three directed order cases in the review run did not fail on the earlier RTL: the reorder reported in random traffic was not reproduced at the ports, so the order mend rests on the RTL's trace and on stress runs that passed before and after it.
 - The ECO now keeps the wires of neighbouring cells' clock nets and repairs hold with 15 ps of margin, against eco-a-5, whose route lost its hold repair (-37.2 to -56.3 ps on scan inputs). Neither change has run yet.
 - Slack, clocks and electrical on both revisions, as listed in signoff/pending for the last sign-off runs.
 - The cost of the quota revision cannot yet be given from one flow commit, and `signoff run --release` has not run.
