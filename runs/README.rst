@@ -1122,3 +1122,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      - 39,256 with the macros (58%)
      - grt_a_20
+   * - route-a-10
+     - fillet_cta
+     - 7c78a07, flow 24de414, from grt-a-20; 14 threads
+     - detailed route, 0 violations after 17 iterations; on the ECO stage's extraction setup -0.173 ns, hold -0.011 ns (shift -0.014 ns)
+     - 141,578 after placement
+     - -0.173
+     -
+     - -0.014
+     - 4 (from grt-a-20)
+     - 0
+     - 39,109 with the macros at the global route
+     - route_a_10
