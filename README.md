@@ -8,13 +8,13 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 ## Targets and results
 
-This commit's RTL mends the lookup ordering, a hang on one line, the outputs in reset, the unmap response under stalled L2 responses, hit throughput with updates, the fill rate and the stray count. Both revisions have reached the global route with it (grt-a-20, grt-b-14, RTL 7c78a07, before the last two RTL commits described under Status) and revision A's detailed route (route-a-10) was running when these figures were written. The sign-off figures in the last two columns come from the RTL before those mends (e5cd28d and 6c2640e), so they no longer describe this design. They show where the flow stood.
+This commit's RTL mends the lookup ordering, a hang on one line, the outputs in reset, the unmap response under stalled L2 responses, hit throughput with updates, the fill rate and the stray count. Both revisions have reached the global route with it (grt-a-20, grt-b-14, RTL 7c78a07, before the last two RTL commits described under Status) and revision A's detailed route is clean (route-a-10, runs/route_a_10.rst). The sign-off figures in the last two columns come from the RTL before those mends (e5cd28d and 6c2640e), so they no longer describe this design. They show where the flow stood.
 
 | target | specification | A, this RTL (grt-a-20) | B, this RTL (grt-b-14) | A, signoff-a-6 (earlier RTL) | B, signoff-b-5 (earlier RTL) |
 |---|---|---|---|---|---|
-| core clock | 1.25 ns at SS | -0.140 ns on global-route parasitics, capacitance x1.2 (TNS -21.1 ns) | -0.145 ns (TNS -43.3 ns) | -0.077 ns, 107 endpoints | -0.299 ns |
-| hold | met at FF, 10 ps uncertainty | -0.011 ns | met (+0.002 ns) | -0.056 ns on 1,743 endpoints, lost in the ECO's route | -0.036 ns |
-| routing | M1 to M7, no overflow, clean | 4 global-route overflow | 43 global-route overflow | clean | 87 overflow, one M3 spacing marker |
+| core clock | 1.25 ns at SS | -0.173 ns on route-a-10's extraction; -0.140 ns at the global route, capacitance x1.2 (TNS -21.1 ns) | -0.145 ns (TNS -43.3 ns) | -0.077 ns, 107 endpoints | -0.299 ns |
+| hold | met at FF, 10 ps uncertainty | -0.011 ns functional, -0.014 ns shift (route-a-10) | met (+0.002 ns) | -0.056 ns on 1,743 endpoints, lost in the ECO's route | -0.036 ns |
+| routing | M1 to M7, no overflow, clean | 0 router violations after 17 iterations (route-a-10), routed over 4 global-route overflow | 43 global-route overflow | clean | 87 overflow, one M3 spacing marker |
 | port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | not yet read on this RTL; met at placement | not yet read | met | -0.089 ns output setup |
 | clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | register arrivals 523.0 to 682.4 ps at SS at the global route | 538.5 to 663.0 ps | slew met; spread 84.3 ps at SS | slew 134 ps |
 | electrical | slew and capacitance limits | not yet read | not yet read | met | 4,473 pins |
@@ -76,7 +76,7 @@ Closed:
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
 
 Open (nothing is signed off):
-- Neither revision has been routed, repaired by the ECO or signed off on this RTL. route-a-10 (from grt-a-20) was running when this commit was made, and route-b-6 was stopped to give it the machine (runs/grt_a_20.rst).
+- Neither revision has been repaired by the ECO or signed off on the mended RTL. Revision A is routed (route-a-10, 0 violations, setup -173.1 ps and hold -11.0 ps on the extraction), and its ECO (eco-a-6) was running when this commit was made. Revision B is not routed: route-b-6 was stopped to give route-a-10 the machine (runs/grt_a_20.rst).
 - At the global route, setup misses by 140.5 ps (A, TNS -21.1 ns) and 144.9 ps (B, TNS -43.3 ns) on capacitance scaled by 1.2, into the index read registers and the frame-buffer write tail, with 4 and 43 overflow. On B the functional hold repair cost 54 ps of setup.
 - Revision B's area is 58% of the core at the global route, over the 55% that the project's layout check allows at the end. The requirements give 55% as the starting utilization of the quota revision, and B read 55% at placement.
 - The ECO now keeps the wires of neighbouring cells' clock nets and repairs hold with 15 ps of margin, against eco-a-5, whose route lost its hold repair (-37.2 to -56.3 ps on scan inputs). Neither change has run yet.
