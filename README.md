@@ -4,7 +4,7 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 **The design is not signed off.** Neither revision has reached SIGNOFF PASS. The open items are listed below and, with their figures, in signoff/pending.
 
-![Revision A after route-a-9 and its ECO (eco-a-5), on the RTL before this commit's mends: cells by kind](runs/fillet_cta_route.png)
+![Revision A after route-a-10, before its ECO: cells by kind, drawn by flow/layout_image.py from the routed database](runs/fillet_cta_route.png)
 
 ## Targets and results
 
