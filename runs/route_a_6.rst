@@ -100,8 +100,7 @@ The routed database was finished without the ECO in a copy of the build folder (
     clock_report: clk  registers  18129 pins  late arrival  416.4 to  566.6 ps (mean  467.9, skew 150.2)  early arrival  362.5 to  499.5 ps (skew 137.0), 0 pins without a clock
     clock_report: clk  srams         20 pins  late arrival  481.0 to  528.6 ps (mean  500.2, skew  47.5)  early arrival  426.4 to  468.5 ps (skew  42.2), 0 pins without a clock
 
-.. image:: fillet_cta_route.png
-   :alt: revision A after route-a-6, cells by kind, the router's 17 violations as black squares
+The layout picture of this route, with the router's 17 violations as black squares, has since been replaced in runs/fillet_cta_route.png by that of the latest route.
 
 The spread of the register clock arrivals on this routed layout was read by a probe script (each register's clock pin: latest arrival at the slow corner on the final report's extracted parasitics, and whether a clock gate lies above it). The ungated registers (9,981, ten buffer levels) arrive from 448 to 529 ps, mean 474 ps. The gated registers (8,168) spread from 416 to 567 ps: the payload slots of the waiting pool (u_fill.u_pool.gen_payload[*].slot_clock) arrive earliest, near 417 ps, and the leaves behind the entry gates of data banks 1 and 5 latest, near 553 to 565 ps. Inside a leaf the arrivals differ by 1.8 ps on average and 22.7 ps at most, so the spread comes from the gated branches' balancing (flow/clock_balance.tcl), not from the leaves; the worst setup path of grt-a-11 lost 68 ps to it (launch at 473 ps, capture at 405 ps).
 

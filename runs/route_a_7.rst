@@ -62,4 +62,4 @@ Final report on the flow's extracted parasitics, without the ECO (against route-
      - 36,524 um2 (54%)
      - 36,423 um2 (54%)
 
-The layout picture is runs/fillet_cta_route.png (cells by kind; no violation to mark).
+The layout picture of this route (cells by kind; no violation to mark) has since been replaced in runs/fillet_cta_route.png by that of the latest route.
