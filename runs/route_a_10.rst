@@ -21,3 +21,30 @@ On the ECO stage's extraction of the routed wires (5_3_eco.log):
     eco: before: func setup -173.1 ps, func hold -11.0 ps, shift hold -14.4 ps
 
 The global route read -140.5 ps of setup with capacitance scaled by 1.2, so the extraction is 32.6 ps worse than that estimate. Hold is -11.0 ps, against -37.2 ps on route-a-9.
+
+ECO repair (eco-a-6)
+--------------------
+
+``make LEVEL=fillet_cta NUM_CORES=14 eco`` on route-a-10, with the ECO of commit 24de414. Its neighbour rule keeps the wires of the 3,723 clock nets, and it repairs hold with 15 ps of margin. From 5_3_eco.log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - extraction of route-a-10
+     - setup -173.1 ps (180 endpoints), hold -11.0 ps functional and -14.4 ps in shift mode
+   * - clock leaves
+     - 10 clock nets over 55 ps, 6 buffers added, 7 drivers sized up
+   * - threshold-voltage swaps alone
+     - -125.2 ps (454 cells)
+   * - repair_design
+     - 233 slew violations, 245 buffers, setup then -139.3 ps
+   * - setup repair
+     - -13.6 ps, 25 endpoints left
+   * - hold, both modes
+     - functional -12.6 ps (TNS -23.2 ps) to +15.0 ps with 3,240 hold buffers on 3,478 endpoints inside the margin, then 4 more in shift mode
+   * - wires taken off
+     - 45,824 nets, 7,176 of them changed; 106,373 nets keep their wires
+
+The margin that was meant to cover the ECO's own route made the repair insert 3,240 hold buffers, against 506 in eco-a-5 with 5 ps. Most of the endpoints met hold already and sat within 15 ps of it, so the ECO's route takes the wires off three times as many nets as eco-a-5's. The repair sees the new nets without parasitics (EST-0027, wire load models), which is one reason why the route can move their slack.
