@@ -48,3 +48,13 @@ ECO repair (eco-a-6)
      - 45,824 nets, 7,176 of them changed; 106,373 nets keep their wires
 
 The margin that was meant to cover the ECO's own route made the repair insert 3,240 hold buffers, against 506 in eco-a-5 with 5 ps. Most of the endpoints met hold already and sat within 15 ps of it, so the ECO's route takes the wires off three times as many nets as eco-a-5's. The repair sees the new nets without parasitics (EST-0027, wire load models), which is one reason why the route can move their slack.
+
+The ECO's route ran on 14 threads. Its 0th iteration took 35 minutes and left 120,757 violations, and the 1st iteration left 14,907. Forty percent into the 2nd iteration, 1 hour 5 minutes in, the router stopped:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin u_lookup.gen_bank\[3\].u_bank.gen_entry\[0\].u_gate.u_icg/CLK does not have access point
+    route_retry: DRT-1231 on u_lookup.gen_bank\[3\].u_bank.gen_entry\[0\].u_gate.u_icg/CLK - taking the wires off 1 pins' nets
+    route_unroute: clknet_delay_628 (pin u_lookup.gen_bank\[3\].u_bank.gen_entry\[0\].u_gate.u_icg/CLK)
+
+The pin is a clock gate's clock input on a clock net that the new rule kept routed, beside cells that the ECO moved. route_retry.sh took that net's wires off and started the route again from its 0th iteration. The session ended before that route finished. The slack after the ECO's route, and so the effect of the kept clock nets and of the 15 ps margin on hold, was not measured. Two changes to try next follow from this run: a hold margin near 5 ps, which keeps the ECO near eco-a-5's size, and taking off the wires of a neighbour's clock net only where its pin lies within the reach of a moved cell.

@@ -76,10 +76,10 @@ Closed:
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
 
 Open (nothing is signed off):
-- Neither revision has been repaired by the ECO or signed off on the mended RTL. Revision A is routed (route-a-10, 0 violations, setup -173.1 ps and hold -11.0 ps on the extraction), and its ECO (eco-a-6) was running when this commit was made. Revision B is not routed: route-b-6 was stopped to give route-a-10 the machine (runs/grt_a_20.rst).
+- Neither revision has been repaired by the ECO or signed off on the mended RTL. Revision A is routed (route-a-10, 0 violations, setup -173.1 ps and hold -11.0 ps on the extraction). Its ECO's repair (eco-a-6) reached -13.6 ps of setup and met hold with 15 ps of margin, but with 3,240 hold buffers, and its route stopped on DRT-1231 at a clock gate's clock pin whose net the new neighbour rule had kept. It started again and did not finish in the session (runs/route_a_10.rst). Revision B is not routed: route-b-6 was stopped to give route-a-10 the machine (runs/grt_a_20.rst).
 - At the global route, setup misses by 140.5 ps (A, TNS -21.1 ns) and 144.9 ps (B, TNS -43.3 ns) on capacitance scaled by 1.2, into the index read registers and the frame-buffer write tail, with 4 and 43 overflow. On B the functional hold repair cost 54 ps of setup.
 - Revision B's area is 58% of the core at the global route, over the 55% that the project's layout check allows at the end. The requirements give 55% as the starting utilization of the quota revision, and B read 55% at placement.
-- The ECO now keeps the wires of neighbouring cells' clock nets and repairs hold with 15 ps of margin, against eco-a-5, whose route lost its hold repair (-37.2 to -56.3 ps on scan inputs). Neither change has run yet.
+- The ECO keeps the wires of neighbouring cells' clock nets and repairs hold with 15 ps of margin, against eco-a-5, whose route lost its hold repair (-37.2 to -56.3 ps on scan inputs). On route-a-10 the margin tripled the ECO's route, and a kept clock net lost a pin's access point (DRT-1231), so neither change is yet shown to help.
 - Slack, clocks and electrical on both revisions, as listed in signoff/pending for the last sign-off runs.
 - The cost of the quota revision cannot yet be given from one flow commit, and `signoff run --release` has not run.
 - CI takes about 25 minutes against an aim of 20.
