@@ -1134,3 +1134,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 0
      - 39,109 with the macros at the global route
      - route_a_10
+   * - eco-a-6
+     - fillet_cta
+     - route-a-10 with the ECO of 24de414, 14 threads
+     - ECO repair (setup -0.014 ns, hold met with 15 ps of margin, 3,240 hold buffers); its route stopped on DRT-1231, started again and did not finish
+     - 141,578 after placement
+     - -0.014 (repair's estimate)
+     -
+     -
+     - 4 (from grt-a-20)
+     -
+     -
+     - route_a_10
