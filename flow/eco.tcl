@@ -72,16 +72,24 @@ repair_design -slew_margin 10 -cap_margin 10
 # Setup repair takes 100 passes: on route-a-1's database the probe's 20 passes took setup from -454 to -227 ps and left
 # 977 endpoints failing.
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_last_gasp
+
+# Give the registers that still miss setup a later clock where their other paths have room, then repair setup again
+source flow/eco_skew.tcl
+lappend summary [eco_skew $block]
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_last_gasp
+
+# Repair hold with 5 ps of margin in both modes
+# The route keeps the clock nets of the changed cells' neighbours, so the route changes hold little. With 15 ps, eco-a-6
+# added 3,240 hold buffers and took the wires off 45,824 nets, against 26 buffers and 8,040 nets with 5 ps.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-# Repair hold with 15 ps of margin for the route: eco-a-5 met hold with 5 ps on the route's wires and read -56.3 ps
-# after its own route, which had also rerouted the clock nets of the changed cells' neighbours.
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_sdc constraints/shift.sdc
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_sdc constraints/func.sdc
 # The functional constraints set no case analysis on the resets: take off the one that the shift constraints left.
 unset_case_analysis [get_ports {rst_n presetn}]
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+lappend summary [eco_slack repaired]
 
 # Legalize the new and resized cells alone, holding every other cell where it is
 set held {}

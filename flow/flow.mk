@@ -52,7 +52,7 @@ ROUTE_HASH := $(call hash,flow/route_passes.sh,$(ROUTE_PASS_KEY) $(ROUTE_ITERATI
 # of their own, so that a route can start again without the repair. The ECO's route routes the changed nets and their
 # neighbours, with the routing stage's iterations, and its report keeps the routed database where the ECO made the
 # router's violations or the slack worse.
-ECO_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_slack.tcl,$(ROUTE_HASH))
+ECO_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_skew.tcl flow/eco_slack.tcl,$(ROUTE_HASH))
 ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl flow/route_retry.sh,$(ECO_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
 # ECO=run, the default, finishes from the ECO's database. ECO=skip finishes from the routed database without it.
