@@ -1146,3 +1146,51 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      -
      - route_a_10
+   * - eco-a-7
+     - fillet_cta
+     - route-a-10 with a hold margin of 5 ps, 6 threads
+     - ECO repair (setup -0.014 ns, 26 hold buffers); its route stopped in the 1st iteration to free the machine
+     - 141,578 after placement
+     - -0.014 (repair's estimate)
+     -
+     -
+     - 4 (from grt-a-20)
+     - 56,209 after the 0th iteration
+     -
+     - eco_a_7
+   * - eco-a-8
+     - fillet_cta
+     - route-a-10 with useful skew at the failing registers, 2 threads
+     - ECO repair only (setup -0.003 ns on 5 endpoints, 29 hold buffers)
+     - 141,578 after placement
+     - -0.003 (repair's estimate)
+     -
+     -
+     - 4 (from grt-a-20)
+     -
+     -
+     - eco_a_7
+   * - grt-a-21
+     - fillet_cta
+     - d62d316
+     - global route
+     - 141,077 after placement
+     - -0.167 (capacitance x1.2)
+     - -57.0
+     - -0.021
+     - 7
+     -
+     - 38,561 with the macros
+     - grt_a_21
+   * - grt-b-15
+     - fillet_cta_quota
+     - d62d316
+     - global route
+     - 145,469 after placement
+     - -0.163 (capacitance x1.2)
+     - -26.2
+     - -0.005
+     - 121
+     -
+     - 39,199 with the macros
+     - grt_a_21
