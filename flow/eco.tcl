@@ -81,13 +81,20 @@ repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_last_ga
 # Repair hold with 5 ps of margin in both modes
 # The route keeps the clock nets of the changed cells' neighbours, so the route changes hold little. With 15 ps, eco-a-6
 # added 3,240 hold buffers and took the wires off 45,824 nets, against 26 buffers and 8,040 nets with 5 ps.
+# The functional repair keeps setup slack.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 5
 read_sdc constraints/shift.sdc
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_sdc constraints/func.sdc
 # The functional constraints set no case analysis on the resets: take off the one that the shift constraints left.
 unset_case_analysis [get_ports {rst_n presetn}]
+
+# Win back functional setup from the shift-mode hold buffers by sizes and flavours alone
+# The shift-mode repair sees no functional setup, and in eco-a-8 it put an HB4xp67 on the input mmu_req_data[33]
+# ahead of u_alloc.ur_valid, which took functional setup from +0.1 ps to -74.2 ps. This repair removes no buffer.
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -skip_last_gasp
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 lappend summary [eco_slack repaired]
 
@@ -205,6 +212,13 @@ while {[llength $frontier] > 0} {
 }
 puts "eco: [dict size $clock_nets] clock nets"
 
+# Take the wires off a neighbour's clock net only where its pin lies within ECO_CLOCK_REACH um (1) of a moved cell
+# eco-a-6's route stopped 1 hour 5 minutes in with DRT-1231 at a clock gate's clock pin whose net it had kept, beside
+# moved cells, and route_retry.sh then starts the route again from its first iteration.
+set clock_reach_um [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_CLOCK_REACH) : 1}]
+set clock_reach [expr {round($clock_reach_um * [$block getDbUnitsPerMicron])}]
+set clock_unrouted 0
+
 set reroute {}
 foreach {name pins} [net_pins $block] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -233,8 +247,18 @@ foreach name [dict keys $moved] {
         }
         foreach iterm [$near getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $clock_nets [$net getName]]} {
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {![dict exists $clock_nets [$net getName]]} {
             dict set reroute [$net getName] 1
+            continue
+          }
+          set pin [$iterm getBBox]
+          set gap [expr {max(0, [$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax])}]
+          if {$gap <= $clock_reach && ![dict exists $reroute [$net getName]]} {
+            dict set reroute [$net getName] 1
+            incr clock_unrouted
           }
         }
       }
@@ -255,8 +279,8 @@ foreach net [$block getNets] {
     incr routed_nets
   }
 }
-puts "eco: took the wires off $unrouted nets, $changed of them changed; $routed_nets nets keep their wires"
-lappend summary "eco: $swapped cells swapped in place, [dict size $moved] cells added, moved or resized, $changed nets changed, wires taken off $unrouted nets, $routed_nets kept"
+puts "eco: took the wires off $unrouted nets, $changed of them changed and $clock_unrouted neighbours' clock nets; $routed_nets nets keep their wires"
+lappend summary "eco: $swapped cells swapped in place, [dict size $moved] cells added, moved or resized, $changed nets changed, wires taken off $unrouted nets ($clock_unrouted neighbours' clock nets), $routed_nets kept"
 
 write_db $::env(BUILD)/5_3_eco_repaired.odb
 set out [open $::env(BUILD)/5_3_eco_repair.txt w]
