@@ -1,16 +1,44 @@
 # Fillet-CTA timing ECO: useful skew at the capture registers
 
-# Delay the clock of each register that still misses setup by one buffer on its clock pin
+# Delay the clock of each register or clock gate that still misses setup by one buffer on its clock pin
 # Sizing and swaps leave the last endpoints of the ECO's setup repair where no move helps (eco-a-6 stopped at -13.6 ps
 # with 25 endpoints), while most of those registers launch paths with a hundred ps or more to spare. A BUFx2 in RVT
 # beside the register delays its clock by about 25 ps at SS and 14 ps at FF. The step takes a register only where the
 # paths that it launches keep ECO_SKEW_LAUNCH ps (45) and the hold slack at its data pin keeps ECO_SKEW_HOLD ps (30), so
-# that no functional hold buffer comes back on the path, and never a port register, whose clock arrival the port
-# budgets fix. The scan inputs' hold is repaired by the shift-mode hold repair that follows.
+# that no functional hold buffer comes back on the path. A port register takes the delay only where its clock then
+# arrives at most 30 ps after the mean of the registers at SS, half the spread that the port checks allow. A clock gate
+# whose enable misses setup takes the delay as well, where no port path reaches it, since the check on its gated clock
+# covers the paths that its registers launch. The hold repairs that follow mend the scan inputs and the registers
+# behind a delayed gate.
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || ![string is double -strict [$path arrival]]} {
+    return {}
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
 proc eco_skew {block} {
   set launch_floor [expr {[info exists ::env(ECO_SKEW_LAUNCH)] ? $::env(ECO_SKEW_LAUNCH) : 45}]
   set hold_floor [expr {[info exists ::env(ECO_SKEW_HOLD)] ? $::env(ECO_SKEW_HOLD) : 30}]
   set cell BUFx2_ASAP7_75t_R
+  set delay 25
+  set port_window 30
+
+  # Find the mean clock arrival of the registers
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach clock_pin [get_pins -quiet [all_registers -clock clk -clock_pins]] {
+    if {[regexp {^fakeram} [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+      continue
+    }
+    set arrival [clock_arrival $clock_pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "eco_skew: mean clock arrival %.1f ps at %d registers" $mean [llength $arrivals]]
 
   # Collect the failing endpoints first, since a later query invalidates the path ends
   set failing {}
@@ -18,7 +46,11 @@ proc eco_skew {block} {
     lappend failing [get_full_name [$path_end pin]]
   }
 
-  set skewed 0
+  # Choose the registers on one timing update, then insert every buffer
+  # A delay at a clock gate moves every register behind it, and timing again after each such insertion took eco-a-9's
+  # first attempt 20 s to a minute a gate on 14 threads. A register chosen here launches with at least 45 ps to spare,
+  # so a neighbour's delay in the same batch leaves it at least 20 ps.
+  set chosen {}
   set refused 0
   foreach name $failing {
     set pin [get_pins $name]
@@ -32,40 +64,45 @@ proc eco_skew {block} {
         lappend outputs $inst_pin
       }
     }
-    if {$clock_pin eq "" || [llength $outputs] == 0} {
+    if {$clock_pin eq "" || [llength $outputs] == 0 || [dict exists $chosen [get_full_name $clock_pin]]} {
       incr refused
       continue
     }
 
-    # Check the room on both sides of the register
+    # Check the room on both sides of the register or clock gate
     set setup [get_property $pin slack_max]
-    if {$setup >= 0} {
-      continue
-    }
     set launch 1e9
     foreach output $outputs {
       set launch [expr {min($launch, [get_property $output slack_max])}]
     }
     set hold [get_property $pin slack_min]
-    set port_paths [expr {[llength [find_timing_paths -from $outputs -to [all_outputs] -unconstrained -group_path_count 1]] \
-      + [llength [find_timing_paths -from [all_inputs] -to $pin -unconstrained -group_path_count 1]]}]
-    if {$launch < $launch_floor || $hold < $hold_floor || $port_paths > 0} {
-      puts [format "eco_skew: %s left, setup %.1f ps, launch %.1f ps, hold %.1f ps, %d port paths" \
-        $name $setup $launch $hold $port_paths]
+    set port_paths 0
+    if {$launch >= $launch_floor && $hold >= $hold_floor} {
+      set port_paths [expr {[llength [find_timing_paths -from $outputs -to [all_outputs] -unconstrained -group_path_count 1]] \
+        + [llength [find_timing_paths -from [all_inputs] -to $pin -unconstrained -group_path_count 1]]}]
+    }
+    set gate [regexp {^ICG} [get_property $inst ref_name]]
+    set arrival [clock_arrival $clock_pin]
+    set late_port [expr {$port_paths > 0 && ($gate || $arrival eq "" || $arrival + $delay > $mean + $port_window)}]
+    if {$launch < $launch_floor || $hold < $hold_floor || $late_port} {
+      puts [format "eco_skew: %s left, setup %.1f ps, launch %.1f ps, hold %.1f ps, %d port paths, clock at %s ps" \
+        $name $setup $launch $hold $port_paths [expr {$arrival eq "" ? "none" : [format %.1f $arrival]}]]
       incr refused
       continue
     }
+    puts [format "eco_skew: %s takes a clock delay, setup %.1f ps, launch %.1f ps, hold %.1f ps" $name $setup $launch $hold]
+    dict set chosen [get_full_name $clock_pin] [[sta::sta_to_db_inst $inst] getLocation]
+  }
 
-    # Insert the buffer at the register
-    set location [[sta::sta_to_db_inst $inst] getLocation]
-    set units [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $clock_pin]] \
+  # Insert the buffers at their registers and gates
+  set units [$block getDbUnitsPerMicron]
+  set skewed 0
+  foreach {clock_pin location} $chosen {
+    insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] \
       -location [list [expr {double([lindex $location 0]) / $units}] [expr {double([lindex $location 1]) / $units}]] \
       -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
-    puts [format "eco_skew: %s setup %.1f to %.1f ps, launch %.1f to %.1f ps, hold %.1f to %.1f ps" $name \
-      $setup [get_property $pin slack_max] $launch [get_property [lindex $outputs 0] slack_max] \
-      $hold [get_property $pin slack_min]]
     incr skewed
   }
-  return "eco_skew: [llength $failing] failing endpoints, $skewed registers given a clock delay, $refused left"
+  puts [format "eco_skew: setup %.1f ps after the delays" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  return "eco_skew: [llength $failing] failing endpoints, $skewed registers and clock gates given a clock delay, $refused left"
 }
