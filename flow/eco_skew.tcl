@@ -18,6 +18,55 @@ proc clock_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
+# Find the registers, clock gates and macros that a functional port reaches through logic alone
+# The clock, reset and test ports reach every register and are left out. One search of the netlist serves every register, where a timing query from every input for each took about 40 s.
+proc port_registers {block} {
+  set found {}
+  set seen {}
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [regexp {^(l2|fb|mmu|apb)_} [$bterm getName]]} {
+      lappend frontier [list $net [$bterm getIoType]]
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net direction
+      if {[dict exists $seen "[$net getName] $direction"]} {
+        continue
+      }
+      dict set seen "[$net getName] $direction" 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {$direction eq "INPUT" && ![$iterm isInputSignal]} {
+          continue
+        }
+        if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[$master isSequential] || [$master isBlock]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction eq "OUTPUT" && [$other isInputSignal])} {
+            lappend next [list $other_net $direction]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
 proc eco_skew {block} {
   set launch_floor [expr {[info exists ::env(ECO_SKEW_LAUNCH)] ? $::env(ECO_SKEW_LAUNCH) : 45}]
   set hold_floor [expr {[info exists ::env(ECO_SKEW_HOLD)] ? $::env(ECO_SKEW_HOLD) : 30}]
@@ -39,6 +88,9 @@ proc eco_skew {block} {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "eco_skew: mean clock arrival %.1f ps at %d registers" $mean [llength $arrivals]]
+
+  set port_registers [port_registers $block]
+  puts "eco_skew: [dict size $port_registers] registers, clock gates and macros on port paths"
 
   # Collect the failing endpoints first, since a later query invalidates the path ends
   set failing {}
@@ -76,16 +128,12 @@ proc eco_skew {block} {
       set launch [expr {min($launch, [get_property $output slack_max])}]
     }
     set hold [get_property $pin slack_min]
-    set port_paths 0
-    if {$launch >= $launch_floor && $hold >= $hold_floor} {
-      set port_paths [expr {[llength [find_timing_paths -from $outputs -to [all_outputs] -unconstrained -group_path_count 1]] \
-        + [llength [find_timing_paths -from [all_inputs] -to $pin -unconstrained -group_path_count 1]]}]
-    }
+    set port_paths [dict exists $port_registers [[sta::sta_to_db_inst $inst] getName]]
     set gate [regexp {^ICG} [get_property $inst ref_name]]
     set arrival [clock_arrival $clock_pin]
     set late_port [expr {$port_paths > 0 && ($gate || $arrival eq "" || $arrival + $delay > $mean + $port_window)}]
     if {$launch < $launch_floor || $hold < $hold_floor || $late_port} {
-      puts [format "eco_skew: %s left, setup %.1f ps, launch %.1f ps, hold %.1f ps, %d port paths, clock at %s ps" \
+      puts [format "eco_skew: %s left, setup %.1f ps, launch %.1f ps, hold %.1f ps, port register %d, clock at %s ps" \
         $name $setup $launch $hold $port_paths [expr {$arrival eq "" ? "none" : [format %.1f $arrival]}]]
       incr refused
       continue
