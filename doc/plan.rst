@@ -158,6 +158,8 @@ The tree builder gives the ungated registers a tree of their own about ten level
 
 After the tree is built, every leaf whose driver stands over 30 um from its registers' centroid gets a BUFx12 at that centroid, and every leaf whose registers span over 60 um is split in two, at the widest gap between them where that gap exceeds 30 um. The tree builder's dummy loads stay on the driver's net. Until grt-a-16 those loads hid the fill queue's slot leaves (drivers 95 um from their registers) and two leaves of data bank 7 from this repair, and signoff-a-5 read 214.6 ps of clock slew at TT there (runs/grt_a_16.rst). On route-a-9 the ECO found 7 leaves over 55 ps of clock slew, against 42 before this repair (runs/route_a_9.rst).
 
+The timing ECO on the routed database gives each register or clock gate that still misses setup after its sizing and flavour repairs one BUFx2 on its clock pin, which delays its clock by about 25 ps at SS, where the paths that it launches keep 45 ps and its data pin keeps 30 ps of hold. A register on a port path takes the delay only where its clock then arrives at most 30 ps after the registers' mean, and a clock gate on a port path never, so the port budgets and their clock spread keep their meaning. On route-a-10 this useful skew took the ECO's setup repair from -13.6 ps to +0.1 ps (runs/eco_a_7.rst).
+
 Floorplan
 ---------
 

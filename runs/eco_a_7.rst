@@ -45,3 +45,17 @@ eco-a-8 adds flow/eco_skew.tcl to eco-a-7's repair, on two threads, without a ro
         final |       0 |       7 |        0 |      0 |     0 |    +0.0% |   -2.945 |       -2.9 |      -10.2 |      5 | u_fill.u_write.fb_wr_req_id\[1\]$_DFFE_PP_/D
 
 The buffer moves a register's clock by 20 to 25 ps at SS and by 10 to 12 ps of hold at FF. The endpoints left are clock gate enables, which a delay at the gate would pass to every register behind it, and port registers of the frame-buffer write request and the fill state, whose clock arrival the port checks hold within 62.5 ps of the mean. The second setup repair took the worst of them to -2.9 ps on five endpoints, against -13.6 ps on 25. The hold repairs then added 29 buffers, and the wires came off 8,225 nets.
+
+The probe's repair was then run twice more on the same database, each time with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - port registers take the delay where their clock then arrives at most 30 ps after the registers' mean (538.8 ps); clock gates are left out
+     - 14 registers delayed, among them the frame-buffer write request's address and id registers (hold at their data pins 36 to 25 ps); the setup repair after the step ends at +0.1 ps with no failing endpoint
+   * - the functional hold repair without -allow_setup_violations
+     - the same 24 functional and 5 shift-mode hold buffers as before
+
+Both runs then read -74.2 ps of functional setup after the hold repairs (``eco: repaired``). The worst path runs from the input mmu_req_data[33] through a new HB4xp67 (hold20688), an older one and two wire buffers into u_alloc.ur_valid. The functional repair, which no longer may break setup, added the same buffers, so the new HB4xp67 came from the shift-mode repair, which sees only the 10 ns shift clock. The ECO now ends its repairs with a functional setup repair by sizes and flavours alone, which removes no buffer. That step was not run on this database.
