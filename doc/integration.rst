@@ -174,7 +174,62 @@ Hand-off views
 
 Both revisions keep the top module name fillet_cta, so their views carry the same cell name and differ only in their folders. ``scripts/check_views.py`` checks that the abstract's pins, the GDS's pin labels and the netlist's ports agree, and that both revisions' abstracts are identical.
 
+Cost of the quota revision
+--------------------------
+
+Both revisions were built from synthesis to the global route from one commit, d62d316 (grt-a-21 and grt-b-15). Revision B is not yet routed, so the figures below stop at the global route, and power on the workload and IR drop are not yet measured for B. The slack rows come from ``scripts/drop_cost.tcl`` on the global-route databases, timed on the placement estimate, and from each stage's report on the global routes with capacitance scaled by 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+     - run
+   * - cells after synthesis, with scan flip-flops
+     - 137,632
+     - 141,811
+     - grt-a-21, grt-b-15
+   * - cells after placement
+     - 141,077
+     - 145,469
+     - grt-a-21, grt-b-15
+   * - logic cells at the global route
+     - 153,292
+     - 157,968
+     - grt-a-21, grt-b-15
+   * - standard-cell area at the global route
+     - 21,363 um2
+     - 22,001 um2
+     - grt-a-21, grt-b-15
+   * - utilization after placement, at the global route
+     - 54%, 57%
+     - 55%, 58%
+     - grt-a-21, grt-b-15
+   * - setup at SS on the global routes
+     - -167.0 ps
+     - -162.8 ps
+     - grt-a-21, grt-b-15
+   * - hold on the global routes
+     - -21.2 ps
+     - -5.0 ps
+     - grt-a-21, grt-b-15
+   * - setup at SS, FF on the placement estimate
+     - -104.6 ps, +105.2 ps
+     - -88.8 ps, +198.5 ps
+     - grt-a-21, grt-b-15
+   * - hold at SS, FF on the placement estimate
+     - -4.8 ps, -49.2 ps
+     - -33.0 ps, -66.9 ps
+     - grt-a-21, grt-b-15
+   * - allocator loop at SS, placement estimate
+     - +241.2 ps, into the stack head registers
+     - -3.7 ps, into the quota check's ev_map_ok
+     - grt-a-21, grt-b-15
+
+The quota check adds about 4,400 cells and 640 um2 (3%) of standard cells, one point of utilization in the same core, and about 245 ps to the allocator loop, which it takes from 241 ps of slack to none. The block's worst paths lie elsewhere, in the fill and lookup units, in both revisions, so the worst slack does not move with the drop. The global route of B kept 121 units of overflow against 7 for A, at the north strip between x 280 and 320 um.
+
 Open items
 ----------
 
-Neither revision is signed off. The README and signoff/pending list each open item with its figure. The views have been written only from a globally routed test database, where the parasitics and timing models could not be extracted; they have not yet been built from a signed-off layout. The cost of the quota revision will be given here once both revisions are routed from one flow commit.
+Neither revision is signed off. The README and signoff/pending list each open item with its figure. The views have been written only from a globally routed test database, where the parasitics and timing models could not be extracted; they have not yet been built from a signed-off layout. The cost of the quota revision is given above at the global route; its routed figures wait for revision B's route.
