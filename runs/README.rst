@@ -1194,3 +1194,27 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      - 39,199 with the macros
      - grt_a_21
+   * - route-a-11
+     - fillet_cta
+     - d62d316
+     - detailed route, 17 iterations, 14 threads
+     - 141,077 after placement
+     - -0.140 (extracted)
+     -
+     - -0.031
+     - 7 (from grt-a-21)
+     - 2
+     - 38,561 with the macros at the global route
+     - route_a_11
+   * - eco-a-9
+     - fillet_cta
+     - route-a-11 with the ECO of 7f2f19e, 14 threads
+     - ECO repair (setup -0.0125 ns, hold met with 5 ps of margin, 228 clock delays, 156 hold buffers); its route stopped three times on DRT-1231 and was started again
+     - 141,077 after placement
+     - -0.0125 (repair's estimate)
+     -
+     -
+     - 7 (from grt-a-21)
+     -
+     -
+     - eco_a_9
