@@ -116,7 +116,9 @@ proc eco_skew {block} {
         lappend outputs $inst_pin
       }
     }
-    if {$clock_pin eq "" || [llength $outputs] == 0 || [dict exists $chosen [get_full_name $clock_pin]]} {
+    # Leave the SRAMs alone: eco-a-9 gave data bank 7's SRAM a BUFx2, and the latest SRAM clock arrival rose by 98 ps
+    if {$clock_pin eq "" || [llength $outputs] == 0 || [dict exists $chosen [get_full_name $clock_pin]] \
+        || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
       incr refused
       continue
     }

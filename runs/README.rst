@@ -1218,3 +1218,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      -
      - eco_a_9
+   * - signoff-a-7
+     - fillet_cta
+     - d62d316, flow 7f2f19e
+     - sign-off of eco-a-9's final database; routing, goals and record still running at this commit
+     - 153,899 logic cells at the end
+     - -0.086
+     - -3.53
+     - -0.041 at FF
+     - 7 (from grt-a-21)
+     - 0 (DRC and LVS pass)
+     - 21,417 (standard cells at the end)
+     - signoff_a_7

@@ -57,3 +57,22 @@ The third attempt stopped in its 2nd iteration, 40 minutes in, on a third pin, a
     [ERROR DRT-1231] Pin u_lookup.install_data\[70\]$_DFFE_PP_/D does not have access point
 
 Each stop costs the iterations before it, since route_retry.sh starts the route again from its 0th iteration. The three pins are data and scan-enable pins of registers beside new cells, on nets that the neighbour rule kept, since it takes in only the same row.
+
+The fourth attempt ran to the end: 53,088 violations after the 0th iteration, 5,423 after the 1st, and 0 after the 16th (12:00). From 5_3_eco_report.txt, on the extraction of the ECO's route:
+
+.. code-block:: text
+
+    eco: repaired: func setup -12.5 ps, func hold 5.0 ps, shift hold 5.0 ps
+    eco: after: func setup -93.5 ps, func hold -41.3 ps, shift hold 1.1 ps
+    eco: taken, router violations 2 to 0, worst slack -140.3 to -93.5 ps; worse: func hold -30.6 to -41.3 ps
+
+The route cost 81 ps of setup and 46 ps of functional hold against the repair's estimate, which timed the new nets on wire-load models. The final stage's report (6_final_report.txt, ``make LEVEL=fillet_cta ECO=run gds``) reads setup -75.8 ps (TNS -2.4 ns) and hold -16.9 ps, and its clock report shows the SRAM clock pins arriving at 472.7 to 662.9 ps at SS, against 501.4 to 564.4 ps at the global route:
+
+.. code-block:: text
+
+    clock_report: clk  registers  19655 pins  late arrival  466.9 to  589.6 ps (mean  499.1, skew 122.7)
+    clock_report: clk  srams         20 pins  late arrival  472.7 to  662.9 ps (mean  492.1, skew 190.2)
+
+The useful-skew step gave one SRAM a clock delay, data bank 7's (``u_lookup.gen_bank[7].u_bank.u_sram.u_macro``, setup -40.1 ps at addr_in[1]), and the latest SRAM arrival rose by 98 ps, far more than the 25 ps that a BUFx2 gives at a register. The step now leaves the macros out; that rule has not yet run.
+
+On the final database the project's layout check (``scripts/check_layout.sh``, revision B given its global-route database) reads an SLVT share of 16.9% (25,963 of 153,899 cells), 56.6% utilization at the end, and 52.6% at the floorplan, above the 49 to 51% that the check allows for revision A's start. The RTL has grown by the write buffers' third entries since the outline was derived.

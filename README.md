@@ -8,19 +8,19 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 ## Targets and results
 
-Every figure below comes from this RTL (commit d62d316 and later; no RTL file has changed since). Both revisions were built from synthesis with the flow of d62d316 (grt-a-21, grt-b-15, runs/grt_a_21.rst). Revision A was routed (route-a-11, runs/route_a_11.rst) and repaired by the timing ECO of commit 7f2f19e (eco-a-9). Revision B is not yet routed.
+Every figure below comes from this RTL (commit d62d316 and later; no RTL file has changed since). Both revisions were built from synthesis with the flow of d62d316 (grt-a-21, grt-b-15, runs/grt_a_21.rst). Revision A was routed (route-a-11, runs/route_a_11.rst), repaired by the timing ECO of commit 7f2f19e (eco-a-9, runs/eco_a_9.rst), finished to GDS, and signed off in signoff-a-7 (runs/signoff_a_7.rst). Revision B is not yet routed.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock | 1.25 ns at SS | -0.140 ns on route-a-11's extraction; the ECO's repair reached -0.0125 ns on 41 endpoints before its route (eco-a-9) | -0.163 ns at the global route, capacitance x1.2 (grt-b-15, TNS -26.2 ns) |
-| hold | met at every corner, 10 ps uncertainty | -0.031 ns functional, -0.023 ns shift on route-a-11's extraction; met with 5 ps of margin by the ECO's repair before its route (eco-a-9) | -0.005 ns at the global route (grt-b-15) |
-| routing | M1 to M7, no overflow, clean | 2 M4 spacing markers after 17 iterations (route-a-11), over 7 global-route overflow | 121 global-route overflow (grt-b-15), not routed |
-| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | met at placement; not yet read on a final database | met at placement; not read since |
-| clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | register arrivals 500.8 to 615.6 ps at SS at the global route (grt-a-21); not yet read on a final database | register arrivals 547.3 to 668.7 ps at SS at the global route (grt-b-15) |
-| electrical | slew and capacitance limits | 179 slew violations repaired by the ECO (eco-a-9); not yet read by sign-off | not read |
-| outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 54% after placement, 57% at the global route | 55% after placement, 58% at the global route |
-| SLVT | at most 32% of cells | 14.9% after placement (grt-a-21); not yet read on a final database | 14.6% after placement (grt-b-15) |
-| static IR drop | 3% per rail | not read on this RTL | not read |
+| core clock | 1.25 ns at SS | -0.086 ns on 142 endpoints, 3.53 ns in all, worst from the input fb_wr_req_ready (signoff-a-7) | -0.163 ns at the global route, capacitance x1.2 (grt-b-15, TNS -26.2 ns) |
+| hold | met at every corner, 10 ps uncertainty | -0.017 ns at SS, -0.031 ns at TT, -0.041 ns at FF, all into data bank 7's SRAM write data, whose clock the ECO delayed (signoff-a-7) | -0.005 ns at the global route (grt-b-15) |
+| routing | M1 to M7, no overflow, clean | 0 router violations after the ECO's route (eco-a-9), over 7 global-route overflow; DRC and LVS pass (signoff-a-7) | 121 global-route overflow (grt-b-15), not routed |
+| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | missed at the frame-buffer input fb_wr_req_ready (the core clock row); the constraints' checks pass (signoff-a-7) | met at placement; not read since |
+| clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | met: all 17 items of the clocks check pass (signoff-a-7) | register arrivals 547.3 to 668.7 ps at SS at the global route (grt-b-15) |
+| electrical | slew and capacitance limits | met (signoff-a-7) | not read |
+| outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 52.6% at the floorplan, over the project check's 49 to 51%, and 56.6% at the end | 55% after placement, 58% at the global route |
+| SLVT | at most 32% of cells | 16.9% on the final database (25,963 of 153,899 cells) | 14.6% after placement (grt-b-15) |
+| static IR drop | 3% per rail | met (signoff-a-7; the SRAMs' power is an estimate) | not read |
 | hit latency | at most 6 cycles | 5 cycles (bench) | 5 cycles |
 | hit throughput | 900 operations per 1,000 cycles in any mix of lookups and updates | 938 lookups only, 937 half updates, 917 updates only (bench) | the same |
 | map throughput | one map per 16 cycles | 63 per 1,000 cycles | 63 |
@@ -71,12 +71,12 @@ Closed:
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
 
 Open (nothing is signed off):
-- Neither revision is signed off, and no sign-off run has been made on this RTL. signoff/pending still gives the rows of the last sign-off runs, signoff-a-6 and signoff-b-5, whose RTL predates the mends.
-- Revision A: the ECO's repair (eco-a-9) took setup from -140.3 ps to -12.5 ps on 41 endpoints and met hold with 5 ps of margin, before its route. Its route stopped three times on DRT-1231 at pins of registers beside new cells (runs/eco_a_9.rst) and was still running at this commit, so the ECO's slack after its route, the final database and its sign-off are not in this commit.
-- The ECO's setup is not closed before its route: the worst register, u_lookup.ix_page_busy, needs more than the one clock delay that the useful-skew step gives, and the enables of clock gates on port paths take none.
-- Revision B is not routed. Its global route keeps 121 overflow (grt-b-15), and its area is 58% of the core at the global route, over the 55% that the project's layout check allows at the end. The requirements give 55% as the starting utilization of the quota revision, and B read 55% after placement.
-- SLVT is measured after placement only (14.9% and 14.6%), not on final databases.
-- The cost of the quota revision is given at the global route only, without power and IR drop (integration notes). `signoff run --release` has not run, and the hand-off views have not been built from a final database.
+- Revision A, signoff-a-7 (final database of eco-a-9, flow 7f2f19e): the run had passed 24 checks, with slack open and clocks failed only on its stale pending row, and was still checking routing, goals and the record when this commit was made. Slack is open: setup -0.086 ns at SS from the input fb_wr_req_ready (142 endpoints), and hold -0.017 to -0.041 ns at every corner in both modes, all into data bank 7's SRAM write data. The ECO's useful-skew step had delayed that SRAM's clock with one BUFx2, which moved it by about 98 ps; the step now leaves the SRAMs out, and no layout has run with that rule yet.
+- The ECO's route moves the slack that its repair leaves: eco-a-9's repair reached setup -12.5 ps and hold +5.0 ps, and its route read -93.5 ps and -41.3 ps, because the repair judges new nets on wire-load estimates. Its route stopped three times on DRT-1231 at register pins beside new cells, on nets that the same-row neighbour rule kept, and each stop started the route again.
+- Revision B is not routed. Its global route keeps 121 overflow (grt-b-15), and its area is 58% of the core there, over the 55% that the project's layout check allows at the end. The requirements give 55% as the starting utilization of the quota revision, and B read 55% after placement. signoff/pending still gives B's rows from signoff-b-5, whose RTL predates the mends.
+- Revision A's starting utilization is 52.6% of the core at the floorplan, over the 49 to 51% that the project's layout check allows: the write buffers' third entries grew the logic after the outline was derived.
+- The scan, four-state and lockstep checks have not run on this RTL's final netlist.
+- The cost of the quota revision is given at the global route only (integration notes). `signoff run --release` has not run, and the hand-off views have not been built from a final database.
 - CI takes about 25 minutes against an aim of 20.
 - The locked `cells` limits of 92,000 and 100,000 are about twice the requirements' planned 46,000 and 50,000 cells; the size check passes, so no pending row can carry it.
 
