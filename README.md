@@ -16,7 +16,7 @@ Every figure below comes from this RTL (commit d62d316 and later; no RTL file ha
 | hold | met at every corner, 10 ps uncertainty | -0.017 ns at SS, -0.031 ns at TT, -0.041 ns at FF, all into data bank 7's SRAM write data, whose clock the ECO delayed (signoff-a-7) | -0.005 ns at the global route (grt-b-15) |
 | routing | M1 to M7, no overflow, clean | 0 router violations after the ECO's route (eco-a-9), over 7 global-route overflow; DRC and LVS pass (signoff-a-7) | 121 global-route overflow (grt-b-15), not routed |
 | port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | missed at the frame-buffer input fb_wr_req_ready (the core clock row); the constraints' checks pass (signoff-a-7) | met at placement; not read since |
-| clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | met: all 17 items of the clocks check pass (signoff-a-7) | register arrivals 547.3 to 668.7 ps at SS at the global route (grt-b-15) |
+| clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | met: every item of the clocks check passes, and the check failed only on its stale pending row (signoff-a-7) | register arrivals 547.3 to 668.7 ps at SS at the global route (grt-b-15) |
 | electrical | slew and capacitance limits | met (signoff-a-7) | not read |
 | outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 52.6% at the floorplan, over the project check's 49 to 51%, and 56.6% at the end | 55% after placement, 58% at the global route |
 | SLVT | at most 32% of cells | 16.9% on the final database (25,963 of 153,899 cells) | 14.6% after placement (grt-b-15) |
