@@ -1221,7 +1221,7 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
    * - signoff-a-7
      - fillet_cta
      - d62d316, flow 7f2f19e
-     - sign-off of eco-a-9's final database; routing, goals and record still running at this commit
+     - sign-off of eco-a-9's final database: SIGNOFF FAIL, 26 passed, slack open, clocks failed on a stale pending row
      - 153,899 logic cells at the end
      - -0.086
      - -3.53

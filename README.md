@@ -71,7 +71,7 @@ Closed:
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
 
 Open (nothing is signed off):
-- Revision A, signoff-a-7 (final database of eco-a-9, flow 7f2f19e): the run had passed 24 checks, with slack open and clocks failed only on its stale pending row, and was still checking routing, goals and the record when this commit was made. Slack is open: setup -0.086 ns at SS from the input fb_wr_req_ready (142 endpoints), and hold -0.017 to -0.041 ns at every corner in both modes, all into data bank 7's SRAM write data. The ECO's useful-skew step had delayed that SRAM's clock with one BUFx2, which moved it by about 98 ps; the step now leaves the SRAMs out, and no layout has run with that rule yet.
+- Revision A, signoff-a-7 (final database of eco-a-9, flow 7f2f19e): SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, electrical and IR among them, slack open, and clocks failed only on its stale pending row, which is now removed. Slack is open: setup -0.086 ns at SS from the input fb_wr_req_ready (142 endpoints), and hold -0.017 to -0.041 ns at every corner in both modes, all into data bank 7's SRAM write data. The ECO's useful-skew step had delayed that SRAM's clock with one BUFx2, which moved it by about 98 ps; the step now leaves the SRAMs out, and no layout has run with that rule yet.
 - The ECO's route moves the slack that its repair leaves: eco-a-9's repair reached setup -12.5 ps and hold +5.0 ps, and its route read -93.5 ps and -41.3 ps, because the repair judges new nets on wire-load estimates. Its route stopped three times on DRT-1231 at register pins beside new cells, on nets that the same-row neighbour rule kept, and each stop started the route again.
 - Revision B is not routed. Its global route keeps 121 overflow (grt-b-15), and its area is 58% of the core there, over the 55% that the project's layout check allows at the end. The requirements give 55% as the starting utilization of the quota revision, and B read 55% after placement. signoff/pending still gives B's rows from signoff-b-5, whose RTL predates the mends.
 - Revision A's starting utilization is 52.6% of the core at the floorplan, over the 49 to 51% that the project's layout check allows: the write buffers' third entries grew the logic after the outline was derived.
