@@ -1,12 +1,17 @@
 # Fillet-CTA timing ECO on the routed database: repair
 #
-# Repairs the routed layout on its extracted parasitics (5_3_eco_routed.spef from flow/eco_extract.tcl), takes the wires
-# off the nets that the repair changed and their neighbours, keeping the guides, and writes 5_3_eco_repaired.odb. The
-# ECO's route stage then routes those nets (flow/detail_route.tcl under flow/route_retry.sh) and reports the slack
-# after it (flow/eco_report.tcl).
+# Repairs the routed layout ECO_IN (5_2_route.odb) on its extracted parasitics ECO_SPEF (5_3_eco_routed.spef from
+# flow/eco_extract.tcl), takes the wires off the nets that the repair changed and their neighbours, keeping the guides,
+# and writes ECO_OUT (5_3_eco_repaired.odb) and its summary ECO_SUMMARY (5_3_eco_repair.txt). The ECO's route stage then
+# routes those nets (flow/detail_route.tcl under flow/route_retry.sh) and reports the slack after it
+# (flow/eco_report.tcl). The second round reads the first round's routed database and extraction.
+
+proc eco_file {name default} {
+  return $::env(BUILD)/[expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
 
 source flow/libraries.tcl
-read_db $::env(BUILD)/5_2_route.odb
+read_db [eco_file ECO_IN 5_2_route.odb]
 source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -15,7 +20,10 @@ set block [ord::get_db_block]
 
 # Time the routed wires as extracted (flow/eco_extract.tcl, in a session of its own that keeps this database's wires
 # and the router's patches as routed), with the same parasitics at both corners
-set spef $::env(BUILD)/5_3_eco_routed.spef
+# The repair times the nets that it changes without wires, since the resizer stops with EST-0104 (inconsistent
+# parasitics state) when a placement estimate precedes the SPEF. eco-a-9's route took setup from the repair's -12.5 ps
+# to -93.5 ps, and the second round repairs with a setup margin for that.
+set spef [eco_file ECO_SPEF 5_3_eco_routed.spef]
 foreach corner $::corners {
   read_spef -corner $corner $spef
 }
@@ -54,7 +62,9 @@ set places_before [cell_places $block]
 # Repair the clock leaves, then slew and capacitance, then setup, then hold in both modes, on the routed parasitics
 # The repairs before routing ran on placement parasitics, where the broadcast nets into the data banks looked light
 # (grt-a-7: BUFx2 stages driving 48 to 60 fF at 280 to 340 ps of slew on the worst setup path). The decaps come out
-# first so that new cells find room. The kit's hold buffers serve hold as in the tree stage.
+# first so that new cells find room. The kit's hold buffers serve hold as in the tree stage. ECO_SETUP_MARGIN (0 ps) is
+# the setup repairs' margin; the second round takes 10 ps for the nets that its route changes after the repair.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 remove_fillers
 # The incremental route keeps the global-route stage's layer reserves and its bound of five rip-up iterations past
 # congestion: with the default fifty, the ECO probe on route-a-1's database spent over 20 minutes in FastRoute's maze
@@ -62,21 +72,55 @@ remove_fillers
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental -allow_congestion -congestion_iterations 5
+
+# Take the useful-skew buffers off the SRAMs' clock pins
+# An earlier rule of the skew step gave data bank 7's SRAM a BUFx2 in eco-a-9, and its clock then arrived 98 ps later,
+# not the 25 ps that the buffer gives a register, which broke hold into its write data by up to 41 ps at FF.
+set macro_skew {}
+foreach inst [$block getInsts] {
+  if {![string match eco_skew_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      lappend macro_skew [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $macro_skew] > 0} {
+  remove_buffers {*}$macro_skew
+}
+lappend summary "eco: [llength $macro_skew] useful-skew buffers taken off SRAM clock pins [join $macro_skew { }]"
+
 # Repair the clock leaf nets whose registers see too much clock slew, ahead of the data repairs that see their delay
 source flow/eco_clock.tcl
 lappend summary [eco_clock_leaves $block]
 # Setup first by threshold-voltage swaps alone: the kit's LVT, RVT and SLVT flavours of a cell share its outline and pin
 # shapes, so a swap keeps every wire as routed and needs no new route. eco-a-3 made 1,825 of its 3,014 changes so.
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -sequence vt_swap -skip_last_gasp
-repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 100 -sequence vt_swap -skip_last_gasp
 # Setup repair takes 100 passes: on route-a-1's database the probe's 20 passes took setup from -454 to -227 ps and left
 # 977 endpoints failing.
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_last_gasp
+# With ECO_SIZE_ONLY set (the second round), setup is repaired by sizes and flavours alone and repair_design does not
+# run. A new net has no wire in the repair's timing, and in eco-a-9 a wire buffer that repair_design had put on the
+# input fb_wr_req_ready's fanout drove 26 fF at 131 ps of slew after the route. A resized cell keeps its nets' extracted
+# parasitics.
+set setup_moves {}
+if {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)} {
+  set setup_moves {-skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 100 -skip_last_gasp {*}$setup_moves
 
 # Give the registers that still miss setup a later clock where their other paths have room, then repair setup again
 source flow/eco_skew.tcl
 lappend summary [eco_skew $block]
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 100 -skip_last_gasp {*}$setup_moves
 
 # Repair hold with 5 ps of margin in both modes
 # The route keeps the clock nets of the changed cells' neighbours, so the route changes hold little. With 15 ps, eco-a-6
@@ -93,7 +137,7 @@ unset_case_analysis [get_ports {rst_n presetn}]
 # Win back functional setup from the shift-mode hold buffers by sizes and flavours alone
 # The shift-mode repair sees no functional setup, and in eco-a-8 it put an HB4xp67 on the input mmu_req_data[33]
 # ahead of u_alloc.ur_valid, which took functional setup from +0.1 ps to -74.2 ps. This repair removes no buffer.
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -skip_last_gasp
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 lappend summary [eco_slack repaired]
@@ -162,15 +206,19 @@ global_connect
 check_placement -verbose
 
 # Take the wires off the changed nets and off every data net with a pin on a cell in the same row as a changed cell
-# and within ECO_REACH um (4) of it, keeping their guides
+# and within ECO_REACH um (4) of it, or in the next row and within ECO_ROW_REACH um, keeping their guides
 # The router computes the access points of the pins around a new or moved cell afresh, and on route-a-6's repaired
 # database it stopped with DRT-1231 on pins of untouched nets 1.4 to 3.8 um from the nearest changed cell
 # (runs/eco_a_1.rst). The router chooses the access patterns of the cells along a row together. Those nets are
 # routed again with the changed ones, and route_retry.sh unroutes any further pin that the router names; every other
 # wire stays as routed. The rule first took in the rows above and below as well, and on route-a-8 it took the wires
-# off 114,604 of 139,031 nets (eco-a-4).
+# off 114,604 of 139,031 nets (eco-a-4). It now takes in a cell of the row above or below only within ECO_ROW_REACH um
+# (1): eco-a-9's route stopped three times with DRT-1231, 16 to 40 minutes in, at data and scan-enable pins of
+# registers in those rows beside new cells, and each stop started the route again from its 0th iteration.
 set reach_um [expr {[info exists ::env(ECO_REACH)] ? $::env(ECO_REACH) : 4}]
 set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+set row_reach_um [expr {[info exists ::env(ECO_ROW_REACH)] ? $::env(ECO_ROW_REACH) : 1}]
+set row_reach [expr {round($row_reach_um * [$block getDbUnitsPerMicron])}]
 set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
 set bins {}
 foreach inst [$block getInsts] {
@@ -241,8 +289,10 @@ foreach name [dict keys $moved] {
       }
       foreach near [dict get $bins $key] {
         set other [$near getBBox]
-        if {[$other xMin] > [$box xMax] + $reach || [$other xMax] < [$box xMin] - $reach ||
-            [$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} {
+        set same_row [expr {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]}]
+        set next_row [expr {[$other yMin] == [$box yMax] || [$other yMax] == [$box yMin]}]
+        set row_gap [expr {max(0, [$other xMin] - [$box xMax], [$box xMin] - [$other xMax])}]
+        if {!($same_row && $row_gap <= $reach) && !($next_row && $row_gap <= $row_reach)} {
           continue
         }
         foreach iterm [$near getITerms] {
@@ -282,7 +332,7 @@ foreach net [$block getNets] {
 puts "eco: took the wires off $unrouted nets, $changed of them changed and $clock_unrouted neighbours' clock nets; $routed_nets nets keep their wires"
 lappend summary "eco: $swapped cells swapped in place, [dict size $moved] cells added, moved or resized, $changed nets changed, wires taken off $unrouted nets ($clock_unrouted neighbours' clock nets), $routed_nets kept"
 
-write_db $::env(BUILD)/5_3_eco_repaired.odb
-set out [open $::env(BUILD)/5_3_eco_repair.txt w]
+write_db [eco_file ECO_OUT 5_3_eco_repaired.odb]
+set out [open [eco_file ECO_SUMMARY 5_3_eco_repair.txt] w]
 puts $out [join $summary \n]
 close $out
