@@ -34,6 +34,11 @@ module fillet_cta_tb;
   localparam int WORKLOAD_WINDOW = 48000;
   localparam int MIX_WINDOW = 4000;
   localparam int FILL_WINDOW = 4000;
+  localparam int ROUND_TRIP = 400;
+  localparam int TURN_PAGES = 512;
+  localparam int TURN_OUTSTANDING = 200;
+  localparam int TURN_WARM_UP = 2000;
+  localparam int TURN_WINDOW = 20000;
 
   // Clocks and resets
   real period_ns;
@@ -380,6 +385,45 @@ module fillet_cta_tb;
           void'(u_mmu.unmap(page, model.page_group(page), model.page_context(page)));
         end
       end
+    end
+  end
+
+  // Feed the fill-turn run with untouched lines, at most TURN_OUTSTANDING unanswered
+  bit turn_feed_on;
+  bit turn_across_pages;
+  int turn_next;
+
+  always @(negedge clk) begin
+    while (turn_feed_on && u_l2.in_flight() + u_l2.queue_size() + (u_l2.current != null ? 1 : 0) < TURN_OUTSTANDING) begin
+      int page;
+      int line;
+      page = turn_across_pages ? turn_next % TURN_PAGES : turn_next / 16;
+      line = turn_across_pages ? turn_next / TURN_PAGES : turn_next % 16;
+      if (page >= TURN_PAGES || line >= 16) begin
+        bench_fail($sformatf("bench error: the fill-turn run used all %0d lines of its pages", 16 * TURN_PAGES));
+      end
+      u_l2.lookup(page, line * 8 + $urandom_range(7));
+      turn_next++;
+    end
+  end
+
+  // Record each read id's requests over the fill-turn window
+  bit turn_window_on;
+  int turn_requests[32];
+  longint turn_first[32];
+  longint turn_last[32];
+  longint turn_reads;
+  int turn_most_reads;
+
+  always @(posedge clk) begin
+    if (turn_window_on && rst_n) begin
+      if (fb_rd_req_valid && fb_rd_req_ready) begin
+        if (turn_requests[fb_rd_req_id] == 0) turn_first[fb_rd_req_id] = cycle;
+        turn_last[fb_rd_req_id] = cycle;
+        turn_requests[fb_rd_req_id]++;
+        turn_reads++;
+      end
+      if (u_fb.pending_reads() > turn_most_reads) turn_most_reads = u_fb.pending_reads();
     end
   end
 
@@ -2554,6 +2598,103 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
+  // Measure each fill entry's turns, from one request of its read id to the next
+  task automatic measure_fill_turns(string order, bit across_pages, output real rate, output real turn);
+    longint turns;
+    longint spans;
+    longint accepted_start;
+    int idle_entries;
+    note($sformatf("lookups of untouched lines %s, read latency %0d cycles, at most %0d unanswered",
+                   across_pages ? "across pages (line 0 of every page, then line 1 and so on)" : "within a page (its 16 lines, then the next page)",
+                   ROUND_TRIP, TURN_OUTSTANDING));
+    u_fb.set_delays(ROUND_TRIP, ROUND_TRIP, 20, 40);
+    u_l2.set_rate(1, 1);
+    turn_across_pages = across_pages;
+    turn_next = 0;
+    turn_feed_on = 1;
+    wait_cycles(TURN_WARM_UP);
+
+    // Record every read request over the window
+    for (int id = 0; id < 32; id++) turn_requests[id] = 0;
+    turn_reads = 0;
+    turn_most_reads = 0;
+    accepted_start = u_l2.accepted_count;
+    turn_window_on = 1;
+    for (int step = 1; step <= 5; step++) begin
+      wait_cycles(TURN_WINDOW / 5);
+      note($sformatf("%0d of %0d cycles, %0d reads, %0d lookups accepted, %0d accepted and unanswered",
+                     step * TURN_WINDOW / 5, TURN_WINDOW, turn_reads, u_l2.accepted_count - accepted_start, u_l2.in_flight()));
+    end
+    turn_window_on = 0;
+    turn_feed_on = 0;
+
+    // Add up the entries' rates
+    rate = 0.0;
+    turns = 0;
+    spans = 0;
+    idle_entries = 0;
+    for (int id = 0; id < fill_entries; id++) begin
+      if (turn_requests[id] < 2) begin
+        idle_entries++;
+      end else begin
+        rate += real'(turn_requests[id] - 1) / real'(turn_last[id] - turn_first[id]);
+        turns += turn_requests[id] - 1;
+        spans += turn_last[id] - turn_first[id];
+      end
+    end
+    turn = turns > 0 ? real'(spans) / real'(turns) : 0.0;
+    note($sformatf("%s: %0d entry turns of %0.1f cycles on average, %0d entries with fewer than two requests, at most %0d reads outstanding",
+                   order, turns, turn, idle_entries, turn_most_reads));
+    note($sformatf("%s: the entries complete %0.2f fills per 1,000 cycles, %0.1f%% of %0d per %0d cycles (%0d reads in the %0d-cycle window)",
+                   order, rate * 1000.0, rate * ROUND_TRIP * 100.0 / fill_entries, fill_entries, ROUND_TRIP,
+                   turn_reads, TURN_WINDOW));
+
+    // Drain with a short carve-out round trip
+    u_fb.set_delays(20, 40, 20, 40);
+    wait_quiet(20000);
+  endtask
+
+  // fill: the fill table's completion rate over many entry turns, in two line orders
+  task automatic run_fill();
+    int pages[$];
+    string orders[2];
+    string suffixes[2];
+    real rates[2];
+    real turns[2];
+    string short_orders;
+    cycle_limit = 120000;
+    u_fb.set_delays(20, 40, 20, 40);
+    orders = '{"across pages", "within a page"};
+    suffixes = '{"across_pages", "within_page"};
+    for (int i = 0; i < TURN_PAGES; i++) pages.push_back(i);
+    enable_block(0, 28'h0500000);
+
+    // Measure each order from a fresh enable
+    foreach (orders[k]) begin
+      if (k > 0) restart_block(28'h0500000);
+      note($sformatf("mapping pages 0 to %0d", TURN_PAGES - 1));
+      map_pages(pages, 8000);
+      wait_quiet(4000);
+      measure_fill_turns(orders[k], k == 0, rates[k], turns[k]);
+      $display("FIGURE fill_turn_cycles_%s %0.1f", suffixes[k], turns[k]);
+      $display("FIGURE fills_per_kcycle_%s %0.2f", suffixes[k], rates[k] * 1000.0);
+    end
+    finish_checks();
+
+    // Hold each order to 95% of one fill per round trip in every entry
+    short_orders = "";
+    foreach (orders[k]) begin
+      if (rates[k] * ROUND_TRIP * 100.0 < 95.0 * fill_entries) begin
+        short_orders = {short_orders, short_orders == "" ? "" : ", ",
+                        $sformatf("%0.2f %s", rates[k] * 1000.0, orders[k])};
+      end
+    end
+    if (short_orders != "") begin
+      bench_fail($sformatf("fill rate below %0.2f fills per 1,000 cycles (95%% of %0d fills per %0d cycles) at a %0d-cycle read latency: %s",
+                           0.95 * 1000.0 * fill_entries / ROUND_TRIP, fill_entries, ROUND_TRIP, ROUND_TRIP, short_orders));
+    end
+  endtask
+
   // Unmap a page while l2_rsp_ready is held low with accepted misses outstanding
   task automatic unmap_under_stall();
     int pages[$];
@@ -2659,6 +2800,8 @@ module fillet_cta_tb;
     mmu_traffic_on = 0;
     mmu_gap = 32;
     mmu_reserved_permille = 0;
+    turn_feed_on = 0;
+    turn_window_on = 0;
     reset_low_edges = 0;
     reset_high_edges = 0;
     reset_high_edges_before = 0;
@@ -2696,6 +2839,7 @@ module fillet_cta_tb;
       "zero": run_zero();
       "stream": run_stream();
       "rates": run_rates();
+      "fill": run_fill();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
