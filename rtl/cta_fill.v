@@ -81,15 +81,24 @@ module cta_fill #(
 
     localparam N = FILL_ENTRIES;
 
+    // Links 0 to 23 name fill entries and 24 to 31 late slots
+    localparam LINKS = 32;
+    localparam LATE = 8;
+    localparam [4:0] LATE_BASE = 5'd24;
+
     // Entry states
     localparam FREE = 3'd0;
     localparam WAIT_EVICT = 3'd1;
     localparam ISSUE = 3'd2;
     localparam READ = 3'd3;
     localparam READY = 3'd4;
-    localparam INSTALL = 3'd5;
-    localparam REPLAY = 3'd6;
-    localparam DRAIN = 3'd7;
+    localparam SEND = 3'd5;
+
+    // Late slot states
+    localparam LATE_FREE = 2'd0;
+    localparam LATE_INSTALL = 2'd1;
+    localparam LATE_REPLAY = 2'd2;
+    localparam LATE_DRAIN = 2'd3;
 
     // Request kinds
     localparam KIND_INDEX = 1'b0;
@@ -106,30 +115,23 @@ module cta_fill #(
     reg [15:0] address [0:N-1];
     reg [3:0] evict_wait [0:N-1];
     reg [4:0] index_wait [0:N-1];
-    reg [1:0] drain_count [0:N-1];
     reg [N-1:0] override;
     reg [N-1:0] unread;
     reg [15:0] override_value [0:N-1];
+
+    // Late slot control
+    reg [1:0] late_state [0:LATE-1];
+    reg [LATE-1:0] late_kind;
+    reg [15:0] late_address [0:LATE-1];
+    reg [1:0] drain_count [0:LATE-1];
 
     // Entry line buffers
     wire [127:0] data [0:N-1];
 
     // Decode the entry states
     wire [N-1:0] is_free;
-    wire [N-1:0] is_open;
-    wire [N-1:0] is_late;
     wire [N-1:0] is_ready;
     wire [N-1:0] is_issue;
-    wire [N-1:0] is_replay;
-    wire [N-1:0] page_busy;
-    wire [N-1:0] entry_waiting;
-    wire [N-1:0] entry_page_older;
-    wire [N-1:0] entry_line_older;
-    wire [N-1:0] reuse_entry;
-    wire reuse_older_page;
-    wire reuse_older_line;
-    wire [N-1:0] entry_reuse_older;
-    wire [N-1:0] line_busy;
     wire [N-1:0] unreturned;
     wire [N-1:0] uninstalled;
 
@@ -137,18 +139,80 @@ module cta_fill #(
     generate
         for (e = 0; e < N; e = e + 1) begin : gen_decode
             wire [2:0] entry_state = state[e];
-            wire draining = entry_state == DRAIN;
 
             assign is_free[e] = entry_state == FREE;
-            assign is_open[e] = (entry_state != FREE) & (entry_state != REPLAY) & ~draining;
-            assign is_late[e] = (entry_state == REPLAY) | draining;
             assign is_ready[e] = entry_state == READY;
             assign is_issue[e] = entry_state == ISSUE;
-            assign is_replay[e] = entry_state == REPLAY;
-            assign page_busy[e] = (kind[e] == KIND_INDEX) & (is_open[e] | (is_replay[e] & entry_page_older[e]));
-            assign line_busy[e] = (kind[e] == KIND_LINE) & (is_open[e] | (is_replay[e] & entry_line_older[e]));
             assign unreturned[e] = (entry_state == WAIT_EVICT) | (entry_state == ISSUE) | (entry_state == READ);
             assign uninstalled[e] = unreturned[e] | (entry_state == READY);
+        end
+    endgenerate
+
+    // Decode the link targets, fill entries and late slots
+    // A fill entry is open until its install leaves. The late slot that
+    // takes over its kind and address is open until the install is done,
+    // and then replays and drains.
+    wire [LINKS-1:0] is_open;
+    wire [LINKS-1:0] is_late;
+    wire [LINKS-1:0] is_replay;
+    wire [LINKS-1:0] link_kind;
+    wire [15:0] link_address [0:LINKS-1];
+    wire [LINKS-1:0] page_busy;
+    wire [LINKS-1:0] line_busy;
+    wire [LINKS-1:0] entry_page_older;
+    wire [LINKS-1:0] entry_line_older;
+    wire [LINKS-1:0] reuse_entry;
+    wire [LINKS-1:0] entry_reuse_older;
+    wire [LATE-1:0] late_replay;
+    wire [LATE-1:0] late_waiting;
+    wire [LATE-1:0] late_page_older;
+    wire [LATE-1:0] late_line_older;
+    wire [LATE-1:0] late_reuse;
+    wire [LATE-1:0] late_reuse_older;
+    wire reuse_older_page;
+    wire reuse_older_line;
+
+    generate
+        for (e = 0; e < LINKS; e = e + 1) begin : gen_link
+            if (e < N) begin : gen_fill
+                wire [2:0] entry_state = state[e];
+
+                assign is_open[e] = (entry_state != FREE) & (entry_state != SEND);
+                assign is_late[e] = 1'b0;
+                assign is_replay[e] = 1'b0;
+                assign link_kind[e] = kind[e];
+                assign link_address[e] = address[e];
+                assign entry_page_older[e] = 1'b0;
+                assign entry_line_older[e] = 1'b0;
+                assign reuse_entry[e] = 1'b0;
+                assign entry_reuse_older[e] = 1'b0;
+            end else if ((e >= LATE_BASE) && (e < LATE_BASE + LATE)) begin : gen_late
+                wire [1:0] slot_state = late_state[e - LATE_BASE];
+
+                assign is_open[e] = slot_state == LATE_INSTALL;
+                assign is_late[e] = (slot_state == LATE_REPLAY) | (slot_state == LATE_DRAIN);
+                assign is_replay[e] = slot_state == LATE_REPLAY;
+                assign link_kind[e] = late_kind[e - LATE_BASE];
+                assign link_address[e] = late_address[e - LATE_BASE];
+                assign entry_page_older[e] = late_page_older[e - LATE_BASE];
+                assign entry_line_older[e] = late_line_older[e - LATE_BASE];
+                assign reuse_entry[e] = late_reuse[e - LATE_BASE];
+                assign entry_reuse_older[e] = late_reuse_older[e - LATE_BASE];
+                assign late_replay[e - LATE_BASE] = is_replay[e];
+            end else begin : gen_none
+                assign is_open[e] = 1'b0;
+                assign is_late[e] = 1'b0;
+                assign is_replay[e] = 1'b0;
+                assign link_kind[e] = 1'b0;
+                assign link_address[e] = 16'd0;
+                assign entry_page_older[e] = 1'b0;
+                assign entry_line_older[e] = 1'b0;
+                assign reuse_entry[e] = 1'b0;
+                assign entry_reuse_older[e] = 1'b0;
+            end
+
+            assign page_busy[e] = (link_kind[e] == KIND_INDEX) & (is_open[e] | (is_replay[e] & entry_page_older[e]));
+            assign line_busy[e] = (link_kind[e] == KIND_LINE) & (is_open[e] | (is_replay[e] & entry_line_older[e]));
         end
     endgenerate
 
@@ -194,33 +258,38 @@ module cta_fill #(
     reg [4:0] alloc_entry;
     reg insert_linked;
     reg [4:0] insert_link;
+    reg [LATE-1:0] late_pick;
+    reg [4:0] late_link;
+    reg handoff_valid;
+    reg [4:0] handoff_entry;
+    reg [4:0] handoff_link;
 
     // Compare the insert with the entries
     // A returning replay does not link back to the entry that it came from.
     wire [15:0] insert_address = insert_kind ? insert_line : insert_page;
-    wire [N-1:0] insert_match;
+    wire [LINKS-1:0] insert_match;
 
     generate
-        for (e = 0; e < N; e = e + 1) begin : gen_compare
+        for (e = 0; e < LINKS; e = e + 1) begin : gen_compare
             wire skipped = replay_done & reuse_entry[e];
 
-            assign insert_match[e] = ~is_free[e] & (kind[e] == insert_kind) & (address[e] == insert_address) & ~skipped;
+            assign insert_match[e] = (link_kind[e] == insert_kind) & (link_address[e] == insert_address) & ~skipped;
         end
     endgenerate
 
-    wire [N-1:0] open_match = insert_match & is_open;
-    wire [N-1:0] late_match = insert_match & is_late & (~{N{replay_done}} | entry_reuse_older);
+    wire [LINKS-1:0] open_match = insert_match & is_open;
+    wire [LINKS-1:0] late_match = insert_match & is_late & (~{LINKS{replay_done}} | entry_reuse_older);
 
     // Take the lowest matching entries
     reg [4:0] open_index;
     reg [4:0] late_index;
-    reg [N-1:0] late_first;
+    reg [LINKS-1:0] late_first;
     reg late_seen;
     integer m;
     always @* begin
         open_index = 5'd0;
         late_index = 5'd0;
-        for (m = N - 1; m >= 0; m = m - 1) begin
+        for (m = LINKS - 1; m >= 0; m = m - 1) begin
             if (open_match[m]) begin
                 open_index = m[4:0];
             end
@@ -231,9 +300,9 @@ module cta_fill #(
     end
 
     always @* begin
-        late_first = {N{1'b0}};
+        late_first = {LINKS{1'b0}};
         late_seen = 1'b0;
-        for (m = 0; m < N; m = m + 1) begin
+        for (m = 0; m < LINKS; m = m + 1) begin
             late_first[m] = late_match[m] & ~late_seen;
             late_seen = late_seen | late_match[m];
         end
@@ -255,16 +324,16 @@ module cta_fill #(
         end
     end
 
-    wire [N-1:0] insert_rejoin = (insert_valid & ~(|open_match)) ? late_first : {N{1'b0}};
+    wire [LINKS-1:0] insert_rejoin = (insert_valid & ~(|open_match)) ? late_first : {LINKS{1'b0}};
 
     // Compare the allocation with the entries
     // The pool registers the slot in service, so this compare starts from
     // flip-flops and has its own comparators.
-    wire [N-1:0] alloc_match;
+    wire [LINKS-1:0] alloc_match;
 
     generate
-        for (e = 0; e < N; e = e + 1) begin : gen_alloc_compare
-            assign alloc_match[e] = is_open[e] & (kind[e] == pool_alloc_kind) & (address[e] == pool_alloc_address);
+        for (e = 0; e < LINKS; e = e + 1) begin : gen_alloc_compare
+            assign alloc_match[e] = is_open[e] & (link_kind[e] == pool_alloc_kind) & (link_address[e] == pool_alloc_address);
         end
     endgenerate
 
@@ -275,10 +344,12 @@ module cta_fill #(
     always @* begin
         alloc_open_index = 5'd0;
         free_index = 5'd0;
-        for (m = N - 1; m >= 0; m = m - 1) begin
+        for (m = LINKS - 1; m >= 0; m = m - 1) begin
             if (alloc_match[m]) begin
                 alloc_open_index = m[4:0];
             end
+        end
+        for (m = N - 1; m >= 0; m = m - 1) begin
             if (is_free[m]) begin
                 free_index = m[4:0];
             end
@@ -333,7 +404,7 @@ module cta_fill #(
     wire [15:0] new_override_value = new_np ? np_value : iw_value;
 
     cta_pool #(
-        .FILL_ENTRIES(N)
+        .LATE(LATE)
     ) u_pool (
         .clk(clk),
         .rst_n(rst_n),
@@ -346,18 +417,18 @@ module cta_fill #(
         .insert_group(insert_line[15:4]),
         .insert_linked(insert_linked),
         .insert_link(insert_link),
-        .entry_replay(is_replay),
-        .entry_waiting(entry_waiting),
+        .late_replay(late_replay),
+        .late_waiting(late_waiting),
         .query_page_replay(bq_page_skip),
         .query_page_slot(bq_page_skip_entry),
-        .entry_page_older(entry_page_older),
+        .late_page_older(late_page_older),
         .query_line_replay(line_query_replay),
         .query_line_next_slot(bq_line_skip_entry),
-        .entry_line_older(entry_line_older),
-        .reuse_entry(reuse_entry),
+        .late_line_older(late_line_older),
+        .late_reuse(late_reuse),
         .reuse_older_page(reuse_older_page),
         .reuse_older_line(reuse_older_line),
-        .entry_reuse_older(entry_reuse_older),
+        .late_reuse_older(late_reuse_older),
         .replay_valid(pool_replay_valid),
         .replay_op(pool_replay_op),
         .replay_slot(pool_replay_entry),
@@ -376,19 +447,22 @@ module cta_fill #(
         .busy_access_hit(bq_access_busy),
         .relink_valid(relink_valid),
         .relink_page(install_address),
-        .relink_entry(install_index)
+        .relink_entry(late_link),
+        .handoff_valid(handoff_valid),
+        .handoff_entry(handoff_entry),
+        .handoff_link(handoff_link)
     );
 
     // Answer the busy queries
-    // A replay carries its pool slot in place of an entry number, and an entry
-    // that is replaying holds it back only for a waiter older than itself.
-    wire [N-1:0] page_query;
-    wire [N-1:0] line_query;
+    // A replay carries its pool slot in place of an entry number, and a late
+    // slot that is replaying holds it back only for a waiter older than itself.
+    wire [LINKS-1:0] page_query;
+    wire [LINKS-1:0] line_query;
 
     generate
-        for (e = 0; e < N; e = e + 1) begin : gen_query
-            assign page_query[e] = page_busy[e] & (address[e] == bq_page);
-            assign line_query[e] = line_busy[e] & (address[e] == bq_line);
+        for (e = 0; e < LINKS; e = e + 1) begin : gen_query
+            assign page_query[e] = page_busy[e] & (link_address[e] == bq_page);
+            assign line_query[e] = line_busy[e] & (link_address[e] == bq_line);
         end
     endgenerate
 
@@ -636,18 +710,19 @@ module cta_fill #(
     wire fq_load = ~fq_valid;
 
     // Alternate replays with drop passes and installs
-    // An entry frees only after its waiters have replayed, so a replay waits
-    // behind one install or drop pass at most. Entries whose reads return in
-    // a burst then free one by one, not together at the end of the burst.
-    // Drop passes go ahead of installs, since installs and replays alone can
-    // fill the port for as long as misses continue.
+    // A late slot frees only after its waiters have replayed, so a replay
+    // waits behind one install or drop pass at most. Drop passes go ahead of
+    // installs, since installs and replays alone can fill the port for as
+    // long as misses continue. An install leaves only with a late slot free.
     reg replay_turn;
+    wire late_room = |late_pick;
+    wire install_go = install_valid & late_room;
     wire replay_first = replay_turn & pool_replay_valid;
-    wire load_install = fq_load & ~replay_first & ~drop_valid & install_valid;
+    wire load_install = fq_load & ~replay_first & ~drop_valid & install_go;
     wire install_unread = |(install_select & unread);
     wire skip_install = load_install & (install_kind == KIND_LINE) & (install_discard | install_unread);
     wire load_drop = fq_load & ~replay_first & drop_valid;
-    wire load_replay = fq_load & (replay_first | (~install_valid & ~drop_valid)) & pool_replay_valid;
+    wire load_replay = fq_load & (replay_first | (~install_go & ~drop_valid)) & pool_replay_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -658,6 +733,60 @@ module cta_fill #(
     end
 
     wire [N-1:0] install_onehot = load_install ? install_select : {N{1'b0}};
+    wire [LATE-1:0] late_take = load_install ? late_pick : {LATE{1'b0}};
+
+    // Register the lowest free late slot
+    // A slot leaves LATE_FREE only when it is taken, so a pick made from the
+    // slots free in this cycle, less the one taken, is still free next cycle.
+    wire [LATE-1:0] late_free;
+    wire [LATE-1:0] late_open = late_free & ~late_take;
+    reg [LATE-1:0] late_lowest;
+    reg [4:0] late_lowest_link;
+    reg late_lowest_seen;
+    integer p;
+    always @* begin
+        late_lowest = {LATE{1'b0}};
+        late_lowest_link = 5'd0;
+        late_lowest_seen = 1'b0;
+        for (p = 0; p < LATE; p = p + 1) begin
+            if (late_open[p] & ~late_lowest_seen) begin
+                late_lowest[p] = 1'b1;
+                late_lowest_link = LATE_BASE + p[4:0];
+            end
+            late_lowest_seen = late_lowest_seen | late_open[p];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            late_pick <= {LATE{1'b0}};
+            late_link <= 5'd0;
+        end else begin
+            late_pick <= late_lowest;
+            late_link <= late_lowest_link;
+        end
+    end
+
+    // Hand the waiters of an install over to its late slot
+    // The pool moves the links in the cycle after the install leaves, so it
+    // also moves the inserts and allocations linked to the entry in the
+    // cycle of the install. The late slot keeps its waiters meanwhile.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            handoff_valid <= 1'b0;
+        end else begin
+            handoff_valid <= load_install;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_install) begin
+            handoff_entry <= install_index;
+            handoff_link <= late_link;
+        end
+    end
+
+    wire [LATE-1:0] handoff_late = handoff_valid ? ({{(LATE-1){1'b0}}, 1'b1} << handoff_link[2:0]) : {LATE{1'b0}};
 
     // Move the line waiters of the page behind an index install
     // They were sent to a line fill under the page's earlier entry. Replayed
@@ -684,7 +813,7 @@ module cta_fill #(
     always @(posedge clk) begin
         if (load_install) begin
             fq_kind <= (install_kind == KIND_LINE) ? FQ_LINE_INSTALL : FQ_INDEX_INSTALL;
-            fq_entry <= install_index;
+            fq_entry <= late_link;
             fq_page <= install_address;
             fq_set <= (install_kind == KIND_LINE) ? fq_op[15:8] : install_address[7:0];
             fq_override <= install_override;
@@ -864,7 +993,7 @@ module cta_fill #(
     // A line fill of a group that is being unmapped reads nothing and goes
     // straight to READY, where the install check discards it and its waiters
     // replay. Its read would otherwise meet the group's zero writes.
-    wire [N-1:0] install_done_onehot = (done_valid & ((done_kind == FQ_INDEX_INSTALL) | (done_kind == FQ_LINE_INSTALL))) ? ({{(N-1){1'b0}}, 1'b1} << done_entry) : {N{1'b0}};
+    wire [LINKS-1:0] install_done_onehot = (done_valid & ((done_kind == FQ_INDEX_INSTALL) | (done_kind == FQ_LINE_INSTALL))) ? ({{(LINKS-1){1'b0}}, 1'b1} << done_entry) : {LINKS{1'b0}};
 
     generate
         for (e = 0; e < N; e = e + 1) begin : gen_entry
@@ -926,10 +1055,12 @@ module cta_fill #(
                 end
             end
 
+            // Free the entry once its install has left the fill request port
+            // The port holds the install with its data until the grant, and
+            // is empty in the cycle after it.
             always @(posedge clk) begin
                 if (!rst_n) begin
                     state[e] <= FREE;
-                    drain_count[e] <= 2'd0;
                 end else begin
                     case (state[e])
                         FREE: begin
@@ -960,25 +1091,62 @@ module cta_fill #(
                         end
                         READY: begin
                             if (install_onehot[e]) begin
-                                state[e] <= skip_install ? REPLAY : INSTALL;
+                                state[e] <= skip_install ? FREE : SEND;
                             end
                         end
-                        INSTALL: begin
-                            if (install_done_onehot[e]) begin
-                                state[e] <= REPLAY;
+                        default: begin
+                            if (~fq_valid) begin
+                                state[e] <= FREE;
                             end
                         end
-                        REPLAY: begin
-                            if (~entry_waiting[e] & ~insert_rejoin[e]) begin
-                                state[e] <= DRAIN;
+                    endcase
+                end
+            end
+        end
+    endgenerate
+
+    // Update the late slots
+    // A slot takes the kind and address of an install as it leaves, waits
+    // for its completion and replays the waiters. A skipped install replays
+    // at once, but the slot stays in LATE_REPLAY until its waiters arrive.
+    generate
+        for (e = 0; e < LATE; e = e + 1) begin : gen_late_slot
+            assign late_free[e] = late_state[e] == LATE_FREE;
+
+            always @(posedge clk) begin
+                if (late_take[e]) begin
+                    late_kind[e] <= install_kind;
+                    late_address[e] <= install_address;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    late_state[e] <= LATE_FREE;
+                    drain_count[e] <= 2'd0;
+                end else begin
+                    case (late_state[e])
+                        LATE_FREE: begin
+                            if (late_take[e]) begin
+                                late_state[e] <= skip_install ? LATE_REPLAY : LATE_INSTALL;
+                            end
+                        end
+                        LATE_INSTALL: begin
+                            if (install_done_onehot[LATE_BASE + e]) begin
+                                late_state[e] <= LATE_REPLAY;
+                            end
+                        end
+                        LATE_REPLAY: begin
+                            if (~late_waiting[e] & ~insert_rejoin[LATE_BASE + e] & ~handoff_late[e]) begin
+                                late_state[e] <= LATE_DRAIN;
                                 drain_count[e] <= 2'd3;
                             end
                         end
                         default: begin
-                            if (insert_rejoin[e]) begin
-                                state[e] <= REPLAY;
+                            if (insert_rejoin[LATE_BASE + e]) begin
+                                late_state[e] <= LATE_REPLAY;
                             end else if (drain_count[e] == 2'd0) begin
-                                state[e] <= FREE;
+                                late_state[e] <= LATE_FREE;
                             end else begin
                                 drain_count[e] <= drain_count[e] - 2'd1;
                             end

@@ -1,7 +1,7 @@
 // Waiting pool
 
 module cta_pool #(
-    parameter FILL_ENTRIES = 16
+    parameter LATE = 8
 ) (
     input clk,
     input rst_n,
@@ -14,18 +14,18 @@ module cta_pool #(
     input [11:0] insert_group,
     input insert_linked,
     input [4:0] insert_link,
-    input [FILL_ENTRIES-1:0] entry_replay,
-    output [FILL_ENTRIES-1:0] entry_waiting,
+    input [LATE-1:0] late_replay,
+    output [LATE-1:0] late_waiting,
     input query_page_replay,
     input [4:0] query_page_slot,
-    output [FILL_ENTRIES-1:0] entry_page_older,
+    output [LATE-1:0] late_page_older,
     input query_line_replay,
     input [4:0] query_line_next_slot,
-    output [FILL_ENTRIES-1:0] entry_line_older,
-    output [FILL_ENTRIES-1:0] reuse_entry,
+    output [LATE-1:0] late_line_older,
+    output [LATE-1:0] late_reuse,
     output reuse_older_page,
     output reuse_older_line,
-    output [FILL_ENTRIES-1:0] entry_reuse_older,
+    output [LATE-1:0] late_reuse_older,
     output replay_valid,
     output [51:0] replay_op,
     output [4:0] replay_slot,
@@ -44,10 +44,14 @@ module cta_pool #(
     output busy_access_hit,
     input relink_valid,
     input [15:0] relink_page,
-    input [4:0] relink_entry
+    input [4:0] relink_entry,
+    input handoff_valid,
+    input [4:0] handoff_entry,
+    input [4:0] handoff_link
 );
 
     localparam SLOTS = 32;
+    localparam LATE_BASE = 24;
     localparam KIND_INDEX = 1'b0;
     localparam KIND_LINE = 1'b1;
 
@@ -91,7 +95,7 @@ module cta_pool #(
     reg [SLOTS-1:0] flight_older [0:3];
     reg [2:0] flight_count;
     reg [SLOTS-1:0] head_onehot;
-    reg [FILL_ENTRIES-1:0] head_entry;
+    reg [LATE-1:0] head_late;
     wire [2:0] flight_kept = flight_count - {2'd0, replay_done};
 
     // Take inserts at the registered free slot
@@ -117,6 +121,7 @@ module cta_pool #(
     wire alloc_act = alloc_valid & alloc_link;
     wire [SLOTS-1:0] alloc_group;
     wire [SLOTS-1:0] relink_group;
+    wire [SLOTS-1:0] handoff_group;
 
     // Load the payload through one clock gate per slot
     generate
@@ -167,6 +172,9 @@ module cta_pool #(
                 end
             end
 
+            // Move the waiters of a fill entry to the late slot of its install
+            assign handoff_group[s] = handoff_valid & slot_linked[s] & (slot_link[s] == handoff_entry);
+
             // Turn a relinked line waiter into an index waiter of its page
             // The line query no longer finds it, so the access query must.
             always @(posedge clk) begin
@@ -178,6 +186,8 @@ module cta_pool #(
                     slot_kind[s] <= KIND_INDEX;
                     slot_linked[s] <= 1'b1;
                     slot_link[s] <= relink_entry;
+                end else if (handoff_group[s]) begin
+                    slot_link[s] <= handoff_link;
                 end else if (alloc_act & alloc_group[s]) begin
                     slot_linked[s] <= 1'b1;
                     slot_link[s] <= alloc_entry;
@@ -250,7 +260,7 @@ module cta_pool #(
     // A slot taken in this cycle may be chosen again, and the choice is then
     // marked invalid for one cycle. The fill request port loads at most every
     // other cycle, so this costs no replay slot.
-    wire [31:0] replay_state = {{(32-FILL_ENTRIES){1'b0}}, entry_replay};
+    wire [31:0] replay_state = {late_replay, {LATE_BASE{1'b0}}};
     wire [SLOTS-1:0] candidate;
 
     generate
@@ -367,20 +377,21 @@ module cta_pool #(
 
     // Hold the head of the queue one-hot
     wire [SLOTS-1:0] second_onehot = (flight_count[2:1] != 2'd0) ? ({{(SLOTS-1){1'b0}}, 1'b1} << flight_slot[1]) : {SLOTS{1'b0}};
-    wire [FILL_ENTRIES-1:0] second_entry = ((flight_count[2:1] != 2'd0) & flight_linked[1]) ? ({{(FILL_ENTRIES-1){1'b0}}, 1'b1} << flight_link[1]) : {FILL_ENTRIES{1'b0}};
-    wire [FILL_ENTRIES-1:0] take_entry = take_linked ? ({{(FILL_ENTRIES-1){1'b0}}, 1'b1} << take_link) : {FILL_ENTRIES{1'b0}};
+    // Only a late slot replays, so the link of a replay names one
+    wire [LATE-1:0] second_late = ((flight_count[2:1] != 2'd0) & flight_linked[1]) ? ({{(LATE-1){1'b0}}, 1'b1} << flight_link[1][2:0]) : {LATE{1'b0}};
+    wire [LATE-1:0] take_late = take_linked ? ({{(LATE-1){1'b0}}, 1'b1} << take_link[2:0]) : {LATE{1'b0}};
     wire take_to_head = replay_take & (flight_kept == 3'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             head_onehot <= {SLOTS{1'b0}};
-            head_entry <= {FILL_ENTRIES{1'b0}};
+            head_late <= {LATE{1'b0}};
         end else if (take_to_head) begin
             head_onehot <= replay_select;
-            head_entry <= take_entry;
+            head_late <= take_late;
         end else if (replay_done) begin
             head_onehot <= second_onehot;
-            head_entry <= second_entry;
+            head_late <= second_late;
         end
     end
 
@@ -527,22 +538,22 @@ module cta_pool #(
 
     genvar e;
     generate
-        for (e = 0; e < FILL_ENTRIES; e = e + 1) begin : gen_waiting
+        for (e = 0; e < LATE; e = e + 1) begin : gen_waiting
             wire [SLOTS-1:0] link_match;
 
             for (s = 0; s < SLOTS; s = s + 1) begin : gen_waits
-                assign link_match[s] = slot_link[s] == e;
+                assign link_match[s] = slot_link[s] == LATE_BASE + e;
             end
 
-            assign entry_waiting[e] = |(slot_waiting & link_match);
-            assign entry_page_older[e] = |(slot_waiting & link_match & older_than_page & ~ahead_of_page);
-            assign entry_line_older[e] = |(slot_waiting & link_match & older_than_line & ~ahead_of_line);
-            assign entry_reuse_older[e] = |(slot_waiting & link_match & older_than_reuse);
+            assign late_waiting[e] = |(slot_waiting & link_match);
+            assign late_page_older[e] = |(slot_waiting & link_match & older_than_page & ~ahead_of_page);
+            assign late_line_older[e] = |(slot_waiting & link_match & older_than_line & ~ahead_of_line);
+            assign late_reuse_older[e] = |(slot_waiting & link_match & older_than_reuse);
         end
     endgenerate
 
-    // Give the entry that a returning replay came from
-    assign reuse_entry = head_entry;
+    // Give the late slot that a returning replay came from
+    assign late_reuse = head_late;
     assign reuse_older_page = |(older_than_page & head_onehot);
     assign reuse_older_line = ~query_line_replay | line_reuse_older;
 
