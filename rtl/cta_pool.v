@@ -173,6 +173,8 @@ module cta_pool #(
             end
 
             // Move the waiters of a fill entry to the late slot of its install
+            // Only linked slots move, and an allocation links only unlinked
+            // ones, so the move comes last and stays off the allocation path.
             assign handoff_group[s] = handoff_valid & slot_linked[s] & (slot_link[s] == handoff_entry);
 
             // Turn a relinked line waiter into an index waiter of its page
@@ -186,11 +188,11 @@ module cta_pool #(
                     slot_kind[s] <= KIND_INDEX;
                     slot_linked[s] <= 1'b1;
                     slot_link[s] <= relink_entry;
-                end else if (handoff_group[s]) begin
-                    slot_link[s] <= handoff_link;
                 end else if (alloc_act & alloc_group[s]) begin
                     slot_linked[s] <= 1'b1;
                     slot_link[s] <= alloc_entry;
+                end else if (handoff_group[s]) begin
+                    slot_link[s] <= handoff_link;
                 end
             end
         end
