@@ -89,8 +89,8 @@ the allocator may pop a map, fill data may arrive and the map's carve-out
 write may be acknowledged. RQ arbitrates in the order fill return, replay,
 map write, L2 request. The model holds the pending-write buffer, the index
 entry of one page with its valid and dirty state, a line cache of one way
-with its data bank, the bank's write buffer, one fill-table entry, the
-shared waiting pool and the response queue.
+with its data bank, the bank's write buffer, one fill-table entry, one late
+slot, the shared waiting pool and the response queue.
 
 =========================== =====================================
 item                        size
@@ -99,6 +99,7 @@ lines                       2, competing for one cache way
 sectors per line            2
 waiting pool                2 slots
 fill table                  1 entry
+late slots                  1
 write buffer                1 entry
 response queue              2 entries
 pages                       1, mapped once during the run
@@ -205,10 +206,12 @@ Pipeline:
   else from the write buffer, else from the bank.
 * An eviction takes the victim's states from the write buffer, including a
   merge made in the same cycle, and frees that entry.
-* A fill-table entry stays until every operation that waited for it has
-  replayed. An operation on its line that reaches TG in the meantime joins
-  the pool and replays behind the waiters. When the entry frees, it is
-  issued for the oldest waiting operation's line without a replay.
+* A fill-table entry frees when its install is sent, and a late slot takes
+  over its line. The install waits for a free late slot. The late slot stays
+  until every operation that waited for the fill has replayed. An operation
+  on its line that reaches TG in the meantime joins the pool and replays
+  behind the waiters. When the entry frees, it is issued for the line of the
+  oldest operation that still waits for a fill.
 * Replays go in pool order, and only operations released by a returned fill
   replay.
 
@@ -236,12 +239,12 @@ Runs of ``make model`` with two threads:
 model            states        rules fired   time (s)   result
 ================ ============= ============= ========== ===============
 carveout         2,546,105     10,145,103    44         no error
-pipeline         539,608       11,661,706    51         no error
+pipeline         527,072       11,422,558    30         no error
 register_bridge  1,377         3,466         0          no error
 ================ ============= ============= ========== ===============
 
 With ``MODEL_DRAIN=true`` the pipeline model also passes the liveness
-check, in 155 seconds for the same 539,608 states. The liveness check of the carve-out model did not finish within five
+check, in 160 seconds for the same 527,072 states. The liveness check of the carve-out model did not finish within five
 minutes and is not run.
 
 Counterexamples
@@ -262,11 +265,11 @@ rule model              failing check                                    states
 2    carveout           a free group is cached with old states           1,958
 3    carveout           order per line                                   115,362
 6    carveout           index way holds a stale mapping                  10,266
-4    pipeline           response queue full after RQ                     154,052
-7    pipeline           waiting pool full after RQ                       8,760
-8    pipeline           lookup sees the previous mapping                 184
-9    pipeline           lookup misses the states of an update            25,168
-11   pipeline           deadlock with the pool full of replays           8,088
+4    pipeline           response queue full after RQ                     204,542
+7    pipeline           waiting pool full after RQ                       4,236
+8    pipeline           lookup sees the previous mapping                 128
+9    pipeline           lookup misses the states of an update            29,410
+11   pipeline           deadlock with the pool full of replays           3,672
 5    register_bridge    deadlock, PREADY never rises                     776
 12   register_bridge    access completed without being performed         939
 13   register_bridge    access completed without being performed         618

@@ -45,7 +45,7 @@ type
     on_fill : boolean;
   end;
 
-  fill_state_t : enum { FillFree, FillIssued, FillArrived, FillInstalled };
+  fill_state_t : enum { FillFree, FillIssued, FillArrived };
 
 var
   -- pipeline stages
@@ -72,9 +72,11 @@ var
   write_buffer_line : line_t;
   write_buffer_data : data_t;
 
-  -- fill table entry and waiting pool
+  -- fill table entry, late slot and waiting pool
   fill_state : fill_state_t;
   fill_line : line_t;
+  late_valid : boolean;
+  late_line : line_t;
   pool : array[pool_t] of waiter_t;
 
   -- response queue
@@ -213,6 +215,8 @@ begin
   undefine write_buffer_data;
   fill_state := FillFree;
   undefine fill_line;
+  late_valid := false;
+  undefine late_line;
   for i : pool_t do
     undefine pool[i];
     pool[i].valid := false;
@@ -298,7 +302,7 @@ ruleset request : boolean; update : boolean; l : line_t; s : sector_t; v : 1..1;
       if !tg.mapped then
         next_xb := tg;
         next_xb.data := zero_data();
-      elsif !tg.hit | (!tg.replay & fill_state != FillFree & fill_line = tg.line) then
+      elsif !tg.hit | (!tg.replay & ((fill_state != FillFree & fill_line = tg.line) | (late_valid & late_line = tg.line))) then
         slot := POOL_SLOTS;
         for i : pool_t do
           if slot = POOL_SLOTS & !pool[i].valid then slot := i; endif;
@@ -313,13 +317,12 @@ ruleset request : boolean; update : boolean; l : line_t; s : sector_t; v : 1..1;
         else
           pool[slot].expected := tg.expected;
         endif;
-        if fill_state = FillFree then
+        -- Replay behind the waiters of an installed line, or wait for its fill
+        pool[slot].on_fill := !late_valid | late_line != tg.line;
+        if pool[slot].on_fill & fill_state = FillFree then
           fill_state := FillIssued;
           fill_line := tg.line;
         endif;
-
-        -- Wait for the line's fill, or replay behind the waiters of an installed one
-        pool[slot].on_fill := fill_line != tg.line | fill_state != FillInstalled;
       else
         next_xb := tg;
         if tg.kind = Update then
@@ -417,21 +420,32 @@ ruleset request : boolean; update : boolean; l : line_t; s : sector_t; v : 1..1;
     endif;
 
     -- Arbitrate RQ: fill return, replay, map, then the L2
+    -- The install hands its line to the free late slot and frees the fill
+    -- entry, which takes the next waiting miss at once.
     clear_stage(rq);
     slot := first_replay();
-    if fill_state = FillArrived then
+    if fill_state = FillArrived & !late_valid then
       rq.valid := true;
       rq.kind := FillWrite;
       rq.replay := false;
       rq.line := fill_line;
       rq.data := memory[fill_line];
-      fill_state := FillInstalled;
+      late_valid := true;
+      late_line := fill_line;
+      fill_state := FillFree;
+      undefine fill_line;
       for i : pool_t do
-        if pool[i].valid & pool[i].on_fill & pool[i].line = fill_line then
+        if pool[i].valid & pool[i].on_fill & pool[i].line = late_line then
           pool[i].on_fill := false;
         endif;
       endfor;
-    elsif fill_state != FillArrived & slot < POOL_SLOTS & room_for(pool[slot].kind, true) then
+      for i : pool_t do
+        if fill_state = FillFree & pool[i].valid & pool[i].on_fill then
+          fill_state := FillIssued;
+          fill_line := pool[i].line;
+        endif;
+      endfor;
+    elsif slot < POOL_SLOTS & room_for(pool[slot].kind, true) then
       rq.valid := true;
       rq.kind := pool[slot].kind;
       rq.replay := true;
@@ -466,21 +480,15 @@ ruleset request : boolean; update : boolean; l : line_t; s : sector_t; v : 1..1;
       endif;
     endif;
 
-    -- Free the fill entry once its waiters have replayed
-    if fill_state = FillInstalled
-       & !exists i : pool_t do pool[i].valid & pool[i].line = fill_line endexists
-       & !(rq.valid & (rq.replay | rq.kind = FillWrite) & rq.line = fill_line)
-       & !(ix.valid & (ix.replay | ix.kind = FillWrite) & ix.line = fill_line)
-       & !(la.valid & (la.replay | la.kind = FillWrite) & la.line = fill_line)
-       & !(tg.valid & tg.replay & tg.line = fill_line) then
-      fill_state := FillFree;
-      undefine fill_line;
-
-      -- Issue the fill of the oldest waiting operation without a replay
-      if pool[0].valid then
-        fill_state := FillIssued;
-        fill_line := pool[0].line;
-      endif;
+    -- Free the late slot once the waiters of its line have replayed
+    if late_valid
+       & !exists i : pool_t do pool[i].valid & !pool[i].on_fill & pool[i].line = late_line endexists
+       & !(rq.valid & (rq.replay | rq.kind = FillWrite) & rq.line = late_line)
+       & !(ix.valid & (ix.replay | ix.kind = FillWrite) & ix.line = late_line)
+       & !(la.valid & (la.replay | la.kind = FillWrite) & la.line = late_line)
+       & !(tg.valid & tg.replay & tg.line = late_line) then
+      late_valid := false;
+      undefine late_line;
     endif;
   end;
 endruleset;
