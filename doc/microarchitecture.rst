@@ -237,7 +237,7 @@ An unmap reads the index set like a lookup and checks the group that it carries.
 Line installs and drop passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A line install reads the pair's tag word and both banks at LA. At TG it writes nothing when the line is already cached. Otherwise it chooses the victim way, writes the new tag word (valid, clean, LRU pointing at the other way) and pushes the line data into the victim bank's write buffer. A valid and dirty victim is passed to cta_fill on ev_valid, ev_line and ev_data, taken from the bank with the write-buffer bypass. A drop pass reads row {group[5:0], pass} of all four tag slices and clears every way whose tag equals group[11:6], without a write-back. Installs, drop passes and replays report done_valid one cycle after TG, with done_kind and the fill entry. A replay that has to wait again reports its completion in the same cycle as its pool insert.
+A line install reads the pair's tag word and both banks at LA. At TG it writes nothing when the line is already cached. Otherwise it chooses the victim way, writes the new tag word (valid, clean, LRU pointing at the other way) and pushes the line data into the victim bank's write buffer. A valid and dirty victim is passed to cta_fill on ev_valid, ev_line and ev_data, taken from the bank with the write-buffer bypass. A drop pass reads row {group[5:0], pass} of all four tag slices and clears every way whose tag equals group[11:6], without a write-back. Installs, drop passes and replays report done_valid one cycle after TG, with done_kind and the entry field of the request (for an install its late slot, 24 + k). A replay that has to wait again reports its completion in the same cycle as its pool insert.
 
 cta_index
 ---------
@@ -336,7 +336,7 @@ The victim is the invalid way (way 0 first), else the LRU way. Hits never change
 cta_fill, cta_pool, cta_evict, cta_unmap and cta_fb_write
 ---------------------------------------------------------
 
-cta_fill is the fill and evict engine. It holds the fill table of FILL_ENTRIES entries and the frame-buffer read channel, and it contains four sub-units: the waiting pool cta_pool, the evict buffer cta_evict, the unmap engine cta_unmap and the write channel cta_fb_write. Every size in cta_fill follows FILL_ENTRIES. Read ids are entry numbers, so FILL_ENTRIES must not exceed 24.
+cta_fill is the fill and evict engine. It holds the fill table of FILL_ENTRIES entries, eight late slots and the frame-buffer read channel, and it contains four sub-units: the waiting pool cta_pool, the evict buffer cta_evict, the unmap engine cta_unmap and the write channel cta_fb_write. Every size in cta_fill follows FILL_ENTRIES. Read ids are entry numbers. A pool slot links to a fill entry by its number and to late slot k as 24 + k, so FILL_ENTRIES must not exceed 24.
 
 Fill table
 ~~~~~~~~~~
@@ -358,34 +358,48 @@ An entry fetches one index word or one tag line. It holds its kind (INDEX or LIN
      - read sent with id = entry number, waiting for the response
    * - READY
      - data in the buffer, waiting for the fill request port
+   * - SEND
+     - install loaded into the fill request port, which holds it with the buffer's data until the grant
+
+When the install leaves for the port, the entry's kind and address pass to a free late slot, which carries the rest of the fill. The entry is free again in the cycle after the grant, so its read id and line buffer are held only as long as the data is needed. An install is loaded only while a late slot is free.
+
+.. list-table:: Late slot states
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - FREE
+     - unused
    * - INSTALL
-     - install sent to the pipeline, waiting for done_valid at TG
+     - install sent, waiting for done_valid at TG. The install carries 24 + k as its entry, and done_entry returns it.
    * - REPLAY
      - its waiting operations are replayed
    * - DRAIN
-     - four cycles without waiters, then FREE
+     - four cycles without waiters, then FREE. An operation that a busy answer of the slot sent to the pool can still link to it here.
 
-Besides the carve-out round trip, a fill holds its entry for about 26 cycles when nothing contends: 2 in FREE before the pool takes it, 3 in ISSUE, 1 more in READ, 2 in READY, 5 in INSTALL, 9 in REPLAY for one waiter and 4 in DRAIN. With a 400-cycle round trip, 16 entries therefore complete about 225 fills in 6,000 cycles and 24 entries about 338.
+Besides the carve-out round trip, a fill holds its entry for 9 cycles when nothing contends: 1 in FREE, 3 in ISSUE, 1 more in READ, 2 in READY and 2 in SEND. A late slot is held for about 18 cycles with one waiter (5 in INSTALL, 9 in REPLAY and 4 in DRAIN), outside the entry's turn. With a 400-cycle round trip an entry's turn is therefore 409 cycles, so 16 entries complete about 235 fills in 6,000 cycles (one every 25.6 cycles) and 24 entries about 352. One or two late slots are therefore busy on average, and eight leave room for fills with several waiters and for reads that return together.
 
-A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. A line fill that is allocated while its group is being unmapped is marked unread, because it never reads and its buffer still holds an earlier fill's data. An unread entry is never installed, even when the group has been pushed back to the pool before the entry reaches READY. Its entry goes from READY straight to REPLAY, so that its waiters still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
+A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. A line fill that is allocated while its group is being unmapped is marked unread, because it never reads and its buffer still holds an earlier fill's data. An unread entry is never installed, even when the group has been pushed back to the pool before the entry reaches READY. Its entry goes from READY straight to FREE and its late slot straight to REPLAY, so that its waiters still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
 
-The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Replays take turns with the other requests. After an install or a drop pass, a waiting replay is loaded next, and after a replay, a waiting drop pass or install. An entry is freed only after its waiters have replayed, so replays must not wait behind a burst of installs. Drop passes go ahead of installs, because installs and replays alone can keep the port busy for as long as misses continue, and the unmaps behind the drop passes would then stall. Read requests are loaded only while the read port is empty, the lowest ISSUE entry first, so one leaves every third cycle at most. The read address is formed with a carry-select adder, like the write addresses.
+The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Replays take turns with the other requests. After an install or a drop pass, a waiting replay is loaded next, and after a replay, a waiting drop pass or install. A late slot is freed only after its waiters have replayed, so replays must not wait behind a burst of installs. Drop passes go ahead of installs, because installs and replays alone can keep the port busy for as long as misses continue, and the unmaps behind the drop passes would then stall. Read requests are loaded only while the read port is empty, the lowest ISSUE entry first, so one leaves every third cycle at most. The read address is formed with a carry-select adder, like the write addresses.
 
 Waiting pool and replay order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pool holds 32 waiting operations. A slot holds the operation, its kind and line group, a link to a fill entry and its age. The operation and group are loaded through one clock gate per slot. Ages are kept as an age matrix in which each slot holds its own full row: bit j of slot i's row is 1 when slot j is older than slot i, so the two rows of a pair hold complementary bits. A new slot sets its row and clears its bit in every other row. Every age comparison is made in the row of the slot that it concerns, and only slot numbers and masks are broadcast to the rows. An earlier form kept each pair once (496 bits), so that each bit was read by two rows and the rows crossed in one place: global routing of that layout kept 739 overflow, most of it over the matrix (run grt-a-1). A form with a 5-bit rank per slot routed its comparisons locally but added a rank comparator to the busy queries and a five-level comparison tree to the replay choice, and placed 0.23 ns short (place-a-8).
+The pool holds 32 waiting operations. A slot holds the operation, its kind and line group, a link to a fill entry or a late slot, and its age. The operation and group are loaded through one clock gate per slot. Ages are kept as an age matrix in which each slot holds its own full row: bit j of slot i's row is 1 when slot j is older than slot i, so the two rows of a pair hold complementary bits. A new slot sets its row and clears its bit in every other row. Every age comparison is made in the row of the slot that it concerns, and only slot numbers and masks are broadcast to the rows. An earlier form kept each pair once (496 bits), so that each bit was read by two rows and the rows crossed in one place: global routing of that layout kept 739 overflow, most of it over the matrix (run grt-a-1). A form with a 5-bit rank per slot routed its comparisons locally but added a rank comparator to the busy queries and a five-level comparison tree to the replay choice, and placed 0.23 ns short (place-a-8).
 
-An insert from the pipeline links to a matching entry that has not yet installed. Without one, a new operation links to a matching entry that is replaying, and otherwise the insert stays unlinked. A returning replay links to a replaying entry only when that entry has a waiter older than itself. A replay without one has missed, and linking it could pass operations back and forth between two replaying entries of one address without a new fill. A round-robin pointer visits the unlinked slots one a cycle. The visited slot's kind and address are registered, and the slot is served in a later cycle without an insert, provided it is still unlinked. The served slot links to a matching entry that has not yet installed, or takes a free entry. All unlinked slots with the same kind and address link to the new entry in the same cycle. The insert and the served slot are compared with the entries by separate comparators, so neither comparison waits for the other's choice. A second fill of a line or page that is already cached is harmless, because the pipeline writes nothing for such an install.
+In this section both fill entries and late slots are called entries. A fill entry is open from its allocation until its install leaves, a late slot is open in INSTALL, and a late slot in REPLAY or DRAIN is replaying. An insert from the pipeline links to a matching entry that is open. Without one, a new operation links to a matching entry that is replaying, and otherwise the insert stays unlinked. A returning replay links to a replaying entry only when that entry has a waiter older than itself. A replay without one has missed, and linking it could pass operations back and forth between two replaying entries of one address without a new fill. A round-robin pointer visits the unlinked slots one a cycle. The visited slot's kind and address are registered, and the slot is served in a later cycle without an insert, provided it is still unlinked. The served slot links to a matching open entry, or takes a free fill entry. All unlinked slots with the same kind and address link to the new entry in the same cycle. The insert and the served slot are compared with the entries by separate comparators, so neither comparison waits for the other's choice. A second fill of a line or page that is already cached is harmless, because the pipeline writes nothing for such an install.
 
-When an index install of page p is sent, every waiting line-kind operation of page p that is not in the pipeline is linked to that index entry, becomes an index waiter of the page and keeps its age. Such an operation was sent to a line fill under the page's earlier entry. Replayed behind the install, it stays ahead of the younger operations of its line even when the page was unmapped meanwhile.
+When an install leaves, the pool moves the links of its fill entry to the install's late slot in the next cycle, one 5-bit compare per slot against registered values. The move therefore also takes the inserts and served slots that linked to the fill entry in the cycle of the install, and no replay can start before it, because the fill entry never replays. A late slot whose install was skipped stays in REPLAY until the move is made, so it cannot drain before its waiters arrive.
 
-Each cycle the pool selects, among the slots whose entry is in REPLAY, the oldest one, the candidate whose row holds no other candidate, and registers the choice. A choice made in the cycle of a replay's take can name the slot just taken, so it is marked invalid. The fill request port is full in the next cycle anyway, so this costs no replay. The selected operation is sent as a REPLAY whose fq_entry is its slot number. The slot stays allocated while the replay is in the pipeline. When the pipeline reports the replay's completion (done_kind 2), the slot is freed, or, if the replay is inserted again in the same cycle, it takes the new link in the same slot and keeps its age. An operation that misses again therefore stays ahead of the younger operations of its line. A queue of four slot numbers follows the replays in pipeline order. Each queue entry also keeps the replay's link and the set of slots older than it, taken when the replay leaves, because a slot in flight cannot be relinked. The queue shifts toward its head, and the head's slot and entry are held one-hot, so a completion uses them without decoding a pointer. A slot inserted later is younger than every replay and is removed from the older sets as it is inserted. The lowest free slot is registered one cycle ahead from the slot valid bits as they will be written. pool_free counts free slots after the inserts and completions of the current cycle.
+When an index install of page p is sent, every waiting line-kind operation of page p that is not in the pipeline is linked to the late slot of that install, becomes an index waiter of the page and keeps its age. Such an operation was sent to a line fill under the page's earlier entry. Replayed behind the install, it stays ahead of the younger operations of its line even when the page was unmapped meanwhile.
+
+Each cycle the pool selects, among the slots whose late slot is in REPLAY, the oldest one, the candidate whose row holds no other candidate, and registers the choice. A choice made in the cycle of a replay's take can name the slot just taken, so it is marked invalid. The fill request port is full in the next cycle anyway, so this costs no replay. The selected operation is sent as a REPLAY whose fq_entry is its slot number. The slot stays allocated while the replay is in the pipeline. When the pipeline reports the replay's completion (done_kind 2), the slot is freed, or, if the replay is inserted again in the same cycle, it takes the new link in the same slot and keeps its age. An operation that misses again therefore stays ahead of the younger operations of its line. A queue of four slot numbers follows the replays in pipeline order. Each queue entry also keeps the replay's link and the set of slots older than it, taken when the replay leaves, because a slot in flight cannot be relinked. The queue shifts toward its head, and the head's slot and entry are held one-hot, so a completion uses them without decoding a pointer. A slot inserted later is younger than every replay and is removed from the older sets as it is inserted. The lowest free slot is registered one cycle ahead from the slot valid bits as they will be written. pool_free counts free slots after the inserts and completions of the current cycle.
 
 Busy answers
 ~~~~~~~~~~~~
 
-bq_page_busy and bq_line_busy tell the pipeline that an operation must wait behind earlier operations of its page or line. An entry of the matching kind and address answers busy while it has not installed. A replaying entry answers busy only for a waiter that is older than the asking operation. A new L2 operation is younger than every waiter. A replay names its slot in the skip-entry field, and the pool compares ages with that slot, leaving out the replays that entered the pipeline ahead of it. Unlinked slots of the same address answer the same way. The insert of the current cycle counts for a new operation, and for a replay when it is a returning replay older than the asking one. An index entry that is replaying does not hold back a replay, because the replay passed the index before that entry's waiters.
+bq_page_busy and bq_line_busy tell the pipeline that an operation must wait behind earlier operations of its page or line. An entry of the matching kind and address answers busy while it is open. A late slot in REPLAY answers busy only for a waiter that is older than the asking operation. A new L2 operation is younger than every waiter. A replay names its slot in the skip-entry field, and the pool compares ages with that slot, leaving out the replays that entered the pipeline ahead of it. Unlinked slots of the same address answer the same way. The insert of the current cycle counts for a new operation, and for a replay when it is a returning replay older than the asking one. An index entry that is replaying does not hold back a replay, because the replay passed the index before that entry's waiters.
 
 The age comparisons of the line query are registered one cycle ahead. cta_lookup gives the replay flag and slot of the operation in IX on bq_line_skip and bq_line_skip_entry, one cycle before its line address arrives on bq_line from LA. The pool registers which slots are older than that replay and which replays are ahead of it in flight. A slot inserted in the same cycle is left out of the older set, because a new slot is younger than every replay, and a replay that completes in the same cycle is left out of the replays ahead. In the query cycle only the address compares and the link matches remain before bq_line_busy.
 
