@@ -371,7 +371,7 @@ When the install leaves for the port, the entry's kind and address pass to a fre
    * - FREE
      - unused
    * - INSTALL
-     - install sent, waiting for done_valid at TG. The install carries 24 + k as its entry, and done_entry returns it.
+     - install sent, waiting for done_valid at TG. The install carries 24 + k as its entry, and done_entry returns it. A skipped install stays here for one cycle, until its waiters have moved to the slot.
    * - REPLAY
      - its waiting operations are replayed
    * - DRAIN
@@ -379,7 +379,7 @@ When the install leaves for the port, the entry's kind and address pass to a fre
 
 Besides the carve-out round trip, a fill holds its entry for 9 cycles when nothing contends: 1 in FREE, 3 in ISSUE, 1 more in READ, 2 in READY and 2 in SEND. A late slot is held for about 18 cycles with one waiter (5 in INSTALL, 9 in REPLAY and 4 in DRAIN), outside the entry's turn. With a 400-cycle round trip an entry's turn is therefore 409 cycles, so 16 entries complete about 235 fills in 6,000 cycles (one every 25.6 cycles) and 24 entries about 352. One or two late slots are therefore busy on average, and eight leave room for fills with several waiters and for reads that return together.
 
-A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. A line fill that is allocated while its group is being unmapped is marked unread, because it never reads and its buffer still holds an earlier fill's data. An unread entry is never installed, even when the group has been pushed back to the pool before the entry reaches READY. Its entry goes from READY straight to FREE and its late slot straight to REPLAY, so that its waiters still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
+A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. A line fill that is allocated while its group is being unmapped is marked unread, because it never reads and its buffer still holds an earlier fill's data. An unread entry is never installed, even when the group has been pushed back to the pool before the entry reaches READY. Its entry goes from READY straight to FREE, and its late slot goes to REPLAY as soon as the waiters have moved to it, so that they still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
 
 The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Replays take turns with the other requests. After an install or a drop pass, a waiting replay is loaded next, and after a replay, a waiting drop pass or install. A late slot is freed only after its waiters have replayed, so replays must not wait behind a burst of installs. Drop passes go ahead of installs, because installs and replays alone can keep the port busy for as long as misses continue, and the unmaps behind the drop passes would then stall. Read requests are loaded only while the read port is empty, the lowest ISSUE entry first, so one leaves every third cycle at most. The read address is formed with a carry-select adder, like the write addresses.
 
@@ -390,7 +390,7 @@ The pool holds 32 waiting operations. A slot holds the operation, its kind and l
 
 In this section both fill entries and late slots are called entries. A fill entry is open from its allocation until its install leaves, a late slot is open in INSTALL, and a late slot in REPLAY or DRAIN is replaying. An insert from the pipeline links to a matching entry that is open. Without one, a new operation links to a matching entry that is replaying, and otherwise the insert stays unlinked. A returning replay links to a replaying entry only when that entry has a waiter older than itself. A replay without one has missed, and linking it could pass operations back and forth between two replaying entries of one address without a new fill. A round-robin pointer visits the unlinked slots one a cycle. The visited slot's kind and address are registered, and the slot is served in a later cycle without an insert, provided it is still unlinked. The served slot links to a matching open entry, or takes a free fill entry. All unlinked slots with the same kind and address link to the new entry in the same cycle. The insert and the served slot are compared with the entries by separate comparators, so neither comparison waits for the other's choice. A second fill of a line or page that is already cached is harmless, because the pipeline writes nothing for such an install.
 
-When an install leaves, the pool moves the links of its fill entry to the install's late slot in the next cycle, one 5-bit compare per slot against registered values. The move therefore also takes the inserts and served slots that linked to the fill entry in the cycle of the install, and no replay can start before it, because the fill entry never replays. A late slot whose install was skipped stays in REPLAY until the move is made, so it cannot drain before its waiters arrive.
+When an install leaves, the pool moves the links of its fill entry to the install's late slot in the next cycle, one 5-bit compare per slot against registered values. The move therefore also takes the inserts and served slots that linked to the fill entry in the cycle of the install, and no replay can start before it, because the fill entry never replays. The late slot is open from the cycle after the install leaves, also when the install is skipped, so that it answers busy for the waiters that it does not yet hold. The slot of a skipped install goes to REPLAY in the cycle after the move.
 
 When an index install of page p is sent, every waiting line-kind operation of page p that is not in the pipeline is linked to the late slot of that install, becomes an index waiter of the page and keeps its age. Such an operation was sent to a line fill under the page's earlier entry. Replayed behind the install, it stays ahead of the younger operations of its line even when the page was unmapped meanwhile.
 

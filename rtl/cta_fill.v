@@ -261,6 +261,7 @@ module cta_fill #(
     reg [LATE-1:0] late_pick;
     reg [4:0] late_link;
     reg handoff_valid;
+    reg handoff_skip;
     reg [4:0] handoff_entry;
     reg [4:0] handoff_link;
 
@@ -770,7 +771,8 @@ module cta_fill #(
     // Hand the waiters of an install over to its late slot
     // The pool moves the links in the cycle after the install leaves, so it
     // also moves the inserts and allocations linked to the entry in the
-    // cycle of the install. The late slot keeps its waiters meanwhile.
+    // cycle of the install. The late slot stays open until then, so that
+    // it answers the busy queries for the waiters that it does not hold yet.
     always @(posedge clk) begin
         if (!rst_n) begin
             handoff_valid <= 1'b0;
@@ -781,6 +783,7 @@ module cta_fill #(
 
     always @(posedge clk) begin
         if (load_install) begin
+            handoff_skip <= skip_install;
             handoff_entry <= install_index;
             handoff_link <= late_link;
         end
@@ -1107,8 +1110,8 @@ module cta_fill #(
 
     // Update the late slots
     // A slot takes the kind and address of an install as it leaves, waits
-    // for its completion and replays the waiters. A skipped install replays
-    // at once, but the slot stays in LATE_REPLAY until its waiters arrive.
+    // for its completion and replays the waiters. The slot of a skipped
+    // install replays once the waiters have moved to it.
     generate
         for (e = 0; e < LATE; e = e + 1) begin : gen_late_slot
             assign late_free[e] = late_state[e] == LATE_FREE;
@@ -1128,16 +1131,16 @@ module cta_fill #(
                     case (late_state[e])
                         LATE_FREE: begin
                             if (late_take[e]) begin
-                                late_state[e] <= skip_install ? LATE_REPLAY : LATE_INSTALL;
+                                late_state[e] <= LATE_INSTALL;
                             end
                         end
                         LATE_INSTALL: begin
-                            if (install_done_onehot[LATE_BASE + e]) begin
+                            if (install_done_onehot[LATE_BASE + e] | (handoff_late[e] & handoff_skip)) begin
                                 late_state[e] <= LATE_REPLAY;
                             end
                         end
                         LATE_REPLAY: begin
-                            if (~late_waiting[e] & ~insert_rejoin[LATE_BASE + e] & ~handoff_late[e]) begin
+                            if (~late_waiting[e] & ~insert_rejoin[LATE_BASE + e]) begin
                                 late_state[e] <= LATE_DRAIN;
                                 drain_count[e] <= 2'd3;
                             end
