@@ -336,7 +336,7 @@ The victim is the invalid way (way 0 first), else the LRU way. Hits never change
 cta_fill, cta_pool, cta_evict, cta_unmap and cta_fb_write
 ---------------------------------------------------------
 
-cta_fill is the fill and evict engine. It holds the fill table of FILL_ENTRIES entries, eight late slots and the frame-buffer read channel, and it contains four sub-units: the waiting pool cta_pool, the evict buffer cta_evict, the unmap engine cta_unmap and the write channel cta_fb_write. Every size in cta_fill follows FILL_ENTRIES. Read ids are entry numbers. A pool slot links to a fill entry by its number and to late slot k as 24 + k, so FILL_ENTRIES must not exceed 24.
+cta_fill is the fill and evict engine. It holds the fill table of FILL_ENTRIES entries, eight late slots and the frame-buffer read channel, and it contains four sub-units: the waiting pool cta_pool, the evict buffer cta_evict, the unmap engine cta_unmap and the write channel cta_fb_write. Every size in cta_fill apart from the late slots follows FILL_ENTRIES. Read ids are entry numbers. A pool slot links to a fill entry by its number and to late slot k as 24 + k, so FILL_ENTRIES must not exceed 24.
 
 Fill table
 ~~~~~~~~~~
