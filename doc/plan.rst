@@ -113,7 +113,7 @@ The index ways are single-port and every L2 operation reads all four. Hits at 0.
 Fill table
 ~~~~~~~~~~
 
-A fill entry holds its read id and line buffer for one carve-out round trip and 9 cycles besides. The replays of its waiting operations run under one of eight late slots, which takes over the fill when its install leaves, so they add nothing to the entry's turn. At 400 cycles and FILL_ENTRIES = 16 the table completes one fill every 25.6 cycles, within 5% of one fill per 25 cycles, and at 24 entries one every 17.0 cycles. The testbench's stream run measures 40 fills per 1,000 cycles over its window. The accepted range is 8 to 24 entries.
+A fill entry holds its read id and line buffer for one carve-out round trip and 9 cycles besides. The replays of its waiting operations run under one of eight late slots, which takes over the fill when its install leaves, so they add nothing to the entry's turn. At 400 cycles and FILL_ENTRIES = 16 the table completes one fill every 25.6 cycles, within 5% of one fill per 25 cycles, and at 24 entries one every 17.0 cycles. The testbench's stream run measures the entries' turns over about 46 turns each, 409 cycles in both line orders. The accepted range is 8 to 24 entries.
 
 FILL_ENTRIES is 16. The first synthesis of revision A at 16 entries gave 102,711 cells, about 91,000 without buffers, against the specification's planned size of 92,000 cells (the figure that the size check counts). The customer's estimate of 46,000 cells is half of that figure, and no setting in the accepted range comes near it: the fill entries account for about 13,000 cells, so 8 entries would save about 6,500. The cells that the estimate did not foresee are the index state read and written in one cycle (256 sets of 14 bits behind a 256-to-1 read), the 32-slot waiting pool with its age matrix, and the 32-entry pending buffer with a page compare per entry.
 

@@ -33,7 +33,6 @@ module fillet_cta_tb;
   localparam int CARVE_OUT_WORDS = 73728;
   localparam int WORKLOAD_WINDOW = 48000;
   localparam int MIX_WINDOW = 4000;
-  localparam int FILL_WINDOW = 4000;
   localparam int ROUND_TRIP = 400;
   localparam int TURN_PAGES = 512;
   localparam int TURN_OUTSTANDING = 200;
@@ -2523,46 +2522,11 @@ module fillet_cta_tb;
     finish_checks();
   endtask
 
-  // Lookups of untouched lines as fast as the block takes them, with a fixed 400-cycle read latency
-  task automatic measure_fill_rate();
-    int pages[$];
-    longint reads_start;
-    longint reads;
-    int per_kcycle_tenths;
-    note("fill rate: 512 pages mapped, lookups of untouched lines, read latency 400 cycles");
-    for (int i = 0; i < 512; i++) pages.push_back(16'h2000 + i);
-    map_pages(pages, 8000);
-    wait_quiet(4000);
-    u_fb.set_delays(400, 400, 20, 40);
-    u_l2.ready_permille = 1000;
-    u_l2.set_rate(1, 1);
-    for (int i = 0; i < 96; i++) begin
-      for (int line = 0; line < 16; line++) u_l2.lookup(pages[i], line * 8);
-    end
-    wait_cycles(800);
-
-    // Count the reads over the window
-    reads_start = u_fb.read_count;
-    wait_cycles(FILL_WINDOW);
-    reads = u_fb.read_count - reads_start;
-    per_kcycle_tenths = int'(reads * 10000 / FILL_WINDOW);
-    note($sformatf("%0d fills in %0d cycles, %0d.%0d per 1,000 cycles with %0d fill entries",
-                   reads, FILL_WINDOW, per_kcycle_tenths / 10, per_kcycle_tenths % 10, fill_entries));
-    $display("FIGURE fills_per_kcycle %0d", (per_kcycle_tenths + 5) / 10);
-    u_l2.flush();
-    if (reads * 400 * 100 < longint'(fill_entries) * FILL_WINDOW * 95) begin
-      bench_fail($sformatf("%0d fills in %0d cycles with a 400-cycle read latency, where %0d fill entries give about %0d; below 95%% of that",
-                           reads, FILL_WINDOW, fill_entries, fill_entries * FILL_WINDOW / 400));
-    end
-    wait_l2_idle(8000);
-    u_fb.set_delays(20, 40, 20, 40);
-  endtask
-
   // stream: eight accesses to each of more lines than the fill table holds
   task automatic run_stream();
     int pages[$];
     int lines;
-    cycle_limit = 60000;
+    cycle_limit = 160000;
     u_fb.set_delays(20, 40, 20, 40);
     enable_block(0, 28'h0300000);
     for (int k = 0; k < 8; k++) pages.push_back(16'h0011 + 256 * k);
@@ -2594,7 +2558,9 @@ module fillet_cta_tb;
     note($sformatf("%0d lines streamed past %0d fill entries", lines, fill_entries));
     u_fb.set_delays(20, 40, 20, 40);
     u_fb.set_ready(1000, 1000);
-    measure_fill_rate();
+    u_l2.ready_permille = 1000;
+    wait_l2_idle(8000);
+    measure_fill_orders(1);
     finish_checks();
   endtask
 
@@ -2654,24 +2620,19 @@ module fillet_cta_tb;
     wait_quiet(20000);
   endtask
 
-  // fill: the fill table's completion rate over many entry turns, in two line orders
-  task automatic run_fill();
+  // Measure the fill rate in both line orders, each from a fresh enable, and hold each to 95% of one fill per round trip
+  task automatic measure_fill_orders(bit restart_first);
     int pages[$];
     string orders[2];
     string suffixes[2];
     real rates[2];
     real turns[2];
     string short_orders;
-    cycle_limit = 120000;
-    u_fb.set_delays(20, 40, 20, 40);
     orders = '{"across pages", "within a page"};
     suffixes = '{"across_pages", "within_page"};
     for (int i = 0; i < TURN_PAGES; i++) pages.push_back(i);
-    enable_block(0, 28'h0500000);
-
-    // Measure each order from a fresh enable
     foreach (orders[k]) begin
-      if (k > 0) restart_block(28'h0500000);
+      if (k > 0 || restart_first) restart_block(28'h0500000);
       note($sformatf("mapping pages 0 to %0d", TURN_PAGES - 1));
       map_pages(pages, 8000);
       wait_quiet(4000);
@@ -2679,9 +2640,6 @@ module fillet_cta_tb;
       $display("FIGURE fill_turn_cycles_%s %0.1f", suffixes[k], turns[k]);
       $display("FIGURE fills_per_kcycle_%s %0.2f", suffixes[k], rates[k] * 1000.0);
     end
-    finish_checks();
-
-    // Hold each order to 95% of one fill per round trip in every entry
     short_orders = "";
     foreach (orders[k]) begin
       if (rates[k] * ROUND_TRIP * 100.0 < 95.0 * fill_entries) begin
@@ -2693,6 +2651,15 @@ module fillet_cta_tb;
       bench_fail($sformatf("fill rate below %0.2f fills per 1,000 cycles (95%% of %0d fills per %0d cycles) at a %0d-cycle read latency: %s",
                            0.95 * 1000.0 * fill_entries / ROUND_TRIP, fill_entries, ROUND_TRIP, ROUND_TRIP, short_orders));
     end
+  endtask
+
+  // fill: the fill table's completion rate over many entry turns, in two line orders
+  task automatic run_fill();
+    cycle_limit = 120000;
+    u_fb.set_delays(20, 40, 20, 40);
+    enable_block(0, 28'h0500000);
+    measure_fill_orders(0);
+    finish_checks();
   endtask
 
   // Unmap a page while l2_rsp_ready is held low with accepted misses outstanding

@@ -16,7 +16,7 @@ fi
 
 runs="$*"
 if [ -z "$runs" ]; then
-    runs="test=workload test=latency test=random,seed=1 test=random,seed=3 test=random,seed=10 test=random,seed=35 test=pool test=resets test=review test=zero test=stream test=fill test=rates"
+    runs="test=workload test=latency test=random,seed=1 test=random,seed=3 test=random,seed=10 test=random,seed=35 test=pool test=resets test=review test=zero test=stream test=rates"
 fi
 
 build=${BUILD_DIR:-build/tb}/$revision

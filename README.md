@@ -24,8 +24,8 @@ Every layout and sign-off figure below comes from the RTL of commit d62d316. Sin
 | hit latency | at most 6 cycles | 5 cycles (bench) | 5 cycles |
 | hit throughput | 900 operations per 1,000 cycles in any mix of lookups and updates | 938 lookups only, 937 half updates, 917 updates only (bench) | the same |
 | map throughput | one map per 16 cycles | 63 per 1,000 cycles | 63 |
-| fill rate | one fill per 25 cycles at a 400-cycle round trip | one fill per 25.6 cycles (409-cycle entry turn), and 40 fills per 1,000 cycles over the stream run's window (bench) | the same |
-| mutants | 85% caught, 70% in control logic | 48 of 50 caught; the two survivors are equivalent (fill entry 15's address OR, the initialization-done flag) | 48 of 50, the same two |
+| fill rate | one fill per 25 cycles at a 400-cycle round trip | one fill per 25.6 cycles, 39.1 per 1,000 cycles from a 409-cycle entry turn in both line orders (stream run) | the same |
+| mutants | 85% caught, 70% in control logic | 48 caught, 2 proved equivalent by sign-off, 2 survivors that reasoning finds equivalent but no proof covers: bit 1 of the read-address OR's running value, which is zero whenever that OR is taken because the read choice is one-hot (a hand-made copy at entry 1 also survives the bench), and the initialization-done flag (function check on this RTL) | not yet run on this RTL |
 | cells | planned 92,000 (A) and 100,000 (B) | 141,077 after placement | 145,469 after placement |
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty, and hold at the fast corner with 10 ps uncertainty, unless a row says otherwise. runs/README.rst lists every run with its commit, and each record in runs/ gives the reports' lines. What the quota revision costs is in the integration notes, section Cost of the quota revision.
@@ -64,7 +64,7 @@ Closed:
 - Operations waiting on one line are answered, and the waiters of one access stay in order across an unmap and a remap. The review run's hang and order cases fail on the RTL before the mends and pass.
 - Every ready and valid output is low from the moment rst_n falls, and at power-up before the first clk edge (resets run).
 - An unmap is answered within 64 cycles while the L2 holds l2_rsp_ready low (rates run).
-- Hits sustain 917 to 938 operations per 1,000 cycles in every mix (workload run), and the fill table completes one fill per 25.6 cycles at a 400-cycle round trip, because the replays of a fill's waiters run in late slots outside the entry's 409-cycle turn (40 per 1,000 cycles over the stream run's window).
+- Hits sustain 917 to 938 operations per 1,000 cycles in every mix (workload run), and the fill table completes one fill per 25.6 cycles at a 400-cycle round trip, because the replays of a fill's waiters run in late slots outside the entry's 409-cycle turn (stream run, which fails on the RTL before the late slots at a 426-cycle turn).
 - ERR_STRAY counts both strays of a cycle (review run).
 - The scan enable is timed in shift mode with its 250 ps input delay.
 - The timing ECO repairs setup with useful skew at the last failing registers and clock gates, repairs hold with 5 ps of margin, keeps most clock nets routed, and wins back functional setup after the shift-mode hold repair (runs/eco_a_7.rst).
