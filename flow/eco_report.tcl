@@ -1,15 +1,16 @@
 # Fillet-CTA timing ECO: the slack after the ECO's route, on extracted parasitics
 #
-# The first round's names are the defaults. The second round names its own files in ECO_ROUTED, ECO_SPEF_OUT,
-# ECO_SUMMARY, ECO_REPORT, ECO_DRC, ECO_BASE and ECO_BASE_DRC, the last two being the database that it started from
-# and that database's router report.
+# The first round's names are the defaults. The second round names its own files in ECO_ROUTED, ECO_CHOSEN,
+# ECO_SPEF_OUT, ECO_SUMMARY, ECO_REPORT, ECO_DRC, ECO_BASE and ECO_BASE_DRC. ECO_ROUTED is the ECO's routed database,
+# ECO_CHOSEN the database that the finish takes, and ECO_BASE and ECO_BASE_DRC the database that the round started
+# from and that database's router report.
 
 proc eco_file {name default} {
   return $::env(BUILD)/[expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
 source flow/libraries.tcl
-read_db [eco_file ECO_ROUTED 5_3_eco.odb]
+read_db [eco_file ECO_ROUTED 5_3_eco_routed.odb]
 source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -32,10 +33,11 @@ close $in
 lappend summary [eco_slack after]
 
 # Keep the routed database where the ECO made the block worse
-# The ECO is taken with no more router violations than the route left and a worst slack, over setup and hold in both
-# modes, no worse than the route's. A figure that got worse is listed either way. eco-a-5 took setup from -210.6 to
-# -77.2 ps and functional hold from -37.2 to -56.3 ps, and the earlier rule, which refused any figure that got worse,
-# kept the route. The ECO's routed database stays as 5_3_eco_routed.odb whichever is taken.
+# The ECO is taken with no more router violations than the route left and a smaller shortfall, the sum of the misses
+# of functional setup, functional hold and shift hold. A figure that got worse is listed either way. eco-a-5 took
+# setup from -210.6 to -77.2 ps and functional hold from -37.2 to -56.3 ps, and a rule that refused any figure that got
+# worse kept the route. The second round on eco-a-9 took hold from -41.3 to +4.5 ps and setup from -93.5 to -95.0 ps,
+# and a rule on the worst of the three figures kept the first round's database.
 proc route_violations {report} {
   if {![file exists $report]} {
     return 0
@@ -61,14 +63,21 @@ foreach name {{func setup} {func hold} {shift hold}} old $before new $after {
     lappend worse "$name $old to $new ps"
   }
 }
-file copy -force [eco_file ECO_ROUTED 5_3_eco.odb] [file rootname [eco_file ECO_ROUTED 5_3_eco.odb]]_routed.odb
-set worst_before [tcl::mathfunc::min {*}$before]
-set worst_after [tcl::mathfunc::min {*}$after]
-if {$eco_count > $route_count || $worst_after < $worst_before} {
-  lappend summary "eco: not taken, router violations $route_count to $eco_count, worst slack $worst_before to $worst_after ps[expr {[llength $worse] ? ", [join $worse {, }]" : ""}]; the final database comes from the route"
-  file copy -force [eco_file ECO_BASE 5_2_route.odb] [eco_file ECO_ROUTED 5_3_eco.odb]
+proc shortfall {figures} {
+  set sum 0.0
+  foreach figure $figures {
+    set sum [expr {$sum + max(0.0, -$figure)}]
+  }
+  return [format %.1f $sum]
+}
+set short_before [shortfall $before]
+set short_after [shortfall $after]
+if {$eco_count > $route_count || $short_after > $short_before} {
+  lappend summary "eco: not taken, router violations $route_count to $eco_count, shortfall $short_before to $short_after ps[expr {[llength $worse] ? ", [join $worse {, }]" : ""}]; the final database comes from the round's start"
+  file copy -force [eco_file ECO_BASE 5_2_route.odb] [eco_file ECO_CHOSEN 5_3_eco.odb]
 } else {
-  lappend summary "eco: taken, router violations $route_count to $eco_count, worst slack $worst_before to $worst_after ps[expr {[llength $worse] ? "; worse: [join $worse {, }]" : ""}]"
+  lappend summary "eco: taken, router violations $route_count to $eco_count, shortfall $short_before to $short_after ps[expr {[llength $worse] ? "; worse: [join $worse {, }]" : ""}]"
+  file copy -force [eco_file ECO_ROUTED 5_3_eco_routed.odb] [eco_file ECO_CHOSEN 5_3_eco.odb]
 }
 set out [open [eco_file ECO_REPORT 5_3_eco_report.txt] w]
 puts $out [join $summary \n]

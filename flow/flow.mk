@@ -54,23 +54,27 @@ ROUTE_HASH := $(call hash,flow/route_passes.sh,$(ROUTE_PASS_KEY) $(ROUTE_ITERATI
 # router's violations or the slack worse.
 ECO_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_skew.tcl flow/eco_slack.tcl,$(ROUTE_HASH))
 ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
-ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl flow/route_retry.sh,$(ECO_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
+# Each round's route (5_3_eco_routed.odb) and its report, which chooses the database that goes on (5_3_eco.odb), are
+# stages of their own, so that a change to the report's rule does not route again.
+ECO_ROUTE_HASH := $(call hash,$(TIMING_INPUTS) flow/detail_route.tcl flow/route_retry.sh,$(ECO_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
+ECO_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl,$(ECO_ROUTE_HASH))
 # The ECO's second round repairs the first round's routed database on its extraction (5_3_eco_routed.spef) by sizes,
 # flavours, clock delays and hold buffers alone, with a setup margin, and routes and reports it in the same way
 # (5_4_eco2_repaired.odb, 5_4_eco2.odb). The first round's route moved the slack far from its repair's estimate, since
 # its new nets had no wire in the repair's timing: eco-a-9 went from -12.5 ps to -93.5 ps.
 ECO2_SETUP_MARGIN ?= 10
 ECO2_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco.tcl flow/eco_clock.tcl flow/eco_skew.tcl flow/eco_slack.tcl,$(ECO_HASH) $(ECO2_SETUP_MARGIN))
-ECO2_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl flow/detail_route.tcl flow/route_retry.sh,$(ECO2_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
+ECO2_ROUTE_HASH := $(call hash,$(TIMING_INPUTS) flow/detail_route.tcl flow/route_retry.sh,$(ECO2_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
+ECO2_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl,$(ECO2_ROUTE_HASH))
 # ECO=run, the default, finishes from the ECO's second round, ECO=once from its first, and ECO=skip from the routed
 # database without it.
 ECO ?= run
-FINAL_FROM = $(if $(filter skip,$(ECO)),route,$(if $(filter once,$(ECO)),eco,eco2))
+FINAL_FROM = $(if $(filter skip,$(ECO)),route,$(if $(filter once,$(ECO)),eco_report,eco2_report))
 FINAL_SOURCE = $(if $(filter skip,$(ECO)),5_2_route.odb,$(if $(filter once,$(ECO)),5_3_eco.odb,5_4_eco2.odb))
 FINAL_HASH := $(call hash,$(TIMING_INPUTS) flow/finish.tcl,$(if $(filter skip,$(ECO)),$(ROUTE_HASH) without the ECO,$(if $(filter once,$(ECO)),$(ECO_HASH),$(ECO2_HASH))))
 GDS_HASH := $(call hash,flow/flow.mk,$(FINAL_HASH))
 
-.PHONY: synth floorplan place cts grt route eco-repair eco eco2-repair eco2 final gds outline image congestion power-sources
+.PHONY: synth floorplan place cts grt route eco-repair eco-route eco eco2-repair eco2-route eco2 final gds outline image congestion power-sources
 synth: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/floorplan.stamp
 place: $(BUILD)/place.stamp
@@ -78,9 +82,11 @@ cts: $(BUILD)/cts.stamp
 grt: $(BUILD)/grt.stamp
 route: $(BUILD)/route.stamp
 eco-repair: $(BUILD)/eco_repair.stamp
-eco: $(BUILD)/eco.stamp
+eco-route: $(BUILD)/eco.stamp
+eco: $(BUILD)/eco_report.stamp
 eco2-repair: $(BUILD)/eco2_repair.stamp
-eco2: $(BUILD)/eco2.stamp
+eco2-route: $(BUILD)/eco2.stamp
+eco2: $(BUILD)/eco2_report.stamp
 final: $(BUILD)/final.stamp
 gds: $(BUILD)/gds.stamp
 
@@ -105,14 +111,20 @@ endif
 ifneq ($(call stale,$(ECO_REPAIR_HASH),$(BUILD)/5_3_eco_repaired.odb,$(BUILD)/eco_repair.stamp),)
 .PHONY: $(BUILD)/eco_repair.stamp
 endif
-ifneq ($(call stale,$(ECO_HASH),$(BUILD)/5_3_eco.odb,$(BUILD)/eco.stamp),)
+ifneq ($(call stale,$(ECO_ROUTE_HASH),$(BUILD)/5_3_eco_routed.odb,$(BUILD)/eco.stamp),)
 .PHONY: $(BUILD)/eco.stamp
+endif
+ifneq ($(call stale,$(ECO_HASH),$(BUILD)/5_3_eco.odb,$(BUILD)/eco_report.stamp),)
+.PHONY: $(BUILD)/eco_report.stamp
 endif
 ifneq ($(call stale,$(ECO2_REPAIR_HASH),$(BUILD)/5_4_eco2_repaired.odb,$(BUILD)/eco2_repair.stamp),)
 .PHONY: $(BUILD)/eco2_repair.stamp
 endif
-ifneq ($(call stale,$(ECO2_HASH),$(BUILD)/5_4_eco2.odb,$(BUILD)/eco2.stamp),)
+ifneq ($(call stale,$(ECO2_ROUTE_HASH),$(BUILD)/5_4_eco2_routed.odb,$(BUILD)/eco2.stamp),)
 .PHONY: $(BUILD)/eco2.stamp
+endif
+ifneq ($(call stale,$(ECO2_HASH),$(BUILD)/5_4_eco2.odb,$(BUILD)/eco2_report.stamp),)
+.PHONY: $(BUILD)/eco2_report.stamp
 endif
 ifneq ($(call stale,$(FINAL_HASH),$(BUILD)/6_final.odb,$(BUILD)/final.stamp),)
 .PHONY: $(BUILD)/final.stamp
@@ -170,20 +182,23 @@ $(BUILD)/eco_repair.stamp: | $(BUILD)/route.stamp
 	BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
 	echo $(ECO_REPAIR_HASH) > $@
 
-# The ECO's route of the changed nets, then the report on extracted parasitics
+# The ECO's route of the changed nets, then the report on extracted parasitics, which chooses the database
 $(BUILD)/eco.stamp: | $(BUILD)/eco_repair.stamp
 	@test -f $(JEMALLOC) || { echo "eco: no $(JEMALLOC); install Debian's libjemalloc2 (scripts/setup.sh)"; exit 1; }
 	test ! -f $(BUILD)/5_2_route_drc.rpt || cp $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_2_route_drc.rpt.route
 	BUILD=$(BUILD) ROUTE_START=$(BUILD)/5_3_eco_repaired.odb ROUTE_FIRST=0 ROUTE_COUNT=$(ECO_ROUTE_ITERATIONS) \
-	  ROUTE_OUT=$(BUILD)/5_3_eco.odb CORNERS=slow flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD) \
+	  ROUTE_OUT=$(BUILD)/5_3_eco_routed.odb CORNERS=slow flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD) \
 	  -log $(BUILD)/5_3_eco_route.log flow/detail_route.tcl
 	mv $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_3_eco_drc.rpt
 	test ! -f $(BUILD)/5_2_route_drc.rpt.route || mv $(BUILD)/5_2_route_drc.rpt.route $(BUILD)/5_2_route_drc.rpt
+	echo $(ECO_ROUTE_HASH) > $@
+
+$(BUILD)/eco_report.stamp: | $(BUILD)/eco.stamp
 	BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $(BUILD)/5_3_eco_report.log flow/eco_report.tcl
 	echo $(ECO_HASH) > $@
 
 # The ECO's second round: repair on the first round's extraction, then route and report as in the first
-$(BUILD)/eco2_repair.stamp: | $(BUILD)/eco.stamp
+$(BUILD)/eco2_repair.stamp: | $(BUILD)/eco_report.stamp
 	BUILD=$(BUILD) ECO_IN=5_3_eco.odb ECO_SPEF=5_3_eco_routed.spef ECO_OUT=5_4_eco2_repaired.odb \
 	  ECO_SUMMARY=5_4_eco2_repair.txt ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_SIZE_ONLY=1 CORNERS="slow fast" $(OPENROAD) \
 	  -log $(BUILD)/5_4_eco2.log flow/eco.tcl
@@ -193,13 +208,16 @@ $(BUILD)/eco2.stamp: | $(BUILD)/eco2_repair.stamp
 	@test -f $(JEMALLOC) || { echo "eco2: no $(JEMALLOC); install Debian's libjemalloc2 (scripts/setup.sh)"; exit 1; }
 	test ! -f $(BUILD)/5_2_route_drc.rpt || cp $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_2_route_drc.rpt.route
 	BUILD=$(BUILD) ROUTE_START=$(BUILD)/5_4_eco2_repaired.odb ROUTE_FIRST=0 ROUTE_COUNT=$(ECO_ROUTE_ITERATIONS) \
-	  ROUTE_OUT=$(BUILD)/5_4_eco2.odb CORNERS=slow flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD) \
+	  ROUTE_OUT=$(BUILD)/5_4_eco2_routed.odb CORNERS=slow flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD) \
 	  -log $(BUILD)/5_4_eco2_route.log flow/detail_route.tcl
 	mv $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_4_eco2_drc.rpt
 	test ! -f $(BUILD)/5_2_route_drc.rpt.route || mv $(BUILD)/5_2_route_drc.rpt.route $(BUILD)/5_2_route_drc.rpt
-	BUILD=$(BUILD) ECO_ROUTED=5_4_eco2.odb ECO_SPEF_OUT=5_4_eco2_routed.spef ECO_SUMMARY=5_4_eco2_repair.txt \
-	  ECO_REPORT=5_4_eco2_report.txt ECO_DRC=5_4_eco2_drc.rpt ECO_BASE=5_3_eco.odb ECO_BASE_DRC=5_3_eco_drc.rpt \
-	  CORNERS="slow fast" $(OPENROAD) -log $(BUILD)/5_4_eco2_report.log flow/eco_report.tcl
+	echo $(ECO2_ROUTE_HASH) > $@
+
+$(BUILD)/eco2_report.stamp: | $(BUILD)/eco2.stamp
+	BUILD=$(BUILD) ECO_ROUTED=5_4_eco2_routed.odb ECO_CHOSEN=5_4_eco2.odb ECO_SPEF_OUT=5_4_eco2_routed.spef \
+	  ECO_SUMMARY=5_4_eco2_repair.txt ECO_REPORT=5_4_eco2_report.txt ECO_DRC=5_4_eco2_drc.rpt ECO_BASE=5_3_eco.odb \
+	  ECO_BASE_DRC=5_3_eco_drc.rpt CORNERS="slow fast" $(OPENROAD) -log $(BUILD)/5_4_eco2_report.log flow/eco_report.tcl
 	echo $(ECO2_HASH) > $@
 
 # Fill, final database, layout and netlist
