@@ -160,6 +160,8 @@ After the tree is built, every leaf whose driver stands over 30 um from its regi
 
 The timing ECO on the routed database gives each register or clock gate that still misses setup after its sizing and flavour repairs one BUFx2 on its clock pin, which delays its clock by about 25 ps at SS, where the paths that it launches keep 45 ps and its data pin keeps 30 ps of hold. A register on a port path takes the delay only where its clock then arrives at most 30 ps after the registers' mean, and a clock gate on a port path never, so the port budgets and their clock spread keep their meaning. On route-a-10 this useful skew took the ECO's setup repair from -13.6 ps to +0.1 ps (runs/eco_a_7.rst).
 
+The ECO runs in two rounds. The first repairs the routed database with every move the resizer has, and its route moves the slack away from the repair's estimate, because a net that the repair makes has no wire in its timing until it is routed and extracted. On route-a-11 the first round's repair reached -12.5 ps and its route read -93.5 ps (runs/eco_a_9.rst). The second round repairs the first round's routed database on its extraction by flavours, sizes, clock delays and hold buffers alone, with 10 ps of setup margin, so that the nets that it touches keep their extracted parasitics. On eco-a-9's database it took the wires off 3,019 nets against 11,389 in the first round, and sign-off then found hold met at every corner and setup at -88 ps on 55 endpoints, all behind the input fb_wr_req_ready, whose wires sizes alone cannot shorten (runs/eco_a_10.rst, runs/signoff_a_8.rst).
+
 Floorplan
 ---------
 

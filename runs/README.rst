@@ -1230,3 +1230,63 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 0 (DRC and LVS pass)
      - 21,417 (standard cells at the end)
      - signoff_a_7
+   * - route-b-6
+     - fillet_cta_quota
+     - d62d316, flow bd38019
+     - detailed route of grt-b-15 over its 121 overflow, 17 iterations, 10 threads
+     - 145,469 after placement
+     -
+     -
+     -
+     - 121 (from grt-b-15)
+     - 36
+     -
+     - route_b_6
+   * - eco-a-10
+     - fillet_cta
+     - d62d316, flows bca66b2 and 6fe20a8
+     - the ECO's second round on eco-a-9's database (sizes, flavours, clock delays, hold buffers), its route, fill and GDS
+     - 153,899 before the round; 60 hold buffers and 25 clock delays added, 1 removed
+     - -0.061 (extracted, slow corner alone)
+     - -0.42
+     - -0.007 at SS (one corner in session)
+     - 7 (from grt-a-21)
+     - 0
+     - 21,426 (standard cells at the end)
+     - eco_a_10
+   * - signoff-a-8
+     - fillet_cta
+     - d62d316, flow 6fe20a8, testbench of 6fe20a8
+     - sign-off of eco-a-10's final database: SIGNOFF FAIL, 22 passed, slack and bench open, coverage, mutants and gatesim stopped on the stream run's fill rate of that RTL
+     - 137,612 synthesized
+     - -0.088
+     - -1.08
+     - +0.005 (every corner passes)
+     - 7 (from grt-a-21)
+     - 0 (DRC and LVS pass)
+     - 21,426 (standard cells at the end)
+     - signoff_a_8
+   * - grt-a-22
+     - fillet_cta
+     - c4c50bd (late slots)
+     - global route, 4 threads
+     - 142,291 after placement
+     - -0.178
+     - -105.3
+     - +0.004
+     - 18
+     -
+     - 38,966 with the macros
+     - grt_a_22
+   * - grt-b-16
+     - fillet_cta_quota
+     - c4c50bd (late slots)
+     - global route, 3 threads
+     - 145,214 after placement
+     - -0.176
+     - -75.5
+     - +0.004
+     - 125
+     -
+     - 39,343 with the macros
+     - grt_a_22
