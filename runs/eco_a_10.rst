@@ -76,3 +76,15 @@ Setup misses at seven registers of the frame-buffer write tail's data (u_fill.u_
 The ECO's own figures differ between one session with both corners and one with the slow corner alone: on this database the worst setup reads -95.0 ps with both corners loaded and -60.9 ps at the slow corner alone, for the same path, and hold at SS reads +4.5 and -6.9 ps. The input delays are counted from the mean clock arrival, which the session with both corners takes differently. Sign-off loads one corner at a time (runs/signoff_a_8.rst).
 
 The layout picture runs/fillet_cta_route.png is drawn from this final database.
+
+Project checks on the final netlist
+-----------------------------------
+
+Run in the same checkout on build/fillet_cta/6_final.v:
+
+.. code-block:: text
+
+    scan_shift: all 16 chains shift                                             (212 s)
+    four_state: every control output known after reset                           (31 s)
+    lockstep: PASS fillet_cta on build/fillet_cta/6_final.v: 11786 clk and 1477 pclk cycles, 251959 port samples:
+      246890 known and equal, 0 netlist unknown, 5069 RTL unknown, 0 mismatches, 0 other failures   (458 s)

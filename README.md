@@ -77,7 +77,7 @@ Open (nothing is signed off):
 - The ECO's first round judges its new nets without wires, and its route moved setup from the repair's -12.5 ps to -93.5 ps (eco-a-9). The second round keeps to sizes and flavours and reached 0 router violations with no DRT-1231 stop.
 - Revision B on the RTL of d62d316 was routed with 36 violations left in its global-route hot spot (route-b-6). Its first ECO round was running when these figures were taken, and it has no sign-off on that RTL. Its area is 58% of the core at the global route on both RTLs, over the 55% that the project's layout check allows at the end. signoff/pending still gives B's rows from signoff-b-5, whose RTL predates the mends.
 - Revision A's starting utilization is 52.6% of the core at the floorplan, over the 49 to 51% that the project's layout check allows: the write buffers' third entries grew the logic after the outline was derived.
-- The scan, four-state and lockstep checks have not run on a final netlist of the current RTL.
+- The scan, four-state and lockstep checks have not run on a final netlist of the current RTL. On revision A's final netlist of eco-a-10 (RTL of d62d316) all 16 chains shift, every control output is known after reset, and the lockstep simulation matches the RTL in 251,959 port samples with 0 mismatches.
 - The cost of the quota revision is given at the global route only (integration notes). `signoff run --release` has not run, and the hand-off views have not been built from a final database.
 - CI takes about 25 minutes against an aim of 20.
 - The locked `cells` limits of 92,000 and 100,000 are about twice the requirements' planned 46,000 and 50,000 cells; the size check passes, so no pending row can carry it.
