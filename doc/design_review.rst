@@ -88,6 +88,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - test=resets, register-bridge model
      - passes
 
+The fill table's late slots, a later change of the architecture, were reviewed in the same way by a reviewer who had no part in them. The hand-over of an entry's waiters to its late slot, skipped installs, index relinks, read-id reuse, link numbering at 8 to 24 entries and the rate claims held. Random seeds 1 to 700 on revision A at 16 and 24 entries and 1 to 400 on revision B passed. One finding held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - status
+   * - Lookups of access 0 of pages 0 to 7 round-robin, as fast as they are taken, with a 100-cycle read latency, keep all eight late slots replaying, because each new lookup of a hot line rejoins its slot behind an older waiter. A lookup of page 8 then waits for a late slot and is not answered while the stream lasts, where the RTL before the late slots answered it about 130 cycles after acceptance.
+     - moderate
+     - While an install waits for a late slot, new operations must not keep the replaying slots open.
+     - test=review (hot lines)
+     - open
+
 Open items
 ----------
 

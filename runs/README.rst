@@ -1290,3 +1290,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      - 39,343 with the macros
      - grt_a_22
+   * - eco-b-1
+     - fillet_cta_quota
+     - d62d316, flow bca66b2
+     - the ECO's first round on route-b-6: repair, then a route stopped by hand after two DRT-1231 restarts
+     - 145,469 after placement
+     - -0.022 (repair's estimate)
+     -
+     - +0.005 (repair's estimate)
+     - 121 (from grt-b-15)
+     -
+     -
+     - eco_b_1

@@ -8,7 +8,7 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 ## Targets and results
 
-The RTL of this commit adds the fill table's late slots (from commit 8c6fcbd) to the RTL of commit d62d316, and the bench figures below come from it. It has been taken to the global route only (grt-a-22, grt-b-16, runs/grt_a_22.rst): setup -177.8 ps on revision A and -176.0 ps on revision B there, against -167.0 and -162.8 ps for the RTL of d62d316. Every routed and sign-off figure below comes from the RTL of d62d316. Revision A was routed (route-a-11), repaired by both ECO rounds (eco-a-9, eco-a-10, runs/eco_a_10.rst), finished to GDS with the flow of commit 6fe20a8, and signed off in signoff-a-8 (runs/signoff_a_8.rst). Revision B was routed (route-b-6, runs/route_b_6.rst) and its first ECO round was running when these figures were taken.
+The RTL of this commit adds the fill table's late slots (from commit 8c6fcbd) to the RTL of commit d62d316, and the bench figures below come from it. It has been taken to the global route only (grt-a-22, grt-b-16, runs/grt_a_22.rst): setup -177.8 ps on revision A and -176.0 ps on revision B there, against -167.0 and -162.8 ps for the RTL of d62d316. Every routed and sign-off figure below comes from the RTL of d62d316. Revision A was routed (route-a-11), repaired by both ECO rounds (eco-a-9, eco-a-10, runs/eco_a_10.rst), finished to GDS with the flow of commit 6fe20a8, and signed off in signoff-a-8 (runs/signoff_a_8.rst). Revision B was routed (route-b-6, runs/route_b_6.rst), and its first ECO round was stopped in its route after two DRT-1231 restarts (eco-b-1, runs/eco_b_1.rst).
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -71,11 +71,12 @@ Closed:
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
 
 Open (nothing is signed off):
+- The design review of the fill table's late slots found that a miss can starve while eight hot lines keep every late slot replaying: a lookup of a ninth line is not answered while the stream lasts (design review, late slots). It is not yet mended.
 - The RTL of this commit, with the fill table's late slots, has been taken to the global route only (grt-a-22, grt-b-16). Neither revision is routed or signed off on it. Its setup at the global route is 11 to 13 ps worse than the RTL of d62d316, and its TNS about twice as large.
 - Revision A on the RTL of d62d316, signoff-a-8 (final database of eco-a-10): SIGNOFF FAIL with 22 checks passed, DRC, LVS, routing, clocks, electrical and IR among them, and hold met at every corner. Slack is open on setup alone: -0.088 ns at SS from the input fb_wr_req_ready into seven of the write tail's data registers and 48 more endpoints (1.08 ns in all). The fanout of that input enables about 160 registers, and the second ECO round, which repairs by sizes alone, cannot shorten its wires. The stream run's fill rate fails on that RTL, so bench is open and coverage, mutants and gatesim stopped on it.
 - The ECO's figures depend on the session: with both corners loaded, input paths read about 34 ps worse at SS and hold about 11 ps better than with the slow corner alone, because the input delays count from the mean clock arrival (runs/eco_a_10.rst). Sign-off loads one corner at a time.
 - The ECO's first round judges its new nets without wires, and its route moved setup from the repair's -12.5 ps to -93.5 ps (eco-a-9). The second round keeps to sizes and flavours and reached 0 router violations with no DRT-1231 stop.
-- Revision B on the RTL of d62d316 was routed with 36 violations left in its global-route hot spot (route-b-6). Its first ECO round was running when these figures were taken, and it has no sign-off on that RTL. Its area is 58% of the core at the global route on both RTLs, over the 55% that the project's layout check allows at the end. signoff/pending still gives B's rows from signoff-b-5, whose RTL predates the mends.
+- Revision B on the RTL of d62d316 was routed with 36 violations left in its global-route hot spot (route-b-6). Its first ECO round repaired to -21.8 ps (hold +5.0 ps) and was stopped in its route after two DRT-1231 restarts at pins that the neighbour rule had kept (eco-b-1), and it has no sign-off on that RTL. Its area is 58% of the core at the global route on both RTLs, over the 55% that the project's layout check allows at the end. signoff/pending still gives B's rows from signoff-b-5, whose RTL predates the mends.
 - Revision A's starting utilization is 52.6% of the core at the floorplan, over the 49 to 51% that the project's layout check allows: the write buffers' third entries grew the logic after the outline was derived.
 - The scan, four-state and lockstep checks have not run on a final netlist of the current RTL. On revision A's final netlist of eco-a-10 (RTL of d62d316) all 16 chains shift, every control output is known after reset, and the lockstep simulation matches the RTL in 251,959 port samples with 0 mismatches.
 - The cost of the quota revision is given at the global route only (integration notes). `signoff run --release` has not run, and the hand-off views have not been built from a final database.
