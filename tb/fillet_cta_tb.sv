@@ -2048,6 +2048,52 @@ module fillet_cta_tb;
     note($sformatf("20 operations answered, index word read %0d times", u_fb.index_word_reads(page >> 3)));
   endtask
 
+  // A miss of a ninth line while back-to-back hits keep eight other lines busy, carve-out latency 100 cycles
+  task automatic hang_case_hot_lines();
+    int pages[$];
+    l2_op late;
+    longint start;
+    longint answered;
+    note("lookups of access 0 of pages 0 to 7 in turn with 40 queued, then a lookup of page 8 access 0, carve-out latency 100 cycles");
+    u_fb.set_delays(100, 100, 20, 40);
+    for (int page = 0; page < 9; page++) pages.push_back(page);
+    map_pages(pages, 2000);
+    wait_quiet(4000);
+
+    // Start the hot stream, then queue the page-8 lookup behind it
+    u_l2.set_rate(1, 1);
+    for (int k = 0; k < 400; k++) u_l2.lookup(k % 8, 0);
+    while (u_l2.queue_size() > 40) @(negedge clk);
+    late = new_lookup(8, 0);
+    u_l2.queue_op(late);
+    start = cycle;
+    answered = -1;
+
+    // Keep the queue topped up until the page-8 lookup is answered
+    while (late.first_valid < 0) begin
+      @(negedge clk);
+      if (u_l2.queue_size() < 40) begin
+        for (int k = 0; k < 8; k++) u_l2.lookup(k, 0);
+      end
+      if (late.accepted >= 0 && answered < 0) answered = u_l2.response_count;
+      if (late.accepted < 0 && cycle - start > 2000) begin
+        bench_fail("hot lines: lookup of page 8 not accepted within 2000 cycles of being queued behind 40 lookups");
+      end
+      if (late.accepted >= 0 && cycle - late.accepted > 2000) begin
+        bench_fail($sformatf("hot lines: lookup of page 8 accepted at %0d and unanswered 2000 cycles later, while %0d lookups of pages 0 to 7 were answered",
+                             late.accepted, u_l2.response_count - answered));
+      end
+      if ((cycle - start) % 500 == 0) begin
+        note($sformatf("page-8 lookup %s, %0d L2 operations answered", late.accepted < 0 ? "queued" : $sformatf("accepted at %0d", late.accepted), u_l2.response_count));
+      end
+    end
+    note($sformatf("page-8 lookup answered %0d cycles after acceptance", late.first_valid - late.accepted));
+
+    // Stop the stream and drain
+    u_l2.flush();
+    wait_l2_idle(4000);
+  endtask
+
   function automatic l2_op new_update(int page, int access, bit [15:0] states, bit [3:0] mask);
     l2_op op;
     op = new(page, access, 1, states, mask);
@@ -2273,6 +2319,8 @@ module fillet_cta_tb;
     hang_case_lookups();
     restart_block(28'h0200000);
     hang_case_unmap();
+    restart_block(28'h0200000);
+    hang_case_hot_lines();
     restart_block(28'h0200000);
 
     u_fb.set_delays(30, 60, 30, 60);
