@@ -175,7 +175,7 @@ cta_lookup is the lookup pipeline. It contains the request arbiter, the stage re
 
 The plan's separate XB gather cycle is folded into TG, so the response register loads at the end of TG. This keeps the hit latency at five cycles. The gather path runs from the bank macro output through the bypass multiplexer, the quad select and the 2:1 way select to the response register at the L2 pins.
 
-An L2 request enters a two-entry buffer at the pins. l2_req_ready is a register and is high while the buffer will have a free entry at the next edge, so a request that loses arbitration waits in the buffer without a combinational ready path.
+An L2 request enters a two-entry buffer at the pins. l2_req_ready is a register and is high while the buffer will have a free entry at the next edge and no install waits for a late slot (install_wait from cta_fill), so a request that loses arbitration waits in the buffer without a combinational ready path.
 
 Arbitration and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,7 +361,7 @@ An entry fetches one index word or one tag line. It holds its kind (INDEX or LIN
    * - SEND
      - install loaded into the fill request port, which holds it with the buffer's data until the grant
 
-When the install leaves for the port, the entry's kind and address pass to a free late slot, which carries the rest of the fill. The entry is free again in the cycle after the grant, so its read id and line buffer are held only as long as the data is needed. An install is loaded only while a late slot is free.
+When the install leaves for the port, the entry's kind and address pass to a free late slot, which carries the rest of the fill. The entry is free again in the cycle after the grant, so its read id and line buffer are held only as long as the data is needed. An install is loaded only while a late slot is free. While the chosen install finds none free, the registered flag install_wait holds l2_req_ready low, so that no new operation joins a replaying late slot. A returning replay joins one only behind an older waiter, so the slots then drain and the install gets a slot within a bounded time.
 
 .. list-table:: Late slot states
    :header-rows: 1
@@ -379,7 +379,7 @@ When the install leaves for the port, the entry's kind and address pass to a fre
 
 Besides the carve-out round trip, a fill holds its entry for 9 cycles when nothing contends: 1 in FREE, 3 in ISSUE, 1 more in READ, 2 in READY and 2 in SEND. A late slot is held for about 18 cycles with one waiter (5 in INSTALL, 9 in REPLAY and 4 in DRAIN), outside the entry's turn. With a 400-cycle round trip an entry's turn is therefore 409 cycles, so 16 entries complete about 235 fills in 6,000 cycles (one every 25.6 cycles) and 24 entries about 352. One or two late slots are therefore busy on average, and eight leave room for fills with several waiters and for reads that return together.
 
-A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. A line fill that is allocated while its group is being unmapped is marked unread, because it never reads and its buffer still holds an earlier fill's data. An unread entry is never installed, even when the group has been pushed back to the pool before the entry reaches READY. Its entry goes from READY straight to FREE, and its late slot goes to REPLAY as soon as the waiters have moved to it, so that they still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
+A READY entry sends INDEX_INSTALL or LINE_INSTALL through the fill request port. A round-robin pointer chooses among the READY entries and moves only when an install leaves, so every READY entry waits for at most FILL_ENTRIES - 1 other installs. The index value is the override when there is one, else the page's 16 bits of the word. A line fill of a group that is being unmapped is not installed. A line fill that is allocated while its group is being unmapped is marked unread, because it never reads and its buffer still holds an earlier fill's data. An unread entry is never installed, even when the group has been pushed back to the pool before the entry reaches READY. Its entry goes from READY straight to FREE, and its late slot goes to REPLAY as soon as the waiters have moved to it, so that they still replay and find the page unmapped. A line install is sent only while the evict buffer has a free slot for every line install already in the pipeline.
 
 The fill request port is loaded only while it is empty, so fq_ready reaches nothing but the valid flag and one request leaves every other cycle at most. Replays take turns with the other requests. After an install or a drop pass, a waiting replay is loaded next, and after a replay, a waiting drop pass or install. A late slot is freed only after its waiters have replayed, so replays must not wait behind a burst of installs. Drop passes go ahead of installs, because installs and replays alone can keep the port busy for as long as misses continue, and the unmaps behind the drop passes would then stall. Read requests are loaded only while the read port is empty, the lowest ISSUE entry first, so one leaves every third cycle at most. The read address is formed with a carry-select adder, like the write addresses.
 

@@ -22,6 +22,7 @@ module cta_fill #(
     input [51:0] pi_op,
     input [15:0] pi_line,
     output [5:0] pool_free,
+    output reg install_wait,
     input [15:0] bq_page,
     input bq_page_skip,
     input [4:0] bq_page_skip_entry,
@@ -661,13 +662,20 @@ module cta_fill #(
     wire [N-1:0] install_pool = (|install_upper) ? install_upper : install_candidate;
     wire [N-1:0] install_first = install_pool & (~install_pool + {{(N-1){1'b0}}, 1'b1});
 
+    // Move the pointer past each install as it leaves
+    // The choice stays on a waiting install, so each READY entry waits for
+    // at most N - 1 other installs.
+    wire load_install;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             install_select <= {N{1'b0}};
             install_after <= {N{1'b1}};
         end else begin
             install_select <= install_first;
-            install_after <= ~((install_first - {{(N-1){1'b0}}, 1'b1}) | install_first);
+            if (load_install) begin
+                install_after <= ~((install_select - {{(N-1){1'b0}}, 1'b1}) | install_select);
+            end
         end
     end
 
@@ -719,11 +727,23 @@ module cta_fill #(
     wire late_room = |late_pick;
     wire install_go = install_valid & late_room;
     wire replay_first = replay_turn & pool_replay_valid;
-    wire load_install = fq_load & ~replay_first & ~drop_valid & install_go;
+    assign load_install = fq_load & ~replay_first & ~drop_valid & install_go;
     wire install_unread = |(install_select & unread);
     wire skip_install = load_install & (install_kind == KIND_LINE) & (install_discard | install_unread);
     wire load_drop = fq_load & ~replay_first & drop_valid;
     wire load_replay = fq_load & (replay_first | (~install_go & ~drop_valid)) & pool_replay_valid;
+
+    // Flag an install that finds no late slot free
+    // cta_lookup holds new operations at the L2 port on this flag, so that
+    // none joins a replaying late slot and every slot drains. A returning
+    // replay joins a replaying slot only behind an older waiter.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            install_wait <= 1'b0;
+        end else begin
+            install_wait <= install_valid & ~late_room;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin

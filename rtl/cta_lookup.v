@@ -30,6 +30,7 @@ module cta_lookup (
     output reg [51:0] pi_op,
     output reg [15:0] pi_line,
     input [5:0] pool_free,
+    input install_wait,
     output [15:0] bq_page,
     output bq_page_skip,
     output [4:0] bq_page_skip_entry,
@@ -118,6 +119,8 @@ module cta_lookup (
     end
 
     // L2 request buffer
+    // New operations are held at the port while an install waits for a late
+    // slot. Otherwise a stream of them can keep every late slot replaying.
     reg [1:0] l2_count;
     reg l2_head;
     reg l2_tail;
@@ -147,7 +150,7 @@ module cta_lookup (
             if (l2_grant) begin
                 l2_head <= ~l2_head;
             end
-            l2_req_ready <= ready & (l2_count_next != 2'd2);
+            l2_req_ready <= ready & ~install_wait & (l2_count_next != 2'd2);
         end
     end
 

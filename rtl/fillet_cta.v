@@ -353,6 +353,7 @@ module fillet_cta #(
     wire [51:0] pi_op;
     wire [15:0] pi_line;
     wire [5:0] pool_free;
+    wire install_wait;
     wire [15:0] bq_page;
     wire bq_page_skip;
     wire [4:0] bq_page_skip_entry;
@@ -400,6 +401,7 @@ module fillet_cta #(
         .pi_op(pi_op),
         .pi_line(pi_line),
         .pool_free(pool_free),
+        .install_wait(install_wait),
         .bq_page(bq_page),
         .bq_page_skip(bq_page_skip),
         .bq_page_skip_entry(bq_page_skip_entry),
@@ -469,6 +471,7 @@ module fillet_cta #(
         .pi_op(pi_op),
         .pi_line(pi_line),
         .pool_free(pool_free),
+        .install_wait(install_wait),
         .bq_page(bq_page),
         .bq_page_skip(bq_page_skip),
         .bq_page_skip_entry(bq_page_skip_entry),
