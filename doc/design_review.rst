@@ -101,9 +101,9 @@ The fill table's late slots, a later change of the architecture, were reviewed i
      - status
    * - Lookups of access 0 of pages 0 to 7 round-robin, as fast as they are taken, with a 100-cycle read latency, keep all eight late slots replaying, because each new lookup of a hot line rejoins its slot behind an older waiter. A lookup of page 8 then waits for a late slot and is not answered while the stream lasts, where the RTL before the late slots answered it about 130 cycles after acceptance.
      - moderate
-     - While an install waits for a late slot, new operations must not keep the replaying slots open.
+     - While an install waits for a late slot, the L2 port takes no new operation, so the replaying slots drain, and the install pointer stays on a waiting install until it leaves. The lookup of page 8 is then answered 217 cycles after acceptance.
      - test=review (hot lines)
-     - open
+     - passes
 
 Open items
 ----------

@@ -8,7 +8,7 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 ## Targets and results
 
-The RTL of this commit adds the fill table's late slots (from commit 8c6fcbd) to the RTL of commit d62d316, and the bench figures below come from it. It has been taken to the global route only (grt-a-22, grt-b-16, runs/grt_a_22.rst): setup -177.8 ps on revision A and -176.0 ps on revision B there, against -167.0 and -162.8 ps for the RTL of d62d316. Every routed and sign-off figure below comes from the RTL of d62d316. Revision A was routed (route-a-11), repaired by both ECO rounds (eco-a-9, eco-a-10, runs/eco_a_10.rst), finished to GDS with the flow of commit 6fe20a8, and signed off in signoff-a-8 (runs/signoff_a_8.rst). Revision B was routed (route-b-6, runs/route_b_6.rst), and its first ECO round was stopped in its route after two DRT-1231 restarts (eco-b-1, runs/eco_b_1.rst).
+The RTL of this commit adds to the RTL of commit d62d316 the fill table's late slots (from commit 8c6fcbd) and the L2 port's hold while an install waits for a late slot (f52c962), and the bench figures below come from it. The RTL with the late slots and without that hold (c4c50bd) has been taken to the global route only (grt-a-22, grt-b-16, runs/grt_a_22.rst): setup -177.8 ps on revision A and -176.0 ps on revision B there, against -167.0 and -162.8 ps for the RTL of d62d316. Every routed and sign-off figure below comes from the RTL of d62d316. Revision A was routed (route-a-11), repaired by both ECO rounds (eco-a-9, eco-a-10, runs/eco_a_10.rst), finished to GDS with the flow of commit 6fe20a8, and signed off in signoff-a-8 (runs/signoff_a_8.rst). Revision B was routed (route-b-6, runs/route_b_6.rst), and its first ECO round was stopped in its route after two DRT-1231 restarts (eco-b-1, runs/eco_b_1.rst).
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -66,13 +66,13 @@ Closed:
 - An unmap is answered within 64 cycles while the L2 holds l2_rsp_ready low (rates run).
 - Hits sustain 917 to 938 operations per 1,000 cycles in every mix (workload run), and the fill table completes one fill per 25.6 cycles at a 400-cycle round trip, because the replays of a fill's waiters run in late slots outside the entry's 409-cycle turn (stream run, which fails on the RTL before the late slots at a 426-cycle turn).
 - ERR_STRAY counts both strays of a cycle (review run).
+- A miss is answered while eight hot lines are looked up back to back: while an install waits for a late slot, the L2 port takes no new operation (review run, which fails on the late slots without this rule). The design review of the late slots found this case, and its other cases held.
 - The scan enable is timed in shift mode with its 250 ps input delay.
 - The timing ECO repairs setup with useful skew at the last failing registers and clock gates, repairs hold with 5 ps of margin, keeps most clock nets routed, and wins back functional setup after the shift-mode hold repair (runs/eco_a_7.rst). Its second round met hold at every corner on revision A (signoff-a-8).
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
 
 Open (nothing is signed off):
-- The design review of the fill table's late slots found that a miss can starve while eight hot lines keep every late slot replaying: a lookup of a ninth line is not answered while the stream lasts (design review, late slots). It is not yet mended.
-- The RTL of this commit, with the fill table's late slots, has been taken to the global route only (grt-a-22, grt-b-16). Neither revision is routed or signed off on it. Its setup at the global route is 11 to 13 ps worse than the RTL of d62d316, and its TNS about twice as large.
+- The RTL of this commit has not been laid out. Its late slots, without the port's hold, were taken to the global route only (grt-a-22, grt-b-16). Neither revision is routed or signed off on it. Its setup at the global route is 11 to 13 ps worse than the RTL of d62d316, and its TNS about twice as large.
 - Revision A on the RTL of d62d316, signoff-a-8 (final database of eco-a-10): SIGNOFF FAIL with 22 checks passed, DRC, LVS, routing, clocks, electrical and IR among them, and hold met at every corner. Slack is open on setup alone: -0.088 ns at SS from the input fb_wr_req_ready into seven of the write tail's data registers and 48 more endpoints (1.08 ns in all). The fanout of that input enables about 160 registers, and the second ECO round, which repairs by sizes alone, cannot shorten its wires. The stream run's fill rate fails on that RTL, so bench is open and coverage, mutants and gatesim stopped on it.
 - The ECO's figures depend on the session: with both corners loaded, input paths read about 34 ps worse at SS and hold about 11 ps better than with the slow corner alone, because the input delays count from the mean clock arrival (runs/eco_a_10.rst). Sign-off loads one corner at a time.
 - The ECO's first round judges its new nets without wires, and its route moved setup from the repair's -12.5 ps to -93.5 ps (eco-a-9). The second round keeps to sizes and flavours and reached 0 router violations with no DRT-1231 stop.
