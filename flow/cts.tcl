@@ -105,6 +105,65 @@ puts "cts: $cloned clock gates over $gate_limit registers cloned, $clones copies
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
 
+# Drive each clock gate's registers from the gate itself
+# The tree builder grows two or three buffer levels below each gate, so a gate was clocked 130 to 170 ps before its
+# registers and its enable lost that time against a register's data input: the worst paths of grt-a-22 end at the
+# enables of the data banks' write-buffer gates (-177.8 ps). At most gate_limit registers stand around each gate's
+# centroid, which an ICGx4 drives within the clock slew limit; clock_leaves.tcl still splits a spread leaf.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set flattened 0
+set freed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set top [[$gate findITerm GCLK] getNet]
+  if {$top eq "NULL"} {
+    continue
+  }
+  set buffers {}
+  set sinks {}
+  set pending [list $top]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {[llength $buffers] == 0 || [llength $sinks] > $gate_limit} {
+    continue
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $top
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && $output ne $top} {
+      odb::dbNet_destroy $output
+    }
+    incr freed
+  }
+  $gate swapMaster $gate_master
+  incr flattened
+}
+global_connect
+detailed_placement
+puts "cts: $flattened clock gates drive their registers directly, $freed tree buffers below them removed"
+
 # Return 1 when a clock net reaches its port through buffers alone, with no clock gate on the way
 proc ungated {net port} {
   for {set depth 0} {$depth < 64} {incr depth} {
