@@ -191,7 +191,6 @@ module cta_fb_write (
 
     wire head_from_tail = accept & tail_valid;
     wire head_from_new = take_any & (~fb_wr_req_valid | (accept & ~tail_valid));
-    wire tail_from_new = take_any & fb_wr_req_valid & ~accept;
 
     always @(posedge clk) begin
         if (head_from_tail) begin
@@ -209,8 +208,11 @@ module cta_fb_write (
         end
     end
 
+    // Load the tail with every new write
+    // The tail is read only while tail_valid is set, which comes with a load,
+    // so fb_wr_req_ready steers the head's registers alone.
     always @(posedge clk) begin
-        if (tail_from_new) begin
+        if (take_any) begin
             tail_kind <= new_kind;
             tail_value <= new_value;
             tail_addr <= new_addr;
@@ -236,7 +238,7 @@ module cta_fb_write (
     end
 
     always @(posedge clk) begin
-        if (tail_from_new) begin
+        if (take_any) begin
             tail_data <= new_data;
         end
     end
