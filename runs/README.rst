@@ -1302,3 +1302,27 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      -
      - eco_b_1
+   * - grt-a-23
+     - fillet_cta
+     - 1c1c6b6 (late slots, port hold, tail load), flow 9d34048
+     - global route, 8 threads
+     - 141,768 after placement
+     - -0.098
+     - -21.9
+     - -0.004
+     - 30
+     -
+     - 38,791 with the macros
+     - grt_a_23
+   * - grt-b-17
+     - fillet_cta_quota
+     - 1c1c6b6 (late slots, port hold, tail load), flow 9d34048
+     - global route, 7 threads
+     - 145,733 after placement
+     - -0.120
+     - -25.6
+     - -0.001
+     - 41
+     -
+     - 39,120 with the macros
+     - grt_a_23
