@@ -1326,3 +1326,39 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      - 39,120 with the macros
      - grt_a_23
+   * - route-a-12
+     - fillet_cta
+     - 1c1c6b6, flow 9d34048
+     - detailed route of grt-a-23, 14 threads, 1 hour 25 minutes
+     - 141,768 after placement
+     - -0.084 (extracted, before the ECO)
+     - -2.72
+     - -0.049 at SS (extracted, before the ECO)
+     - 30 (from grt-a-23)
+     - 0
+     - 38,791 with the macros
+     - route_a_12
+   * - eco-a-11
+     - fillet_cta
+     - 1c1c6b6, flow 9d34048
+     - the ECO's first round on route-a-12: repair, then a route stopped on DRT-1231 and ended by hand
+     - 633 cells added, moved or resized, 431 flavour swaps
+     - -0.019 (repair's estimate)
+     -
+     - -0.003 (repair's estimate)
+     - 30 (from grt-a-23)
+     -
+     -
+     - eco_a_11
+   * - signoff-a-9
+     - fillet_cta
+     - 1c1c6b6, flow 9d34048, testbench of 1c1c6b6
+     - sign-off of route-a-12 finished without the ECO: SIGNOFF FAIL, 25 passed, clocks and electrical failed, slack open
+     - 138,090 synthesized
+     - -0.084
+     - -3.80
+     - -0.023 at SS, -0.010 at FF
+     - 30 (from grt-a-23)
+     - 0 (DRC and LVS pass)
+     - 21,593 (standard cells at the end)
+     - signoff_a_9

@@ -4,29 +4,29 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 **The design is not signed off.** Neither revision has reached SIGNOFF PASS. The open items are listed under Status and, with their figures, in signoff/pending.
 
-![Revision A after route-a-11 and both ECO rounds (eco-a-10), RTL of d62d316: cells by kind, drawn by flow/layout_image.py from the final database](runs/fillet_cta_route.png)
+![Revision A after route-a-12, RTL of 1c1c6b6, finished without the ECO: cells by kind, drawn by flow/layout_image.py from the final database](runs/fillet_cta_route.png)
 
 ## Targets and results
 
-The RTL of this commit adds to the RTL of commit d62d316 the fill table's late slots (from commit 8c6fcbd) and the L2 port's hold while an install waits for a late slot (f52c962), and the bench figures below come from it. The RTL with the late slots and without that hold (c4c50bd) has been taken to the global route only (grt-a-22, grt-b-16, runs/grt_a_22.rst): setup -177.8 ps on revision A and -176.0 ps on revision B there, against -167.0 and -162.8 ps for the RTL of d62d316. Every routed and sign-off figure below comes from the RTL of d62d316. Revision A was routed (route-a-11), repaired by both ECO rounds (eco-a-9, eco-a-10, runs/eco_a_10.rst), finished to GDS with the flow of commit 6fe20a8, and signed off in signoff-a-8 (runs/signoff_a_8.rst). Revision B was routed (route-b-6, runs/route_b_6.rst), and its first ECO round was stopped in its route after two DRT-1231 restarts (eco-b-1, runs/eco_b_1.rst).
+The RTL of this commit is that of commit 1c1c6b6. It holds the fill table's late slots, the L2 port's hold while an install waits for a late slot, and the write channel's tail that loads with every new write, and the bench figures below come from it. With the flow of commit 9d34048, whose tree stage lets each clock gate drive its registers, both revisions were built to the global route (grt-a-23, grt-b-17, runs/grt_a_23.rst). Revision A was then routed clean (route-a-12, runs/route_a_12.rst). The ECO's first round repaired it to -18.8 ps, but its route stopped on DRT-1231 and was ended by hand for time (eco-a-11, runs/eco_a_11.rst), so revision A was finished from route-a-12 without the ECO and signed off in signoff-a-9 (runs/signoff_a_9.rst). Revision B has not been routed on this RTL.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock | 1.25 ns at SS | -0.088 ns on 55 endpoints, 1.08 ns in all, from the input fb_wr_req_ready into the frame-buffer write tail's data registers (signoff-a-8) | -0.176 ns at the global route on this RTL (grt-b-16, TNS -75.5 ns) |
-| hold | met at every corner, 10 ps uncertainty | met at SS, TT and FF in both modes (signoff-a-8) | +0.004 ns at the global route (grt-b-16) |
-| routing | M1 to M7, no overflow, clean | 0 router violations after both ECO rounds (eco-a-10), over 7 global-route overflow; DRC and LVS pass (signoff-a-8) | 36 violations after route-b-6, in its global-route hot spot; 125 global-route overflow on this RTL (grt-b-16) |
-| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | missed at the frame-buffer input fb_wr_req_ready (the core clock row); the constraints' checks pass (signoff-a-8) | met at placement; not read since |
-| clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | met (signoff-a-8) | register arrivals 513.8 to 637.5 ps at SS at the global route (grt-b-16) |
-| electrical | slew and capacitance limits | met (signoff-a-8) | not read |
-| outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 52.6% at the floorplan, over the project check's 49 to 51%, and 57% at the end of eco-a-10; 58% at the global route on this RTL (grt-a-22) | 58% at the global route on this RTL (grt-b-16) |
-| SLVT | at most 32% of cells | 15.8% after placement on this RTL (grt-a-22); 16.9% on eco-a-9's final database | 14.3% after placement (grt-b-16) |
-| static IR drop | 3% per rail | met (signoff-a-8; the SRAMs' power is an estimate) | not read |
+| core clock | 1.25 ns at SS | -0.084 ns on 171 endpoints, 3.80 ns in all, worst from u_fill.fq_entry[0] into u_lookup.ix_page_busy, on the route without the ECO (signoff-a-9); the ECO's stopped first round had repaired to -0.019 ns (eco-a-11) | -0.120 ns at the global route (grt-b-17, TNS -25.6 ns) |
+| hold | met at every corner, 10 ps uncertainty | -0.023 ns at SS, -0.013 ns at TT and -0.010 ns at FF on 2 to 6 endpoints, from scan_in[14] and scan_en, on the route without the ECO (signoff-a-9) | -0.001 ns at the global route (grt-b-17) |
+| routing | M1 to M7, no overflow, clean | 0 router violations (route-a-12), over 30 single-track global-route overflow; DRC and LVS pass (signoff-a-9) | not routed on this RTL; 41 global-route overflow in 41 gcells (grt-b-17) |
+| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | the constraints' checks pass (signoff-a-9); the setup misses are inside the core | met at placement; not read since |
+| clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | up to 93.9 ps on 961 of 19,938 clock pins, behind clock gates that drive up to 32 registers without a buffer, and one port register 69.0 ps from the mean (signoff-a-9) | register arrivals 537.1 to 705.7 ps at SS at the global route (grt-b-17) |
+| electrical | slew and capacitance limits | 166 pins over the slew limit at SS (worst 0.400 ns), 5 at TT and 9 at FF, on the route without the ECO (signoff-a-9) | not read |
+| outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 52.6% at the floorplan, over the project check's 49 to 51%, and 57% at the end (route-a-12) | 58% at the global route (grt-b-17) |
+| SLVT | at most 32% of cells | 14.6% after placement (grt-a-23) | 14.0% after placement (grt-b-17) |
+| static IR drop | 3% per rail | met (signoff-a-9; the SRAMs' power is an estimate) | not read |
 | hit latency | at most 6 cycles | 5 cycles (bench) | 5 cycles |
 | hit throughput | 900 operations per 1,000 cycles in any mix of lookups and updates | 938 lookups only, 937 half updates, 917 updates only (bench) | the same |
 | map throughput | one map per 16 cycles | 63 per 1,000 cycles | 63 |
 | fill rate | one fill per 25 cycles at a 400-cycle round trip | one fill per 25.6 cycles, 39.1 per 1,000 cycles from a 409-cycle entry turn in both line orders (stream run) | the same |
-| mutants | 85% caught, 70% in control logic | 48 caught, 2 proved equivalent by sign-off, 2 survivors that reasoning finds equivalent but no proof covers: bit 1 of the read-address OR's running value, which is zero whenever that OR is taken because the read choice is one-hot (a hand-made copy at entry 1 also survives the bench), and the initialization-done flag | 49 caught, 2 proved equivalent, 1 set aside by sign-off's rule, and the same read-address survivor |
-| cells | planned 92,000 (A) and 100,000 (B) | 142,291 after placement (grt-a-22) | 145,214 after placement (grt-b-16) |
+| mutants | 85% caught, 70% in control logic | 48 caught, 1 proved equivalent by sign-off, 2 survivors that reasoning finds equivalent but no proof covers: bit 1 of the read-address OR's running value, which is zero whenever that OR is taken because the read choice is one-hot (a hand-made copy at entry 1 also survives the bench), and the initialization-done flag (signoff-a-9) | 49 caught, 1 proved equivalent, 1 set aside by sign-off's rule, and the same read-address survivor |
+| cells | planned 92,000 (A) and 100,000 (B) | 141,768 after placement (grt-a-23) | 145,733 after placement (grt-b-17) |
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty, and hold at the fast corner with 10 ps uncertainty, unless a row says otherwise. runs/README.rst lists every run with its commit, and each record in runs/ gives the reports' lines. What the quota revision costs is in the integration notes, section Cost of the quota revision.
 
@@ -35,7 +35,7 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps setup unc
 | command | what it does | threads and time on this machine (15 cores, 47 GB) |
 |---|---|---|
 | `make test` | what CI runs (`scripts/ci.sh`): sign-off's lock, design, bench, coverage and mutant checks on both levels, revision A through placement with the floorplan checks, the early constraint checks on both levels, and the view check's failing case | about 25 minutes |
-| `make signoff` | both levels to GDS (synthesis, floorplan, placement, clock tree, global route with repair on its parasitics, detailed route, the timing ECO, fill and GDS), `signoff run` on each, then the project's scan, reset and layout checks | not yet run end to end; on revision A synthesis to the tree took 20 minutes on 4 threads, the global route 1 hour 10 minutes on 7, the detailed route 1 hour 6 minutes on 14 (route-a-11), the first ECO round's repair 15 minutes and its route about an hour on 14, the second round's repair 12 minutes on 4 and its route 53 minutes on 8 (eco-a-10), and a sign-off run 51 minutes on 14 and 61 on 8; one level at a time |
+| `make signoff` | both levels to GDS (synthesis, floorplan, placement, clock tree, global route with repair on its parasitics, detailed route, the timing ECO, fill and GDS), `signoff run` on each, then the project's scan, reset and layout checks | not yet run end to end; on revision A synthesis to the global route took 1 hour 40 minutes on 8 threads beside revision B on 7 (grt-a-23), the detailed route 1 hour 25 minutes on 14 (route-a-12), the first ECO round's repair 12 minutes and its route about an hour on 14 without a DRT-1231 stop, the second round's repair 12 minutes on 4 and its route 53 minutes on 8 (eco-a-10), fill and GDS 7 minutes, and a sign-off run 45 minutes on 13 threads (signoff-a-9); one level at a time |
 | `make handoff` | the hand-off views of both levels into `build/LEVEL/handoff/` (GDS, LEF abstract, netlists with and without supplies, SDC per mode, SPEF and Liberty at SS, TT and FF) and the check that they agree (`scripts/check_views.py`) | `NUM_CORES` threads; not yet timed on a final database (the abstract, netlists and SDC took under a minute a mode on a test database) |
 | `make LEVEL=L synth` ... `gds` | one stage at a time: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco-repair`, `eco-route`, `eco` (its report), `eco2-repair`, `eco2-route`, `eco2`, `final`, `gds` | `NUM_CORES` threads |
 | `make bench LEVEL=L` | the testbench's twelve runs on the RTL (`tb/run.sh`) | under a minute after a 5-minute build |
@@ -70,17 +70,18 @@ Closed:
 - The scan enable is timed in shift mode with its 250 ps input delay.
 - The timing ECO repairs setup with useful skew at the last failing registers and clock gates, repairs hold with 5 ps of margin, keeps most clock nets routed, and wins back functional setup after the shift-mode hold repair (runs/eco_a_7.rst). Its second round met hold at every corner on revision A (signoff-a-8).
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
+- On revision A's final database of this RTL (route-a-12), sign-off's bench, coverage, mutants, gatesim, equivalence, DRC, LVS, IR and power checks pass (signoff-a-9), all 16 scan chains shift, every control output is known after reset, and the lockstep simulation matches the RTL in 259,920 port samples with 0 mismatches (runs/signoff_a_9.rst).
 
 Open (nothing is signed off):
-- The RTL of this commit has not been laid out. Its late slots, without the port's hold, were taken to the global route only (grt-a-22, grt-b-16). Neither revision is routed or signed off on it. Its setup at the global route is 11 to 13 ps worse than the RTL of d62d316, and its TNS about twice as large.
-- Revision A on the RTL of d62d316, signoff-a-8 (final database of eco-a-10): SIGNOFF FAIL with 22 checks passed, DRC, LVS, routing, clocks, electrical and IR among them, and hold met at every corner. Slack is open on setup alone: -0.088 ns at SS from the input fb_wr_req_ready into seven of the write tail's data registers and 48 more endpoints (1.08 ns in all). The fanout of that input enables about 160 registers, and the second ECO round, which repairs by sizes alone, cannot shorten its wires. The stream run's fill rate fails on that RTL, so bench is open and coverage, mutants and gatesim stopped on it.
+- Revision A, signoff-a-9 (route-a-12 finished without the ECO): SIGNOFF FAIL. DRC, LVS, IR, bench, coverage, mutants and gatesim pass among the others. Setup misses by 84 ps on 171 endpoints, and hold by 7 to 23 ps on a few scan-input and scan-enable endpoints. The electrical check finds 166 pins over the slew limit at SS. The clock check finds up to 93.9 ps of clock slew at TT, on the nets that a clock gate drives without a buffer, and one port register 69.0 ps from the mean. These rows stand in signoff/pending, written from that run's results after it ended.
+- The tree stage of flow 9d34048 lets an ICGx4 drive up to 32 registers. That gained 20 ps at the global route, but on the routed wires 109 of those nets exceed the clock slew limit. The ECO's clock repair splits them, and the next tree stage must keep each gate's load within the limit on routed wires.
+- The ECO's first round on route-a-12 repaired to -18.8 ps of setup and -3.2 ps of hold, but its route stopped with DRT-1231 at a pin whose net it had not changed, and the restart was ended for time (eco-a-11). The first round's route takes the wires off about 17,000 nets and runs as long as a full route.
 - The ECO's figures depend on the session: with both corners loaded, input paths read about 34 ps worse at SS and hold about 11 ps better than with the slow corner alone, because the input delays count from the mean clock arrival (runs/eco_a_10.rst). Sign-off loads one corner at a time.
-- The ECO's first round judges its new nets without wires, and its route moved setup from the repair's -12.5 ps to -93.5 ps (eco-a-9). The second round keeps to sizes and flavours and reached 0 router violations with no DRT-1231 stop.
-- Revision B on the RTL of d62d316 was routed with 36 violations left in its global-route hot spot (route-b-6). Its first ECO round repaired to -21.8 ps (hold +5.0 ps) and was stopped in its route after two DRT-1231 restarts at pins that the neighbour rule had kept (eco-b-1), and it has no sign-off on that RTL. Its area is 58% of the core at the global route on both RTLs, over the 55% that the project's layout check allows at the end. signoff/pending still gives B's rows from signoff-b-5, whose RTL predates the mends.
+- Revision B has been built to the global route only on this RTL (grt-b-17: -120.1 ps, 41 overflow). Its last routes were on the RTL of d62d316 (route-b-6, 36 violations, and eco-b-1, stopped). signoff/pending still gives B's rows from signoff-b-5, whose RTL predates the mends. B's area is 58% of the core at the global route, over the 55% that the project's layout check allows at the end.
 - Revision A's starting utilization is 52.6% of the core at the floorplan, over the 49 to 51% that the project's layout check allows: the write buffers' third entries grew the logic after the outline was derived.
-- The scan, four-state and lockstep checks have not run on a final netlist of the current RTL. On revision A's final netlist of eco-a-10 (RTL of d62d316) all 16 chains shift, every control output is known after reset, and the lockstep simulation matches the RTL in 251,959 port samples with 0 mismatches.
-- The cost of the quota revision is given at the global route only (integration notes). `signoff run --release` has not run, and the hand-off views have not been built from a final database.
-- CI takes about 25 minutes against an aim of 20.
+- The hand-off views have been written for revision A alone, from signoff-a-9's database, and `scripts/check_views.py` passed on them. `make handoff` needs both levels, and `signoff run --release` has not run.
+- The cost of the quota revision is given at the global route only (integration notes).
+- CI takes about 30 minutes against an aim of 20.
 - The locked `cells` limits of 92,000 and 100,000 are about twice the requirements' planned 46,000 and 50,000 cells; the size check passes, so no pending row can carry it.
 
 The history of the project's runs before grt-a-15 is in runs/history.rst.
