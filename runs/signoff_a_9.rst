@@ -11,7 +11,7 @@ Sign-off of revision A on the mended RTL, without the ECO (signoff-a-9)
 
 The run took 45 minutes.
 
-- slack (open on signoff-a-8's row): setup -0.084 ns at SS from u_fill.fq_entry[0] into u_lookup.ix_page_busy, 171 of 41,871 endpoints and 3.80 ns in all. Hold misses by 0.023 ns at SS, 0.013 ns at TT and 0.010 ns at FF, on 2 to 6 endpoints from scan_in[14] and scan_en into scan inputs and enables. No endpoint behind fb_wr_req_ready misses.
+- slack (open on signoff-a-8's row): setup -0.084 ns at SS from u_fill.fq_entry[0] into u_lookup.ix_page_busy, 171 of 41,871 endpoints and 3.80 ns in all. Hold misses by 0.023 ns at SS, 0.013 ns at TT and 0.010 ns at FF, on 2 to 6 endpoints from scan_in[14] and scan_en into scan inputs and enables. Of the 171 endpoints, 44 start at the input fb_rd_rsp_id (worst -0.059 ns, into the fill entries' clock gate enables), 12 at fb_wr_req_ready (worst -0.017 ns, into the write head's address registers, where signoff-a-8 had 55 tail data registers), and 61 at the data banks' bypass select (tg_take_index).
 - clocks (failed): up to 93.9 ps of clock slew at TT on 961 of 19,938 clock pins (at most 60 ps), worst at u_fill.u_pool.gen_payload[25].op_q[51], on the nets that a clock gate drives without a buffer. One port register, u_fill.u_write.fb_wr_req_addr[26], is clocked 69.0 ps after the mean (at most 62.5 ps).
 - electrical (failed): 166 pins over the 0.32 ns slew limit at SS (worst 0.400 ns at data bank 3's write-buffer entry data inputs), 5 at TT and 9 at FF.
 - Passed, 25: lock, size, structure, design, placement, grid, crossings, equiv, bench, coverage, gatesim, lvs, drc, mutants (48 caught, 1 proved equivalent, 2 survivors), parasitics, corners, rtl, power, macros, exceptions, constrained, sdc, ir, routing, goals.

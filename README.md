@@ -15,7 +15,7 @@ The RTL of this commit is that of commit 1c1c6b6. It holds the fill table's late
 | core clock | 1.25 ns at SS | -0.084 ns on 171 endpoints, 3.80 ns in all, worst from u_fill.fq_entry[0] into u_lookup.ix_page_busy, on the route without the ECO (signoff-a-9); the ECO's stopped first round had repaired to -0.019 ns (eco-a-11) | -0.120 ns at the global route (grt-b-17, TNS -25.6 ns) |
 | hold | met at every corner, 10 ps uncertainty | -0.023 ns at SS, -0.013 ns at TT and -0.010 ns at FF on 2 to 6 endpoints, from scan_in[14] and scan_en, on the route without the ECO (signoff-a-9) | -0.001 ns at the global route (grt-b-17) |
 | routing | M1 to M7, no overflow, clean | 0 router violations (route-a-12), over 30 single-track global-route overflow; DRC and LVS pass (signoff-a-9) | not routed on this RTL; 41 global-route overflow in 41 gcells (grt-b-17) |
-| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | the constraints' checks pass (signoff-a-9); the setup misses are inside the core | met at placement; not read since |
+| port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | the constraints' checks pass (signoff-a-9); 44 of the 171 setup misses start at the input fb_rd_rsp_id (worst -0.059 ns, into the fill entries' clock gate enables) and 12 at fb_wr_req_ready (worst -0.017 ns, into the write head's address registers) | met at placement; not read since |
 | clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | up to 93.9 ps on 961 of 19,938 clock pins, behind clock gates that drive up to 32 registers without a buffer, and one port register 69.0 ps from the mean (signoff-a-9) | register arrivals 537.1 to 705.7 ps at SS at the global route (grt-b-17) |
 | electrical | slew and capacitance limits | 166 pins over the slew limit at SS (worst 0.400 ns), 5 at TT and 9 at FF, on the route without the ECO (signoff-a-9) | not read |
 | outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 52.6% at the floorplan, over the project check's 49 to 51%, and 57% at the end (route-a-12) | 58% at the global route (grt-b-17) |
