@@ -154,7 +154,7 @@ The modes are func and shift. In shift, test_mode is 1, both clocks run at 10 ns
 
 The clock enters at the middle of the north edge, which keeps the longest branch of the tree near half the block's length. The tree is built from LVT buffers up to BUFx12, with its wires estimated on M5. The SRAM clock pins hang on the register tree rather than on a tree of their own, so that the macros and the flip-flops that read them are balanced. Each SRAM takes a buffer of its own at its clock pin, fed from the net one level above the nearest register leaf, so the SRAM is clocked one buffer stage before the registers beside it. Every SRAM input needs 50 ps of hold, and clocked at the leaf's own latency the SRAMs needed hold buffers on their address pins that cost the worst setup path 288 ps at SS (runs/grt_a_15.rst).
 
-The tree builder gives the ungated registers a tree of their own about ten levels deep, while the branches behind the clock gates pass about eight stages including the gate, so that the gated registers arrive some 110 ps early at the fast corner. Before hold is repaired on global-route parasitics, each clock gate therefore takes delay buffers ahead of its clock pin until its branch arrives at the mean of the ungated registers, and a gate whose branch arrives late takes its clock from one tree buffer higher up. The tree stage also takes out the buffers that the tree builder grows below each clock gate of at most 32 registers and sizes the gate to ICGx4, so that the gate drives its registers itself and the balancing delays its clock pin, and its enable, by the branch's former delay. On routed wires those nets exceed the clock slew limit at TT (signoff-a-9), and the ECO's clock repair splits each of them between two BUFx12.
+The tree builder gives the ungated registers a tree of their own about ten levels deep, while the branches behind the clock gates pass about eight stages including the gate, so that the gated registers arrive some 110 ps early at the fast corner. Before hold is repaired on global-route parasitics, each clock gate therefore takes delay buffers ahead of its clock pin until its branch arrives at the mean of the ungated registers, and a gate whose branch arrives late takes its clock from one tree buffer higher up. Each clock gate clocks at most 24 registers: a gate with more is copied, and its registers are halved along the wider side of their spread until each group fits, so that the 32- to 128-register words that most gates clock fall into groups of 16. The tree stage takes out the buffers that the tree builder grows below each gate and sizes the gate to ICGx8DC, so that the gate drives its registers itself and the balancing delays its clock pin, and its enable, by the branch's former delay. An ICGx8DC's output slew at TT is 45.5 ps into 46 fF where an ICGx4's is 89.7 ps (the kit's Liberty). With ICGx4 gates of up to 32 registers, the routed wires gave up to 93.9 ps of clock slew at TT against the 60 ps allowed (signoff-a-9).
 
 After the tree is built, every leaf whose driver stands over 30 um from its registers' centroid gets a BUFx12 at that centroid, and every leaf whose registers span over 60 um is split in two, at the widest gap between them where that gap exceeds 30 um. The tree builder's dummy loads stay on the driver's net. Until grt-a-16 those loads hid the fill queue's slot leaves (drivers 95 um from their registers) and two leaves of data bank 7 from this repair, and signoff-a-5 read 214.6 ps of clock slew at TT there (runs/grt_a_16.rst). On route-a-9 the ECO found 7 leaves over 55 ps of clock slew, against 42 before this repair (runs/route_a_9.rst).
 

@@ -30,7 +30,10 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 # an ungated leaf, and the branches' wires filled the gcells where revision B's overflow lay (runs/grt_a_16.rst).
 # The registers are cut in halves along the wider side of their spread until each group holds at most gate_limit,
 # and each group gets a copy of the gate, with the same enable, test enable and clock, at the group's centroid.
-set gate_limit 32
+# Groups of up to 32 registers, each driven by an ICGx4, saw up to 93.9 ps of clock slew at TT on their routed wires
+# (runs/signoff_a_9.rst), so a gate now takes at most 24, which the halving leaves at 16 for the 32- to 128-register
+# words that most gates clock.
+set gate_limit 24
 proc gate_groups {loads limit} {
   if {[llength $loads] <= $limit} {
     return [list $loads]
@@ -109,8 +112,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 # The tree builder grows two or three buffer levels below each gate, so a gate was clocked 130 to 170 ps before its
 # registers and its enable lost that time against a register's data input: the worst paths of grt-a-22 end at the
 # enables of the data banks' write-buffer gates (-177.8 ps). At most gate_limit registers stand around each gate's
-# centroid, which an ICGx4 drives within the clock slew limit; clock_leaves.tcl still splits a spread leaf.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# centroid, driven by an ICGx8DC, whose output slew at TT is 45.5 ps into 46 fF where an ICGx4's is 89.7 ps (the kit's
+# Liberty); clock_leaves.tcl still splits a spread leaf.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set flattened 0
 set freed 0
 foreach gate [$block getInsts] {

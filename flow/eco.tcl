@@ -59,6 +59,26 @@ proc cell_places {block} {
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
 
+# Record the access point that the route chose for each pin, to find the pins whose access the ECO's placement changes
+proc access_points {block} {
+  set points {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set aps {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lappend aps "[$ap getPoint] [[$ap getLayer] getName]"
+      }
+      dict set points "[$inst getName]/[[$iterm getMTerm] getName]" [lsort $aps]
+    }
+  }
+  return $points
+}
+set access_before [access_points $block]
+
 # Repair the clock leaves, then slew and capacitance, then setup, then hold in both modes, on the routed parasitics
 # The repairs before routing ran on placement parasitics, where the broadcast nets into the data banks looked light
 # (grt-a-7: BUFx2 stages driving 48 to 60 fF at 280 to 340 ps of slew on the worst setup path). The decaps come out
@@ -323,6 +343,36 @@ foreach name [dict keys $reroute] {
     incr unrouted
   }
 }
+
+# Take the wires off every net with a pin whose access point moved
+# The router computes each pin's access points afresh, and a cell's valid access points depend on its neighbours. A
+# kept wire that reaches its pin at a point that is no longer an access point stops the route with DRT-1231 when a
+# worker whose box holds that wire but none of the pin's new access points takes up the net: eco-a-1, eco-a-6, eco-a-9
+# and eco-a-11 stopped so, up to 38 minutes in, at pins of untouched nets beside moved cells. The router's own pin
+# access step runs here on the repaired placement, and each kept net with a pin whose preferred access points differ
+# from the route's is routed again.
+pin_access
+set access_after [access_points $block]
+set access_unrouted 0
+set access_pins 0
+dict for {pin aps} $access_after {
+  if {[dict exists $access_before $pin] && [dict get $access_before $pin] eq $aps} {
+    continue
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  incr access_pins
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+    incr access_unrouted
+  }
+}
+puts "eco: $access_pins pins have new access points; took the wires off $access_unrouted more nets for them"
+lappend summary "eco: $access_pins pins with new access points, wires taken off $access_unrouted more nets"
+
 set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
