@@ -1362,3 +1362,39 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 0 (DRC and LVS pass)
      - 21,593 (standard cells at the end)
      - signoff_a_9
+   * - grt-a-24
+     - fillet_cta
+     - 1c1c6b6, flow 042238c (clock gates of at most 24 registers, ICGx8DC)
+     - global route, 8 threads
+     - 141,768 after placement
+     - -0.104
+     - -21.2
+     - -0.002
+     - 31
+     -
+     - 38,878 with the macros
+     - grt_a_24
+   * - grt-b-18
+     - fillet_cta_quota
+     - 1c1c6b6, flow 042238c (clock gates of at most 24 registers, ICGx8DC)
+     - global route, 7 threads
+     - 145,733 after placement
+     - -0.124
+     - -28.0
+     - -0.006
+     - 33
+     -
+     - 39,288 with the macros
+     - grt_a_24
+   * - route-a-13
+     - fillet_cta
+     - 1c1c6b6, flow 042238c
+     - detailed route of grt-a-24, 14 threads, 2 hours 21 minutes, the last hour beside route-b-7
+     - 141,768 after placement
+     -
+     -
+     -
+     - 31 (from grt-a-24)
+     - 3 (one M2 short and two M3 spacings to VSS at x 303.8 um, y 117 to 118 um)
+     - 38,878 with the macros
+     - grt_a_24

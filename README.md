@@ -10,6 +10,8 @@ Fillet-CTA is the compression-tag allocator of one GPU memory partition. It maps
 
 The RTL of this commit is that of commit 1c1c6b6. It holds the fill table's late slots, the L2 port's hold while an install waits for a late slot, and the write channel's tail that loads with every new write, and the bench figures below come from it. With the flow of commit 9d34048, whose tree stage lets each clock gate drive its registers, both revisions were built to the global route (grt-a-23, grt-b-17, runs/grt_a_23.rst). Revision A was then routed clean (route-a-12, runs/route_a_12.rst). The ECO's first round repaired it to -18.8 ps, but its route stopped on DRT-1231 and was ended by hand for time (eco-a-11, runs/eco_a_11.rst), so revision A was finished from route-a-12 without the ECO and signed off in signoff-a-9 (runs/signoff_a_9.rst). Revision B has not been routed on this RTL.
 
+The flow of this commit differs from 9d34048 in its tree stage, which gives each clock gate at most 24 registers and sizes it to ICGx8DC, and in the ECO's repair, which takes the wires off every net with a pin whose access point the repair moved. With it both revisions were built to the global route (grt-a-24: -103.6 ps, 31 overflow; grt-b-18: -123.6 ps, 33 overflow; runs/grt_a_24.rst), and revision A was routed with 3 violations left (route-a-13). No layout of this flow is finished or signed off, so the table's layout figures still come from the runs that it names.
+
 | target | specification | revision A | revision B |
 |---|---|---|---|
 | core clock | 1.25 ns at SS | -0.084 ns on 171 endpoints, 3.80 ns in all, worst from u_fill.fq_entry[0] into u_lookup.ix_page_busy, on the route without the ECO (signoff-a-9); the ECO's stopped first round had repaired to -0.019 ns (eco-a-11) | -0.120 ns at the global route (grt-b-17, TNS -25.6 ns) |
@@ -74,8 +76,8 @@ Closed:
 
 Open (nothing is signed off):
 - Revision A, signoff-a-9 (route-a-12 finished without the ECO): SIGNOFF FAIL. DRC, LVS, IR, bench, coverage, mutants and gatesim pass among the others. Setup misses by 84 ps on 171 endpoints, and hold by 7 to 23 ps on a few scan-input and scan-enable endpoints. The electrical check finds 166 pins over the slew limit at SS. The clock check finds up to 93.9 ps of clock slew at TT, on the nets that a clock gate drives without a buffer, and one port register 69.0 ps from the mean. These rows stand in signoff/pending, written from that run's results after it ended.
-- The tree stage of flow 9d34048 lets an ICGx4 drive up to 32 registers. That gained 20 ps at the global route, but on the routed wires 109 of those nets exceed the clock slew limit. The ECO's clock repair splits them, and the next tree stage must keep each gate's load within the limit on routed wires.
-- The ECO's first round on route-a-12 repaired to -18.8 ps of setup and -3.2 ps of hold, but its route stopped with DRT-1231 at a pin whose net it had not changed, and the restart was ended for time (eco-a-11). The first round's route takes the wires off about 17,000 nets and runs as long as a full route.
+- The tree stage of flow 9d34048 let an ICGx4 drive up to 32 registers, and on the routed wires of route-a-12 109 of those nets exceed the clock slew limit. The tree stage of this commit gives each gate at most 24 registers and an ICGx8DC; no routed layout of it has been measured yet.
+- The ECO's first round on route-a-12 repaired to -18.8 ps of setup and -3.2 ps of hold, but its route stopped with DRT-1231 at a pin whose net it had not changed, and the restart was ended for time (eco-a-11). The ECO's repair of this commit runs the router's pin access on the repaired placement and takes the wires off each net with a pin whose preferred access point moved; it has not yet run to the end of an ECO route. The first round's route takes the wires off about 17,000 nets and runs as long as a full route.
 - The ECO's figures depend on the session: with both corners loaded, input paths read about 34 ps worse at SS and hold about 11 ps better than with the slow corner alone, because the input delays count from the mean clock arrival (runs/eco_a_10.rst). Sign-off loads one corner at a time.
 - Revision B has been built to the global route only on this RTL (grt-b-17: -120.1 ps, 41 overflow). Its last routes were on the RTL of d62d316 (route-b-6, 36 violations, and eco-b-1, stopped). signoff/pending still gives B's rows from signoff-b-5, whose RTL predates the mends. B's area is 58% of the core at the global route, over the 55% that the project's layout check allows at the end.
 - Revision A's starting utilization is 52.6% of the core at the floorplan, over the 49 to 51% that the project's layout check allows: the write buffers' third entries grew the logic after the outline was derived.
