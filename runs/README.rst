@@ -1398,3 +1398,15 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 3 (one M2 short and two M3 spacings to VSS at x 303.8 um, y 117 to 118 um)
      - 38,878 with the macros
      - grt_a_24
+   * - eco-a-12
+     - fillet_cta
+     - 1c1c6b6, flow 042238c
+     - the ECO's first repair on route-a-13, 4 threads; its route not run
+     - 314 flavour swaps, 491 cells added, moved or resized
+     - -0.003 (repair's estimate)
+     -
+     - +0.005 (repair's estimate)
+     - 31 (from grt-a-24)
+     -
+     -
+     - eco_a_12
