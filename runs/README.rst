@@ -1410,3 +1410,39 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      -
      -
      - eco_a_12
+   * - route-b-7
+     - fillet_cta_quota
+     - 1c1c6b6, flow 042238c
+     - detailed route of grt-b-18, 12 threads, 2 hours 19 minutes, beside route-a-13 and eco-a-12
+     - 145,733 after placement
+     -
+     -
+     -
+     - 33 (from grt-b-18)
+     - 0
+     - 39,288 with the macros
+     - route_b_7
+   * - signoff-a-10
+     - fillet_cta
+     - 1c1c6b6, flow 042238c, testbench of 1c1c6b6
+     - sign-off of route-a-13 finished without the ECO: LVS failed, slack, clocks and electrical open, drc, routing and mutants not ended when the run was recorded
+     - 154,353 at the end
+     - -0.103
+     - -4.50
+     - -0.011 at SS, -0.008 at FF; shift -0.027 at SS
+     - 31 (from grt-a-24)
+     - 3 router violations; LVS finds the one short
+     - 21,680 (standard cells at the end)
+     - signoff_a_10
+   * - signoff-b-6
+     - fillet_cta_quota
+     - 1c1c6b6, flow 042238c, testbench of 1c1c6b6
+     - sign-off of route-b-7 finished without the ECO: SIGNOFF FAIL, 24 passed, routing failed on a stale pending row, slack, clocks and electrical open
+     - 157,772 at the end
+     - -0.134
+     - -7.58
+     - -0.004 at SS, -0.006 at FF; shift -0.015 at SS
+     - 33 (from grt-b-18)
+     - 0 (DRC and LVS pass)
+     - 22,090 (standard cells at the end)
+     - signoff_b_6

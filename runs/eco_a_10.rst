@@ -75,7 +75,7 @@ Setup misses at seven registers of the frame-buffer write tail's data (u_fill.u_
 
 The ECO's own figures differ between one session with both corners and one with the slow corner alone: on this database the worst setup reads -95.0 ps with both corners loaded and -60.9 ps at the slow corner alone, for the same path, and hold at SS reads +4.5 and -6.9 ps. The input delays are counted from the mean clock arrival, which the session with both corners takes differently. Sign-off loads one corner at a time (runs/signoff_a_8.rst).
 
-The layout picture runs/fillet_cta_route.png is drawn from this final database.
+The layout picture runs/fillet_cta_route.png was drawn from this final database and has since been replaced by that of the latest route.
 
 Project checks on the final netlist
 -----------------------------------

@@ -91,4 +91,4 @@ The next step follows from the window: keep logic cells out of that channel's mo
     clock_report: clk  registers  18549 pins  late arrival  458.8 to  543.6 ps (mean  502.1, skew  84.8)
     clock_report: clk  srams         20 pins  late arrival  502.5 to  555.8 ps (mean  527.7, skew  53.4)
 
-The layout picture is runs/fillet_cta_quota_route.png, with the router's violations in black: they form one patch above the line-tag column.
+The layout picture of this route, with the router's violations in black in one patch above the line-tag column, has since been replaced in runs/fillet_cta_quota_route.png by that of the latest route.

@@ -68,4 +68,4 @@ Final report on the flow's extracted parasitics, without the ECO (against route-
      - 37,066 um2 (55%)
      - 37,023 um2 (55%)
 
-The layout picture is runs/fillet_cta_quota_route.png (cells by kind; the router's one violation as a black square at the top, right of the line-tag column).
+The layout picture of this route (cells by kind; the router's one violation as a black square at the top, right of the line-tag column) has since been replaced in runs/fillet_cta_quota_route.png by that of the latest route.
