@@ -28,8 +28,9 @@ The project's own checks on the same final database:
 
 .. code-block:: text
 
-    four_state: every control output known after reset
-
-The scan shift and lockstep checks of revision B were still running when this record was written.
+    scan_shift: all 16 chains shift                                             (421 s)
+    four_state: every control output known after reset                           (51 s)
+    lockstep: PASS fillet_cta_quota on build/fillet_cta_quota/6_final.v: 13024 clk and 1633 pclk cycles, 278445 port samples:
+      273376 known and equal, 0 netlist unknown, 5069 RTL unknown, 0 mismatches, 0 other failures   (815 s)
 
 The hand-off views of both revisions were written from the final databases of route-a-13 and route-b-7 by ``make handoff`` on two threads, and ``scripts/check_views.py`` passed on each, with the two abstracts equal but for the macro name (0 of 5,268 lines differ).

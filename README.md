@@ -75,6 +75,7 @@ Closed:
 - ERR_STRAY counts both strays of a cycle (review run).
 - A miss is answered while eight hot lines are looked up back to back: while an install waits for a late slot, the L2 port takes no new operation (review run, which fails on the late slots without this rule). The design review of the late slots found this case, and its other cases held.
 - The scan enable is timed in shift mode with its 250 ps input delay.
+- On both revisions' final databases of this RTL, all 16 scan chains shift, every control output is known after reset, and the lockstep simulation matches the RTL with 0 mismatches (runs/signoff_a_10.rst, runs/signoff_b_6.rst).
 - Both revisions are laid out on this RTL with the flow of 042238c and run through sign-off (signoff-a-10, whose last three checks had not ended when this commit was made, and signoff-b-6). Revision B's route is clean, and its DRC and LVS pass.
 - The clock gates' load: with at most 24 registers a gate and ICGx8DC gates, signoff-a-10 finds 6 clock pins and signoff-b-6 2 over the clock slew limit at TT, where signoff-a-9 found 961 behind ICGx4 gates of up to 32 registers. The worst pin of each is on a tree leaf that a buffer drives (clknet_leaf_21_clk_regs on A, clkleaf_net_403691 on B), not on a gate's net.
 - The SLVT share on each revision's final database: 15.1% on revision A and 15.3% on revision B (scripts/check_layout.sh).
