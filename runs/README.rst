@@ -1425,7 +1425,7 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
    * - signoff-a-10
      - fillet_cta
      - 1c1c6b6, flow 042238c, testbench of 1c1c6b6
-     - sign-off of route-a-13 finished without the ECO: LVS and routing failed, slack, clocks and electrical open, drc and mutants not ended when the run was recorded
+     - sign-off of route-a-13 finished without the ECO: LVS and routing failed, slack, clocks and electrical open, DRC passed, mutants not ended when the run was recorded
      - 154,353 at the end
      - -0.103
      - -4.50

@@ -13,8 +13,9 @@ Sign-off of revision A with 24-register ICGx8DC gates, without the ECO (signoff-
     FAIL  routing      4 of 7 items passed, 8862 s
             fail rules/Metal_Spacing/M3: 2 ... VSS and _078330_ at 303.832 117.163 um, VSS and net2571 at 303.832 118.260 um
             fail rules/Short/M2: 1 ... _063731_ and net17129 at 303.903 117.837 um
+    PASS  drc          3 of 3 items passed, 9492 s
 
-The drc and mutant checks had not ended after 2 hours 30 minutes on three threads when the records of this run were committed, so the run has no verdict here. Of the checks that had ended, 20 passed, LVS and routing failed on the router's three violations, and slack, clocks and electrical were open on signoff-a-9's rows. signoff/pending now holds a routing row for those three violations.
+The mutant check had not ended after 2 hours 40 minutes on three threads when the records of this run were committed, so the run has no verdict here. Of the checks that had ended, 21 passed, among them drc, LVS and routing failed on the router's three violations, and slack, clocks and electrical were open on signoff-a-9's rows. signoff/pending now holds a routing row for those three violations.
 
 - slack: setup -0.103 ns at SS from u_fill.fq_entry[1] into u_lookup.ix_page_busy, 214 of 42,011 endpoints and 4.50 ns in all. Hold misses by 0.011 ns at SS (scan_in[15] into a scan input), 0.002 ns at TT (fb_rd_rsp_data[7] into fill entry 11's data buffer) and 0.008 ns at FF (a line-tag row register, 14 endpoints) in the functional mode, and by 0.027 ns at SS, 0.017 ns at TT and 0.013 ns at FF in shift from scan_en.
 - clocks: 64.8 ps of clock slew at TT on 6 of 19,938 clock pins, worst at u_lookup.u_index.valid_bits[273] on the tree leaf clknet_leaf_21_clk_regs, which a BUFx8 drives (at most 60 ps); the port-register spread passes. signoff-a-9, with ICGx4 gates of up to 32 registers, had read up to 93.9 ps on 961 pins and one port register 69.0 ps from the mean.

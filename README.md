@@ -12,7 +12,7 @@ The RTL of this commit is that of commit 1c1c6b6, and it carries every mend that
 
 Each revision's last finished layout is of that RTL and of the flow of commit 042238c, whose tree stage gives each clock gate at most 24 registers and sizes it to ICGx8DC:
 
-- Revision A: grt-a-24, route-a-13 (3 router violations left at one spot), finished without the ECO and run through sign-off in signoff-a-10, whose drc and mutant checks had not ended when this commit was made (runs/grt_a_24.rst, runs/signoff_a_10.rst). The ECO's repair on it reached -2.8 ps of setup on its estimate, but its route did not run (eco-a-12, runs/eco_a_12.rst).
+- Revision A: grt-a-24, route-a-13 (3 router violations left at one spot), finished without the ECO and run through sign-off in signoff-a-10, whose mutant check had not ended when this commit was made (runs/grt_a_24.rst, runs/signoff_a_10.rst). The ECO's repair on it reached -2.8 ps of setup on its estimate, but its route did not run (eco-a-12, runs/eco_a_12.rst).
 - Revision B: grt-b-18, route-b-7 (clean), finished without the ECO and signed off in signoff-b-6 (runs/route_b_7.rst, runs/signoff_b_6.rst).
 
 Revision A's earlier layout of the same RTL with the flow of commit 9d34048, route-a-12, routed clean and was signed off in signoff-a-9 (runs/signoff_a_9.rst): setup -0.084 ns on 171 endpoints, DRC and LVS passed, and up to 93.9 ps of clock slew at TT on 961 pins behind ICGx4 gates of up to 32 registers.
@@ -21,7 +21,7 @@ Revision A's earlier layout of the same RTL with the flow of commit 9d34048, rou
 |---|---|---|---|
 | core clock | 1.25 ns at SS | -0.103 ns on 214 of 42,011 endpoints, 4.50 ns in all, worst from u_fill.fq_entry[1] into u_lookup.ix_page_busy, on the route without the ECO | -0.134 ns on 317 of 42,850 endpoints, 7.58 ns in all, worst from u_fill.fq_entry[0] into u_lookup.ix_page_busy |
 | hold | met at every corner, 10 ps uncertainty | -0.011 ns at SS, -0.002 ns at TT and -0.008 ns at FF on 2 to 14 functional endpoints (from scan_in[15], fb_rd_rsp_data[7] and a line-tag row register), and -0.027 ns at SS, -0.017 ns at TT and -0.013 ns at FF in shift from scan_en, on the route without the ECO | -0.004 ns at SS, -0.003 ns at TT and -0.006 ns at FF on 1 to 2 functional endpoints from the input fb_rd_rsp_data[60], and -0.015 ns at SS in shift from scan_en (5 endpoints) |
-| routing | M1 to M7, no overflow, clean | 3 router violations at x 303.8 um, y 117 to 118 um (route-a-13), among them an M2 short between nets _063731_ and net17129, which LVS reports; LVS and the routing check fail on them, and the DRC check had not ended; over 31 single-track global-route overflow | 0 router violations (route-b-7), over 33 single-track global-route overflow; DRC and LVS pass; the routing check's 6 measured items pass, and it failed only on route-b-5's stale pending row, since removed |
+| routing | M1 to M7, no overflow, clean | 3 router violations at x 303.8 um, y 117 to 118 um (route-a-13), among them an M2 short between nets _063731_ and net17129, which LVS reports; LVS and the routing check fail on them, and the DRC check passes; over 31 single-track global-route overflow | 0 router violations (route-b-7), over 33 single-track global-route overflow; DRC and LVS pass; the routing check's 6 measured items pass, and it failed only on route-b-5's stale pending row, since removed |
 | port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | the constraints' checks pass | the constraints' checks pass |
 | clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | 64.8 ps at TT on 6 of 19,938 clock pins, at u_lookup.u_index.valid_bits[273]; the port-register spread passes | 68.7 ps at TT on 2 of 20,358 clock pins, at u_lookup.gen_bank[2].tg_op_local[0], and 11 of 2,751 port registers over the spread, worst u_fill.u_write.fb_wr_req_addr[16] at 73.5 ps from the mean |
 | electrical | slew and capacitance limits | 203 pins over the slew limit at SS (worst 0.407 ns at _240296_/B2), 17 at TT and 4 at FF, on the route without the ECO | 221 pins over the slew limit at SS (worst 0.468 ns at _247346_/A2), 25 at TT and 23 at FF |
@@ -76,7 +76,7 @@ Closed:
 - A miss is answered while eight hot lines are looked up back to back: while an install waits for a late slot, the L2 port takes no new operation (review run, which fails on the late slots without this rule). The design review of the late slots found this case, and its other cases held.
 - The scan enable is timed in shift mode with its 250 ps input delay.
 - On both revisions' final databases of this RTL, all 16 scan chains shift, every control output is known after reset, and the lockstep simulation matches the RTL with 0 mismatches (runs/signoff_a_10.rst, runs/signoff_b_6.rst).
-- Both revisions are laid out on this RTL with the flow of 042238c and run through sign-off (signoff-a-10, whose drc and mutant checks had not ended when this commit was made, and signoff-b-6). Revision B's route is clean, and its DRC and LVS pass.
+- Both revisions are laid out on this RTL with the flow of 042238c and run through sign-off (signoff-a-10, whose mutant check had not ended when this commit was made, and signoff-b-6). Revision B's route is clean, and its DRC and LVS pass.
 - The clock gates' load: with at most 24 registers a gate and ICGx8DC gates, signoff-a-10 finds 6 clock pins and signoff-b-6 2 over the clock slew limit at TT, where signoff-a-9 found 961 behind ICGx4 gates of up to 32 registers. The worst pin of each is on a tree leaf that a buffer drives (clknet_leaf_21_clk_regs on A, clkleaf_net_403691 on B), not on a gate's net.
 - The SLVT share on each revision's final database: 15.1% on revision A and 15.3% on revision B (scripts/check_layout.sh).
 - `make handoff` wrote the hand-off views of both revisions from those final databases, and `scripts/check_views.py` passed on both.
@@ -84,7 +84,7 @@ Closed:
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
 
 Open (nothing is signed off):
-- Revision A, signoff-a-10 (route-a-13 finished without the ECO): No verdict: the run on three threads had not ended its drc and mutant checks when this commit was made. Of the checks that ended, 20 passed, LVS and routing failed on the router's 3 violations, and slack, clocks and electrical are open. LVS fails on the one short among the router's 3 violations, which also stand in a routing row; setup misses by 103 ps on 214 endpoints, and hold by 2 to 27 ps on a few scan and input endpoints; 203 pins are over the slew limit at SS; 6 clock pins see up to 64.8 ps of clock slew at TT. These rows stand in signoff/pending.
+- Revision A, signoff-a-10 (route-a-13 finished without the ECO): No verdict: the run on three threads had not ended its mutant check when this commit was made. Of the checks that ended, 21 passed, DRC among them, LVS and routing failed on the router's 3 violations, and slack, clocks and electrical are open. LVS fails on the one short among the router's 3 violations, which also stand in a routing row; setup misses by 103 ps on 214 endpoints, and hold by 2 to 27 ps on a few scan and input endpoints; 203 pins are over the slew limit at SS; 6 clock pins see up to 64.8 ps of clock slew at TT. These rows stand in signoff/pending.
 - Revision B, signoff-b-6 (route-b-7 finished without the ECO): SIGNOFF FAIL, 24 passed; its routing check failed only on route-b-5's stale pending row, now removed, so slack, clocks and electrical remain. Setup misses by 134 ps on 317 endpoints, and hold by 4 to 15 ps on a few input and scan-enable endpoints; 221 pins are over the slew limit at SS; 2 clock pins see 68.7 ps of clock slew at TT, and 11 port registers lie outside the 62.5 ps spread. These rows stand in signoff/pending.
 - The ECO has not run to its route with this flow. Its repair on route-a-13 reached -2.8 ps of setup and +5.0 ps of hold on its estimate, and its clock repair found 13 nets over 55 ps at SS where it had found 112 on route-a-12 (eco-a-12). A detailed route holds up to 48 GB in its first iterations, so the ECO's route could not run beside route-b-7. Whether its new rule, which takes the wires off every net with a pin whose access point moved, keeps the route free of DRT-1231 is not known: on eco-a-12 every such pin was already on a net that the neighbour rule unrouted.
 - The ECO's figures depend on the session: with both corners loaded, input paths read about 34 ps worse at SS and hold about 11 ps better than with the slow corner alone, because the input delays count from the mean clock arrival (runs/eco_a_10.rst). Sign-off loads one corner at a time.
