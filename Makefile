@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 LEVELS = fillet_cta fillet_cta_quota
 
-.PHONY: all test ci bench model signoff handoff early check-floorplan clean
+.PHONY: all test ci bench model signoff signoff-level handoff early check-floorplan clean
 
 all: place
 
@@ -27,19 +27,30 @@ early:
 check-floorplan:
 	scripts/check_floorplan.sh build/$(LEVEL)/3_place.odb
 
-# Build both levels to GDS, sign them off, and run the project's own checks of scan, reset and layout
+# Build both levels to GDS and sign each off, then check both layouts together. A level that fails to build or to
+# sign off does not stop the other; the exit status is non-zero when anything failed.
 signoff:
-	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level ECO=run gds || exit 1; \
-	done
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) --record || status=1; \
-	  scripts/scan_shift.sh $$level || status=1; \
-	  scripts/four_state.sh $$level || status=1; \
-	  scripts/lockstep.sh $$level || status=1; \
+	  $(MAKE) LEVEL=$$level signoff-level || status=1; \
 	done; \
 	scripts/check_layout.sh || status=1; \
+	exit $$status
+
+# Build one level to GDS, then run its sign-off (SIGNOFF_JOBS threads) and beside it the project's scan shift,
+# four-state and lockstep checks on its final database, each into build/LEVEL/CHECK.log
+PROJECT_CHECKS = scan_shift four_state lockstep
+SIGNOFF_JOBS ?= $(NUM_CORES)
+signoff-level: $(BUILD)/gds.stamp
+	status=0; pids=; \
+	for check in $(PROJECT_CHECKS); do \
+	  scripts/$$check.sh $(LEVEL) > $(BUILD)/$$check.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for check in $(PROJECT_CHECKS); do \
+	  echo "---- $$check ($(BUILD)/$$check.log)"; tail -n 5 $(BUILD)/$$check.log; \
+	done; \
 	exit $$status
 
 # Write the hand-off views of both levels from their final databases, then check that they agree

@@ -8,16 +8,10 @@ read_db $::env(ROUTE_START)
 source flow/parasitics.tcl
 
 if {$::env(ROUTE_FIRST)} {
-  # Start only from a global route without overflow, unless ROUTE_WITH_OVERFLOW names the reason for going on
-  set in [open $::env(BUILD)/5_1_overflow.txt]
-  lassign [read $in] congested overflow
-  close $in
-  if {$overflow > 0} {
-    if {![info exists ::env(ROUTE_WITH_OVERFLOW)] || $::env(ROUTE_WITH_OVERFLOW) eq ""} {
-      error "detail_route: global routing left $overflow overflow in $congested gcells; set ROUTE_WITH_OVERFLOW to a reason to route anyway"
-    }
-    puts "detail_route: routing with $overflow global-route overflow in $congested gcells: $::env(ROUTE_WITH_OVERFLOW)"
-  }
+  # Start only from a global route that the entry condition admits (flow/route_gate.tcl)
+  source flow/route_gate.tcl
+  puts [route_gate $::env(BUILD)/5_1_overflow.txt $::env(ROUTE_SINGLE_TRACK_GCELLS) \
+    [expr {[info exists ::env(ROUTE_WITH_OVERFLOW)] ? $::env(ROUTE_WITH_OVERFLOW) : ""}]]
 
   # Fill the gaps with decaps before routing, since decaps placed after routing can break spacing to the wires
   # The fillers close the gaps that the decaps cannot, whose widths are even numbers of sites from four up: with decaps

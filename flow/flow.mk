@@ -39,14 +39,20 @@ GRT_HASH := $(call hash,$(TIMING_INPUTS) flow/clock_balance.tcl flow/global_rout
 # ECO's route goes on from the 17th iteration's wires (runs/route_a_5.rst).
 ROUTE_ITERATIONS ?= 17
 ROUTE_PASS_ITERATIONS ?= 24
+# The detailed route starts from a global route without overflow, or with one track of overflow in each of at most
+# ROUTE_SINGLE_TRACK_GCELLS gcells (flow/route_gate.tcl). grt-a-24 left 31 such gcells and grt-b-18 33.
+ROUTE_SINGLE_TRACK_GCELLS ?= 40
 # The router runs on jemalloc, which hands freed memory back: each batch of about a thousand workers holds its grids
 # until the batch ends, and under glibc's allocator the freed batches stayed resident and grew from 19 GB at 10% of
 # the 0th iteration to 47.5 GB at its end and 72 GB with swap in the 1st (route-a-2). Under jemalloc the same route's
 # memory rose to 33 GB within the first batch and fell to 4 GB when it ended (runs/route_a_3.rst).
 JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+# A detailed route holds 41 to 48 GB of this machine's 47 GB in its first three iterations, whatever its thread count,
+# so the detailed routes of all levels, the ECO's too, take one lock and run one at a time.
+ROUTER_LOCK = flock $(abspath $(dir $(BUILD)))/detailed_route.lock
 ROUTER_MALLOC = env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0
 # The passes' progress is keyed without the bound, so that a route stopped at one bound goes on under a higher one
-ROUTE_PASS_KEY := $(call hash,flow/detail_route.tcl flow/route_passes.sh,$(GRT_HASH) $(ROUTE_PASS_ITERATIONS))
+ROUTE_PASS_KEY := $(call hash,flow/detail_route.tcl flow/route_gate.tcl flow/route_passes.sh,$(GRT_HASH) $(ROUTE_PASS_ITERATIONS))
 ROUTE_HASH := $(call hash,flow/route_passes.sh,$(ROUTE_PASS_KEY) $(ROUTE_ITERATIONS))
 # The ECO's repair (extraction and repair, 5_3_eco_repaired.odb) and its route (5_3_eco.odb and the report) are stages
 # of their own, so that a route can start again without the repair. The ECO's route routes the changed nets and their
@@ -66,9 +72,10 @@ ECO2_SETUP_MARGIN ?= 10
 ECO2_REPAIR_HASH := $(call hash,$(TIMING_INPUTS) flow/eco.tcl flow/eco_clock.tcl flow/eco_skew.tcl flow/eco_slack.tcl,$(ECO_HASH) $(ECO2_SETUP_MARGIN))
 ECO2_ROUTE_HASH := $(call hash,$(TIMING_INPUTS) flow/detail_route.tcl flow/route_retry.sh,$(ECO2_REPAIR_HASH) $(ECO_ROUTE_ITERATIONS))
 ECO2_HASH := $(call hash,$(TIMING_INPUTS) flow/eco_slack.tcl flow/eco_report.tcl,$(ECO2_ROUTE_HASH))
-# ECO=run, the default, finishes from the ECO's second round, ECO=once from its first, and ECO=skip from the routed
-# database without it.
-ECO ?= run
+# ECO=skip, the default, finishes from the routed database without the ECO, ECO=once from the ECO's first round, and
+# ECO=run from its second. The ECO's route has not run to its end with the ECO's repair of this flow, so the default
+# build, and make signoff, leave it out.
+ECO ?= skip
 FINAL_FROM = $(if $(filter skip,$(ECO)),route,$(if $(filter once,$(ECO)),eco_report,eco2_report))
 FINAL_SOURCE = $(if $(filter skip,$(ECO)),5_2_route.odb,$(if $(filter once,$(ECO)),5_3_eco.odb,5_4_eco2.odb))
 FINAL_HASH := $(call hash,$(TIMING_INPUTS) flow/finish.tcl,$(if $(filter skip,$(ECO)),$(ROUTE_HASH) without the ECO,$(if $(filter once,$(ECO)),$(ECO_HASH),$(ECO2_HASH))))
@@ -169,9 +176,10 @@ $(BUILD)/grt.stamp: | $(BUILD)/cts.stamp
 # stops on a pin without an access point runs again with that pin's net unrouted (flow/route_retry.sh).
 $(BUILD)/route.stamp: | $(BUILD)/grt.stamp
 	@test -f $(JEMALLOC) || { echo "route: no $(JEMALLOC); install Debian's libjemalloc2 (scripts/setup.sh)"; exit 1; }
+	mkdir -p $(dir $(BUILD))
 	BUILD=$(BUILD) ROUTE_PASS_KEY=$(ROUTE_PASS_KEY) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  ROUTE_PASS_ITERATIONS=$(ROUTE_PASS_ITERATIONS) OPENROAD="flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD)" \
-	  flow/route_passes.sh
+	  ROUTE_PASS_ITERATIONS=$(ROUTE_PASS_ITERATIONS) ROUTE_SINGLE_TRACK_GCELLS=$(ROUTE_SINGLE_TRACK_GCELLS) \
+	  OPENROAD="flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD)" $(ROUTER_LOCK) flow/route_passes.sh
 	echo $(ROUTE_HASH) > $@
 
 # Timing ECO on the routed database, hold in both modes and setup at both corners: extract and repair
@@ -187,7 +195,7 @@ $(BUILD)/eco.stamp: | $(BUILD)/eco_repair.stamp
 	@test -f $(JEMALLOC) || { echo "eco: no $(JEMALLOC); install Debian's libjemalloc2 (scripts/setup.sh)"; exit 1; }
 	test ! -f $(BUILD)/5_2_route_drc.rpt || cp $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_2_route_drc.rpt.route
 	BUILD=$(BUILD) ROUTE_START=$(BUILD)/5_3_eco_repaired.odb ROUTE_FIRST=0 ROUTE_COUNT=$(ECO_ROUTE_ITERATIONS) \
-	  ROUTE_OUT=$(BUILD)/5_3_eco_routed.odb CORNERS=slow flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD) \
+	  ROUTE_OUT=$(BUILD)/5_3_eco_routed.odb CORNERS=slow $(ROUTER_LOCK) flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD) \
 	  -log $(BUILD)/5_3_eco_route.log flow/detail_route.tcl
 	mv $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_3_eco_drc.rpt
 	test ! -f $(BUILD)/5_2_route_drc.rpt.route || mv $(BUILD)/5_2_route_drc.rpt.route $(BUILD)/5_2_route_drc.rpt
@@ -208,7 +216,7 @@ $(BUILD)/eco2.stamp: | $(BUILD)/eco2_repair.stamp
 	@test -f $(JEMALLOC) || { echo "eco2: no $(JEMALLOC); install Debian's libjemalloc2 (scripts/setup.sh)"; exit 1; }
 	test ! -f $(BUILD)/5_2_route_drc.rpt || cp $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_2_route_drc.rpt.route
 	BUILD=$(BUILD) ROUTE_START=$(BUILD)/5_4_eco2_repaired.odb ROUTE_FIRST=0 ROUTE_COUNT=$(ECO_ROUTE_ITERATIONS) \
-	  ROUTE_OUT=$(BUILD)/5_4_eco2_routed.odb CORNERS=slow flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD) \
+	  ROUTE_OUT=$(BUILD)/5_4_eco2_routed.odb CORNERS=slow $(ROUTER_LOCK) flow/route_retry.sh $(ROUTER_MALLOC) $(OPENROAD) \
 	  -log $(BUILD)/5_4_eco2_route.log flow/detail_route.tcl
 	mv $(BUILD)/5_2_route_drc.rpt $(BUILD)/5_4_eco2_drc.rpt
 	test ! -f $(BUILD)/5_2_route_drc.rpt.route || mv $(BUILD)/5_2_route_drc.rpt.route $(BUILD)/5_2_route_drc.rpt

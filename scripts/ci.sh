@@ -45,12 +45,13 @@ step function_b verdict signoff/fillet_cta_quota.toml -j 2 --only $only --out bu
 step flow_a flow_a &
 step flow_b flow_b &
 step views_case tests/cases/check_views_bad.sh &
+step route_gate_case tests/cases/route_gate_bad.sh &
 wait
 
 # Show each step's verdict and count the results
 passed=0
 failed=0
-for name in function_a function_b flow_a flow_b views_case; do
+for name in function_a function_b flow_a flow_b views_case route_gate_case; do
   echo "ci: ---- $name"
   tail -n 25 "build/ci/$name.log"
   if [ "$(cat "build/ci/$name.result" 2>/dev/null)" = pass ]; then

@@ -6,6 +6,8 @@ set -eu
 packages=()
 command -v jq >/dev/null || packages+=(jq)
 command -v rumur >/dev/null || packages+=(rumur)
+# The route entry condition's case runs in tclsh (tests/cases/route_gate_bad.sh)
+command -v tclsh >/dev/null || packages+=(tcl)
 # The detailed router runs on jemalloc (flow/flow.mk, ROUTER_MALLOC)
 test -f /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 || packages+=(libjemalloc2)
 if [ ${#packages[@]} -gt 0 ]; then
@@ -16,7 +18,7 @@ if [ ${#packages[@]} -gt 0 ]; then
 fi
 
 # Check the tools that the flow and sign-off need
-for tool in signoff openroad yosys verilator iverilog klayout rumur jq; do
+for tool in signoff openroad yosys verilator iverilog klayout rumur jq tclsh flock; do
   command -v "$tool" >/dev/null || { echo "setup: missing tool $tool"; exit 1; }
 done
 test -f /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 || { echo "setup: missing jemalloc"; exit 1; }
