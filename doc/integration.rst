@@ -177,7 +177,7 @@ Both revisions keep the top module name fillet_cta, so their views carry the sam
 Cost of the quota revision
 --------------------------
 
-Both revisions were built from synthesis to the global route from one commit, d62d316 (grt-a-21 and grt-b-15). Revision B is not yet routed, so the figures below stop at the global route, and power on the workload and IR drop are not yet measured for B. The slack rows come from ``scripts/drop_cost.tcl`` on the global-route databases, timed on the placement estimate, and from each stage's report on the global routes with capacitance scaled by 1.2.
+Both revisions were built from synthesis to the global route from one commit, d62d316 (grt-a-21 and grt-b-15), whose RTL lacks the mends of commit 1c1c6b6. The figures below stop at that global route, and this comparison measures neither power on the workload nor IR drop. The slack rows come from ``scripts/drop_cost.tcl`` on the global-route databases, timed on the placement estimate, and from each stage's report on the global routes with capacitance scaled by 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +227,9 @@ Both revisions were built from synthesis to the global route from one commit, d6
      - -3.7 ps, into the quota check's ev_map_ok
      - grt-a-21, grt-b-15
 
-The quota check adds about 4,400 cells and 640 um2 (3%) of standard cells, one point of utilization in the same core, and about 245 ps to the allocator loop, which it takes from 241 ps of slack to none. The block's worst paths lie elsewhere, in the fill and lookup units, in both revisions, so the worst slack does not move with the drop. The global route of B kept 121 units of overflow against 7 for A, at the north strip between x 280 and 320 um.
+The quota check adds about 4,400 cells and 640 um2 (3%) of standard cells, one point of utilization in the same core, and about 245 ps to the allocator loop, which it takes from 241 ps of slack to none. The block's worst paths lie elsewhere, in the fill and lookup units, in both revisions, so the worst slack does not move with the drop. The global route of B kept 121 units of overflow against 7 for A (grt-b-15, grt-a-21), at the north strip between x 280 and 320 um; on the RTL of 1c1c6b6 the two keep 33 and 31 (grt-b-19, grt-a-25).
 
 Open items
 ----------
 
-Neither revision is signed off. The README and signoff/pending list each open item with its figure. The views have been written only from a globally routed test database, where the parasitics and timing models could not be extracted; they have not yet been built from a signed-off layout. The cost of the quota revision is given above at the global route; its routed figures wait for revision B's route.
+Neither revision is signed off, so neither are the views that ``make handoff`` writes from their final databases. The README and signoff/pending list each open item with its figure. The cost of the quota revision is given above at the global route of RTL d62d316 only.
