@@ -1446,3 +1446,63 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 0 (DRC and LVS pass)
      - 22,090 (standard cells at the end)
      - signoff_b_6
+   * - grt-a-25
+     - fillet_cta
+     - 1c1c6b6, flow 495a4d8, empty build folder
+     - global route, 8 threads; every figure equals grt-a-24's
+     - 141,768 after placement
+     - -0.104
+     - -21.2
+     - -0.002
+     - 31
+     -
+     - 38,878 with the macros
+     - clean_build_1
+   * - grt-b-19
+     - fillet_cta_quota
+     - 1c1c6b6, flow 495a4d8, empty build folder
+     - global route, 7 threads; every figure equals grt-b-18's
+     - 145,733 after placement
+     - -0.124
+     - -28.0
+     - -0.006
+     - 33
+     -
+     - 39,288 with the macros
+     - clean_build_1
+   * - route-a-14
+     - fillet_cta
+     - 1c1c6b6, flow 495a4d8
+     - detailed route of grt-a-25, 14 threads, 2 hours 16 minutes, from its 12th iteration beside route-b-8; the same violation counts as route-a-13
+     - 141,768 after placement
+     -
+     -
+     -
+     - 31 (from grt-a-25)
+     - 3 (one M2 short and two M3 spacings to VSS at x 303.8 um, y 117 to 118 um)
+     - 38,878 with the macros
+     - clean_build_1
+   * - route-b-8
+     - fillet_cta_quota
+     - 1c1c6b6, flow 495a4d8
+     - detailed route of grt-b-19, 12 threads, beside route-a-14 and signoff-a-11; stopped in its 2nd iteration after 1 hour 35 minutes, with the counts of route-b-7 after its 0th and 1st
+     - 145,733 after placement
+     -
+     -
+     -
+     - 33 (from grt-b-19)
+     - 21,831 after the 1st iteration
+     - 39,288 with the macros
+     - clean_build_1
+   * - signoff-a-11
+     - fillet_cta
+     - 1c1c6b6, flow 495a4d8, testbench of 1c1c6b6
+     - sign-off of route-a-14 finished without the ECO, 6 threads, 1 hour 43 minutes: SIGNOFF OPEN, 23 passed, open routing, lvs, slack, clocks and electrical
+     - 154,353 at the end
+     - -0.103
+     - -4.50
+     - -0.011 at SS, -0.008 at FF; shift -0.027 at SS
+     - 31 (from grt-a-25)
+     - 3 router violations; LVS finds the one short; DRC passes
+     - 21,680 (standard cells at the end)
+     - clean_build_1
