@@ -1,7 +1,7 @@
-Both revisions built and signed off from an empty build folder (grt-a-25, grt-b-19, route-a-14, route-b-8, signoff-a-11, signoff-b-7)
-=====================================================================================================================================
+Revision A built from an empty build folder and run through sign-off, revision B to its detailed route's 2nd iteration (grt-a-25, grt-b-19, route-a-14, route-b-8, signoff-a-11)
+================================================================================================================================================================================
 
-Both levels were built from an empty build folder on a new machine, with commit 495a4d8 checked out: RTL of 1c1c6b6, flow of 042238c with the detailed route's entry condition (flow/route_gate.tcl), the route lock and the default ``ECO=skip``. The steps are those of ``make signoff``, with the two levels side by side instead of one after the other:
+Revision A was built from an empty build folder on a new machine and run through sign-off, which ended SIGNOFF OPEN; revision B was built from the same folder to its detailed route's 2nd iteration. Commit 495a4d8 was checked out: RTL of 1c1c6b6, flow of 042238c with the detailed route's entry condition (flow/route_gate.tcl), the route lock and the default ``ECO=skip``. The steps are those of ``make signoff``, with the two levels side by side instead of one after the other:
 
 .. code-block:: text
 
