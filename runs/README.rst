@@ -1506,3 +1506,27 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 3 router violations; LVS finds the one short; DRC passes
      - 21,680 (standard cells at the end)
      - clean_build_1
+   * - route-b-9
+     - fillet_cta_quota
+     - 1c1c6b6, flow 495a4d8
+     - detailed route of grt-b-19, 12 threads, alone, 1 hour 37 minutes; 0 violations after the 12th iteration; the layout picture equals route-b-7's
+     - 145,733 after placement
+     -
+     -
+     -
+     - 33 (from grt-b-19)
+     - 0
+     - 39,288 with the macros
+     - clean_build_2
+   * - signoff-b-7
+     - fillet_cta_quota
+     - 1c1c6b6, flow 495a4d8, testbench of 1c1c6b6
+     - sign-off of route-b-9 finished without the ECO, 12 threads, 52 minutes: SIGNOFF OPEN, 25 passed, open slack, clocks and electrical
+     - 157,772 at the end
+     - -0.134
+     - -7.58
+     - -0.004 at SS, -0.006 at FF; shift -0.015 at SS
+     - 33 (from grt-b-19)
+     - 0 (DRC, LVS and the routing check pass)
+     - 22,090 (standard cells at the end)
+     - clean_build_2

@@ -12,9 +12,9 @@ The RTL carries every mend that the bench checks: the hang and the order on one 
 
 Revision A's layout figures come from a build of commit 495a4d8 in an empty build folder with the steps of `make signoff` (runs/clean_build_1.rst): grt-a-25, route-a-14 (3 router violations at one spot), finished without the timing ECO, and signoff-a-11.
 
-Revision B's come from route-b-7, finished without the timing ECO, and signoff-b-6 (runs/route_b_7.rst, runs/signoff_b_6.rst), built with the flow of commit 042238c and the reason to route over the overflow given by hand. That flow differs from that of 495a4d8 only in the detailed route's entry condition, the route lock and the default of `ECO`. The build of this commit in an empty folder reached revision B's global route, grt-b-19, whose figures all equal grt-b-18's, and the first two iterations of its detailed route, whose violation counts equal route-b-7's; that route, route-b-8, was stopped there, and revision B has not been signed off from that build.
+Revision B's come from the same build folder, carried on with commit fe4167f checked out, whose RTL and flow are those of 495a4d8 (runs/clean_build_2.rst): grt-b-19, route-b-9 (clean), finished without the timing ECO, and signoff-b-7.
 
-| target | specification | revision A (signoff-a-11) | revision B (signoff-b-6) |
+| target | specification | revision A (signoff-a-11) | revision B (signoff-b-7) |
 |---|---|---|---|
 | core clock | 1.25 ns at SS | -0.103 ns on 214 of 42,011 endpoints, 4.50 ns in all, worst from u_fill.fq_entry[1] into u_lookup.ix_page_busy | -0.134 ns on 317 of 42,850 endpoints, 7.58 ns in all, worst from u_fill.fq_entry[0] into u_lookup.ix_page_busy |
 | hold | met at every corner, 10 ps uncertainty | -0.011 ns at SS, -0.002 ns at TT and -0.008 ns at FF on 2 to 14 functional endpoints (from scan_in[15], fb_rd_rsp_data[7] and a line-tag row register), and -0.027 ns at SS, -0.017 ns at TT and -0.013 ns at FF in shift from scan_en | -0.004 ns at SS, -0.003 ns at TT and -0.006 ns at FF on 1 to 2 functional endpoints from the input fb_rd_rsp_data[60], and -0.015 ns at SS in shift from scan_en (5 endpoints) |
@@ -22,8 +22,8 @@ Revision B's come from route-b-7, finished without the timing ECO, and signoff-b
 | port budgets | L2 500 ps, frame buffer 560 ps, MMU 680 ps, APB 5 ns | the constraints' checks pass | the constraints' checks pass |
 | clock slew and port-register spread | 60 ps at TT, spread 62.5 ps | 64.8 ps at TT on 6 of 19,938 clock pins, at u_lookup.u_index.valid_bits[273]; the port-register spread passes | 68.7 ps at TT on 2 of 20,358 clock pins, at u_lookup.gen_bank[2].tg_op_local[0], and 11 of 2,751 port registers over the spread, worst u_fill.u_write.fb_wr_req_addr[16] at 73.5 ps from the mean |
 | electrical | slew and capacitance limits | 203 pins over the slew limit at SS (worst 0.407 ns at _240296_/B2), 17 at TT and 4 at FF | 221 pins over the slew limit at SS (worst 0.468 ns at _247346_/A2), 25 at TT and 23 at FF |
-| outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 53.0% at the floorplan, over the project check's 49 to 51%, and 57.0% at the end (route-a-13, scripts/check_layout.sh) | 53.7% at the floorplan and 57.6% at the end, over the 55% that the project check allows (route-b-7) |
-| SLVT | at most 32% of cells | 15.1% (23,297 of 154,353 cells) on route-a-13's final database, by scripts/check_layout.sh | 15.3% (24,213 of 157,772 cells) on route-b-7's final database, by scripts/check_layout.sh |
+| outline | about 4:1, die at most 69,200 um2, 50% starting utilization, B at most 55% | die 524.88 x 131.76 um (69,158 um2, 3.98:1); 53.0% at the floorplan, over the project check's 49 to 51%, and 57.0% at the end (route-a-14, scripts/check_layout.sh) | 53.7% at the floorplan and 57.6% at the end, over the 55% that the project check allows (route-b-9) |
+| SLVT | at most 32% of cells | 15.1% (23,297 of 154,353 cells) on route-a-14's final database, by scripts/check_layout.sh | 15.3% (24,213 of 157,772 cells) on route-b-9's final database, by scripts/check_layout.sh |
 | static IR drop | 3% per rail | met (the SRAMs' power is an estimate) | met (the SRAMs' power is an estimate) |
 | hit latency | at most 6 cycles | 5 cycles (bench) | 5 cycles |
 | hit throughput | 900 operations per 1,000 cycles in any mix of lookups and updates | 938 lookups only, 937 half updates, 917 updates only (bench) | the same |
@@ -39,7 +39,7 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps setup unc
 | command | what it does | threads and time on this machine (15 cores, 47 GB) |
 |---|---|---|
 | `make test` | what CI runs (`scripts/ci.sh`): sign-off's lock, design, bench, coverage and mutant checks on both levels, revision A through placement with the floorplan checks, the early constraint checks on both levels, and the failing cases of the view check and of the detailed route's entry condition | about 48 minutes (2,863 s in CI on commit 67406f1) |
-| `make signoff` | for each level in turn, `make LEVEL=L signoff-level`, then `scripts/check_layout.sh` on both layouts; a level that fails does not stop the other, and the exit status is non-zero when a build, a project check or a sign-off run fails (SIGNOFF FAIL or ERROR; SIGNOFF OPEN exits 0) | not run as one command; revision A's steps (runs/clean_build_1.rst): synthesis 4 minutes, floorplan under one, placement 6, tree 7 and global route 1 hour 2 minutes on 8 threads beside revision B on 7, detailed route 2 hours 16 minutes on 14, fill and GDS 6 minutes, sign-off 1 hour 43 minutes on 6 threads; the other level takes about as long |
+| `make signoff` | for each level in turn, `make LEVEL=L signoff-level`, then `scripts/check_layout.sh` on both layouts; a level that fails does not stop the other, and the exit status is non-zero when a build, a project check or a sign-off run fails (SIGNOFF FAIL or ERROR; SIGNOFF OPEN exits 0) | not run as one command from an empty folder; its steps (runs/clean_build_1.rst, runs/clean_build_2.rst): synthesis 4 minutes, floorplan under one, placement 6, tree 7 and global route about 1 hour a level on 7 or 8 threads side by side; detailed route 1 hour 37 minutes on 12 threads alone (revision B) and 2 hours 16 minutes on 14 (revision A, beside revision B's route for its last hour); fill and GDS 4 to 6 minutes; sign-off 52 minutes on 12 threads alone (revision B) and 1 hour 43 minutes on 6 (revision A) |
 | `make LEVEL=L signoff-level` | one level to GDS (synthesis, floorplan, placement, clock tree, global route with repair on its parasitics, detailed route, fill and GDS), then `signoff run --record` on `SIGNOFF_JOBS` threads (default `NUM_CORES`) and beside it the scan shift, four-state and lockstep checks, each into `build/LEVEL/CHECK.log` | stages on `NUM_CORES` threads |
 | `make handoff` | the hand-off views of both levels into `build/LEVEL/handoff/` (GDS, LEF abstract, netlists with and without supplies, SDC per mode, SPEF and Liberty at SS, TT and FF) and the check that they agree (`scripts/check_views.py`) | `NUM_CORES` threads; about 40 minutes for both levels on two threads |
 | `make LEVEL=L synth` ... `gds` | one stage at a time: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco-repair`, `eco-route`, `eco` (its report), `eco2-repair`, `eco2-route`, `eco2`, `final`, `gds` | `NUM_CORES` threads |
@@ -75,20 +75,20 @@ Closed:
 - ERR_STRAY counts both strays of a cycle (review run).
 - A miss is answered while eight hot lines are looked up back to back: while an install waits for a late slot, the L2 port takes no new operation (review run, which fails on the late slots without this rule). The design review of the late slots found this case, and its other cases held.
 - The scan enable is timed in shift mode with its 250 ps input delay.
-- Revision A builds from an empty build folder to GDS and through sign-off with the steps of `make signoff` (runs/clean_build_1.rst). Revision B's route-b-7 is clean, and its DRC and LVS pass (signoff-b-6).
-- On both revisions' final databases, all 16 scan chains shift, every control output is known after reset, and the lockstep simulation matches the RTL with 0 mismatches (runs/clean_build_1.rst for revision A, runs/signoff_b_6.rst for revision B).
+- Both revisions build from an empty build folder to GDS and run through sign-off with the steps of `make signoff` (runs/clean_build_1.rst, runs/clean_build_2.rst); both end SIGNOFF OPEN. Revision B's route-b-9 is clean, and its DRC, LVS and routing checks pass (signoff-b-7).
+- On both revisions' final databases, all 16 scan chains shift, every control output is known after reset, and the lockstep simulation matches the RTL with 0 mismatches (runs/clean_build_1.rst for revision A, runs/clean_build_2.rst for revision B).
 - The clock gates clock at most 24 registers each and are ICGx8DC where they drive their registers directly. 6 clock pins on revision A and 2 on revision B are over the clock slew limit at TT, each on a tree leaf that a buffer drives (clknet_leaf_21_clk_regs on A, clkleaf_net_403691 on B), not on a gate's net.
-- The SLVT share on the final databases of route-a-13 and route-b-7: 15.1% on revision A and 15.3% on revision B (scripts/check_layout.sh). scripts/check_layout.sh has not run on route-a-14, since it reads both revisions' final databases and revision B's build has none.
+- The SLVT share on the final databases of route-a-14 and route-b-9: 15.1% on revision A and 15.3% on revision B (scripts/check_layout.sh).
 - `make signoff` writes each level's figures to runs/signoff.csv (`--record`).
 
 Open (nothing is signed off):
 - Revision A, signoff-a-11 (route-a-14): SIGNOFF OPEN with 23 passed, and open: routing, lvs, slack, clocks and electrical. LVS fails on the M2 short among route-a-14's 3 router violations, which also fail the routing check; setup misses by 103 ps on 214 endpoints, and hold by 2 to 27 ps on a few scan and input endpoints; 203 pins are over the slew limit at SS; 6 clock pins see up to 64.8 ps of clock slew at TT. These rows stand in signoff/pending.
-- Revision B, signoff-b-6 (route-b-7): SIGNOFF FAIL with 24 passed, whose routing check failed on a pending row that route-b-7 leaves nothing to hold; without that row the run leaves slack, clocks and electrical open. Setup misses by 134 ps on 317 endpoints, and hold by 4 to 15 ps on a few input and scan-enable endpoints; 221 pins are over the slew limit at SS; 2 clock pins see 68.7 ps of clock slew at TT, and 11 port registers lie outside the 62.5 ps spread. These rows stand in signoff/pending.
+- Revision B, signoff-b-7 (route-b-9): SIGNOFF OPEN with 25 passed, and open: slack, clocks and electrical. Setup misses by 134 ps on 317 endpoints, and hold by 4 to 15 ps on a few input and scan-enable endpoints; 221 pins are over the slew limit at SS; 2 clock pins see 68.7 ps of clock slew at TT, and 11 port registers lie outside the 62.5 ps spread. These rows stand in signoff/pending.
 - The timing ECO is not in the build. Its first round's repair on route-a-13, whose router violation counts and layout picture equal route-a-14's, reached -2.8 ps of setup and +5.0 ps of hold on its estimate, and its clock repair found 13 nets over 55 ps at SS (eco-a-12, runs/eco_a_12.rst), but its route has not run to its end with this flow, so it is not known to finish without a DRT-1231 stop.
 - The ECO's figures depend on the session: with both corners loaded, input paths read about 34 ps worse at SS and hold about 11 ps better than with the slow corner alone, because the input delays count from the mean clock arrival (runs/eco_a_10.rst). Sign-off loads one corner at a time.
 - The global route is not free of overflow: it keeps one track of overflow in each of 31 gcells on revision A and 33 on revision B, and the detailed route starts over them under its entry condition.
 - Revision A's starting utilization is 53.0% of the core at the floorplan, over the 49 to 51% that the project's layout check allows, and revision B ends at 57.6%, over its 55%: the write buffers' third entries grew the logic after the outline was derived.
-- Revision B has not been built to GDS or signed off from commit 495a4d8's build in an empty folder: its route-b-8 was stopped in its 2nd iteration.
+- `make signoff` exits non-zero on this build: both sign-off runs end SIGNOFF OPEN, which exits 0, but scripts/check_layout.sh fails on the two utilization checks above.
 - `signoff run --release` has not run.
 - `make handoff` has not run on these layouts.
 - The cost of the quota revision is given at the global route only (integration notes).
