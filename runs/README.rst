@@ -1530,3 +1530,27 @@ Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C
      - 0 (DRC, LVS and the routing check pass)
      - 22,090 (standard cells at the end)
      - clean_build_2
+   * - signoff-a-12
+     - fillet_cta
+     - 1c1c6b6, flow 495a4d8, testbench of 1c1c6b6
+     - sign-off of route-a-14 by make signoff, 12 threads, 51 minutes: SIGNOFF OPEN, 23 passed, every figure equal to signoff-a-11's
+     - 154,353 at the end
+     - -0.103
+     - -4.50
+     - -0.011 at SS, -0.008 at FF; shift -0.027 at SS
+     - 31 (from grt-a-25)
+     - 3 router violations; LVS finds the one short; DRC passes
+     - 21,680 (standard cells at the end)
+     - clean_build_2
+   * - signoff-b-8
+     - fillet_cta_quota
+     - 1c1c6b6, flow 495a4d8, testbench of 1c1c6b6
+     - sign-off of route-b-9 by make signoff, 12 threads, 48 minutes: SIGNOFF OPEN, 25 passed, every figure equal to signoff-b-7's
+     - 157,772 at the end
+     - -0.134
+     - -7.58
+     - -0.004 at SS, -0.006 at FF; shift -0.015 at SS
+     - 33 (from grt-b-19)
+     - 0 (DRC, LVS and the routing check pass)
+     - 22,090 (standard cells at the end)
+     - clean_build_2

@@ -1,5 +1,5 @@
-Revision B built from an empty build folder and run through sign-off (route-b-9, signoff-b-7)
-=============================================================================================
+Revision B built from an empty build folder and run through sign-off, and make signoff run on both revisions (route-b-9, signoff-b-7, signoff-a-12, signoff-b-8)
+================================================================================================================================================================
 
 Revision B was built to GDS from the empty build folder of runs/clean_build_1.rst and run through sign-off, which ended SIGNOFF OPEN. The folder held revision B's global route grt-b-19 and no later stage, since route-b-8 had been stopped before it wrote a database. Commit fe4167f was checked out, whose RTL (that of 1c1c6b6) and flow (that of 495a4d8) those of grt-b-19 are; the run record's title was corrected in d00dc32 while the route ran, and no other file changed. The step is that of ``make signoff`` for this level, alone on the machine:
 
@@ -70,6 +70,28 @@ Layout check of both revisions
     check_layout: pass final outline, 736 pin shapes and 20 macros identical in A and B
     check_layout: 2 checks failed
 
-Both revisions have now been built from an empty build folder with the steps of ``make signoff`` and run through sign-off; neither is signed off. Since check_layout fails, ``make signoff`` exits non-zero on this build.
+Both revisions have now been built from an empty build folder with the steps of ``make signoff`` and run through sign-off; neither is signed off.
+
+make signoff on the built folder (signoff-a-12, signoff-b-8)
+-------------------------------------------------------------
+
+``make NUM_CORES=12 SIGNOFF_JOBS=12 signoff`` then ran as one command on the same folder, with commit d00dc32 checked out, which differs from fe4167f only in a run record. Every stage of both levels was current, so it ran revision A's sign-off and project checks, then revision B's, then ``scripts/check_layout.sh``. It took 1 hour 40 minutes and exited 2:
+
+.. code-block:: text
+
+    SIGNOFF OPEN fillet_cta (not signed off): 23 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN fillet_cta_quota (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    check_layout: FAIL A starting utilization 53.0% (cells and macros over the core, 49 to 51%)
+    check_layout: FAIL B final utilization 57.6% (cells and macros over the core, at most 55%)
+    check_layout: 2 checks failed
+    check_layout: FAIL (status 1)
+    make: *** [Makefile:33: signoff] Error 1
+
+- signoff-a-12 (revision A, route-a-14, 51 minutes): every item and figure equals signoff-a-11's, among them setup -0.103 ns on 214 endpoints, hold -0.011 ns functional and -0.027 ns in shift at SS, 203 pins over the slew limit at SS, 64.8 ps of clock slew on 6 pins, and the M2 short with two M3 spacings at x 303.8 um.
+- signoff-b-8 (revision B, route-b-9, 48 minutes): every item and figure equals signoff-b-7's.
+- The scan shift, four-state and lockstep checks passed on both levels, with 0 lockstep mismatches.
+- ``--record`` left runs/signoff.csv unchanged, since both levels' figures equal those it held.
+
+The exit status comes from the layout check's two utilization misses alone: both sign-off runs end SIGNOFF OPEN, which exits 0, and every project check beside them passed.
 
 Not run in this build: ``make handoff`` and ``signoff run --release``.

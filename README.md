@@ -39,7 +39,7 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps setup unc
 | command | what it does | threads and time on this machine (15 cores, 47 GB) |
 |---|---|---|
 | `make test` | what CI runs (`scripts/ci.sh`): sign-off's lock, design, bench, coverage and mutant checks on both levels, revision A through placement with the floorplan checks, the early constraint checks on both levels, and the failing cases of the view check and of the detailed route's entry condition | about 48 minutes (2,863 s in CI on commit 67406f1) |
-| `make signoff` | for each level in turn, `make LEVEL=L signoff-level`, then `scripts/check_layout.sh` on both layouts; a level that fails does not stop the other, and the exit status is non-zero when a build, a project check or a sign-off run fails (SIGNOFF FAIL or ERROR; SIGNOFF OPEN exits 0) | not run as one command from an empty folder; its steps (runs/clean_build_1.rst, runs/clean_build_2.rst): synthesis 4 minutes, floorplan under one, placement 6, tree 7 and global route about 1 hour a level on 7 or 8 threads side by side; detailed route 1 hour 37 minutes on 12 threads alone (revision B) and 2 hours 16 minutes on 14 (revision A, beside revision B's route for its last hour); fill and GDS 4 to 6 minutes; sign-off 52 minutes on 12 threads alone (revision B) and 1 hour 43 minutes on 6 (revision A) |
+| `make signoff` | for each level in turn, `make LEVEL=L signoff-level`, then `scripts/check_layout.sh` on both layouts; a level that fails does not stop the other, and the exit status is non-zero when a build, a project check or a sign-off run fails (SIGNOFF FAIL or ERROR; SIGNOFF OPEN exits 0) | 1 hour 40 minutes on 12 threads for both levels' sign-off and the layout check, once the levels are built (runs/clean_build_2.rst); from an empty folder, its steps (runs/clean_build_1.rst, runs/clean_build_2.rst): synthesis 4 minutes, floorplan under one, placement 6, tree 7 and global route about 1 hour a level on 7 or 8 threads side by side; detailed route 1 hour 37 minutes on 12 threads alone (revision B) and 2 hours 16 minutes on 14 (revision A, beside revision B's route for its last hour); fill and GDS 4 to 6 minutes; sign-off 52 minutes on 12 threads alone (revision B) and 1 hour 43 minutes on 6 (revision A) |
 | `make LEVEL=L signoff-level` | one level to GDS (synthesis, floorplan, placement, clock tree, global route with repair on its parasitics, detailed route, fill and GDS), then `signoff run --record` on `SIGNOFF_JOBS` threads (default `NUM_CORES`) and beside it the scan shift, four-state and lockstep checks, each into `build/LEVEL/CHECK.log` | stages on `NUM_CORES` threads |
 | `make handoff` | the hand-off views of both levels into `build/LEVEL/handoff/` (GDS, LEF abstract, netlists with and without supplies, SDC per mode, SPEF and Liberty at SS, TT and FF) and the check that they agree (`scripts/check_views.py`) | `NUM_CORES` threads; about 40 minutes for both levels on two threads |
 | `make LEVEL=L synth` ... `gds` | one stage at a time: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco-repair`, `eco-route`, `eco` (its report), `eco2-repair`, `eco2-route`, `eco2`, `final`, `gds` | `NUM_CORES` threads |
@@ -88,7 +88,7 @@ Open (nothing is signed off):
 - The ECO's figures depend on the session: with both corners loaded, input paths read about 34 ps worse at SS and hold about 11 ps better than with the slow corner alone, because the input delays count from the mean clock arrival (runs/eco_a_10.rst). Sign-off loads one corner at a time.
 - The global route is not free of overflow: it keeps one track of overflow in each of 31 gcells on revision A and 33 on revision B, and the detailed route starts over them under its entry condition.
 - Revision A's starting utilization is 53.0% of the core at the floorplan, over the 49 to 51% that the project's layout check allows, and revision B ends at 57.6%, over its 55%: the write buffers' third entries grew the logic after the outline was derived.
-- `make signoff` exits non-zero on this build: both sign-off runs end SIGNOFF OPEN, which exits 0, but scripts/check_layout.sh fails on the two utilization checks above.
+- `make signoff` exits 2 on this build (runs/clean_build_2.rst): both sign-off runs end SIGNOFF OPEN, which exits 0, and the project checks beside them pass, but scripts/check_layout.sh fails on the two utilization checks above.
 - `signoff run --release` has not run.
 - `make handoff` has not run on these layouts.
 - The cost of the quota revision is given at the global route only (integration notes).
